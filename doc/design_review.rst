@@ -1,0 +1,141 @@
+Design review
+=============
+
+The design plan was reviewed before design work began. Each review pass had only the requirements
+and the plan, worked concrete cases through them step by step, recomputed the budgets, and reported
+only faults that it could show with a failing case. The plan was corrected for every finding, R1 to
+R8. A second review of the corrected plan found four further cases, C1 to C4, and the plan and
+*Interface* carry their fixes. The last column gives the result of the covering test or run, which
+stays pending until that test passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - The block idles and every partition sleeps. A lane-0 packet starts MBIST. Partitions 1 to 3
+       never wake, and partition 0 sleeps again after 800 cycles, about 800 of its 2,560 March C-
+       operations in. ``mbist_done`` never rises.
+     - high
+     - The root gate stays open while ``mbist_start``, a level held until done, or the engine is
+       busy, and while a request or response is pending.
+     - mbist run, started after at least 1,000 idle cycles, on the RTL and the final netlist
+     - pending
+   * - R2
+     - After a frame the partitions and the top's datapath sleep. ``out_slot`` holds its last value
+       through the gap although the slot must rotate in every cycle, and jumps back to the running
+       phase on wake.
+     - high
+     - ``out_slot``, ``out_valid`` and ``out_type`` registers and a free-running slot counter sit on
+       the ungated branch at both levels, with ``out_valid`` low while asleep.
+     - idle run, whose output checker checks rotation and valid in every cycle of a gap of several
+       thousand cycles with sleep and wake
+     - pending
+   * - R3
+     - The windows are full and the write pointer is at 137. A rotation error sets the ring pointer
+       back but keeps the windows. The next 48 leaving reads fetch words that are not in the array,
+       and the median stays wrong until a reset.
+     - high
+     - Every restart (reset, end of MBIST, rotation error) empties the windows and fill counts and
+       sets the ring pointers back. Wake is not a restart.
+     - slot_error run, a rotation error after the windows are full, compared with the reference
+       model for the next 2 x ``WINDOW_LENGTH`` instants
+     - pending
+   * - R4
+     - After reset the leaving read for sample 1 targets a word never written. The SRAM model returns
+       X, and the X checks on the register outputs fire in every run.
+     - medium
+     - The sequencer reads only words written since the last restart, and the capture registers keep
+       their value otherwise.
+     - X checks in every run, with the workload run starting from reset without an MBIST run, on the
+       RTL and the netlists
+     - pending
+   * - R5
+     - ``A_CLK`` to ``A_DOUT`` takes 5.2 ns at the slow corner, leaving 0.28 ns. Any mux or long wire
+       before the first register misses setup, and a separate BIST clock net would leave the BIST
+       reads untimed.
+     - medium
+     - The wrapper registers ``A_DOUT`` beside the pins on the ``A_CLK`` net, ``A_BIST_CLK`` is tied
+       to that net, the bit masks are tied to ones, and the merge follows one cycle later. About 1,000
+       hold delay cells per partition are budgeted.
+     - placement timing run record, slow corner in func and mbist modes, with the SRAM read paths
+       listed
+     - pending
+   * - R6
+     - All five taps land over the partition column, and north-south current crosses the partitions'
+       TopMetal1. The top's own run sees each partition as one node and reads 2 to 3 mV, while a sheet
+       model gives about 15 mV at lane 1.
+     - medium
+     - The split is 0.4% for the partition and 1.2% for the top, with TopMetal2 collector rails of at
+       least 40 um per net on the north and south edges. The project's own analysis of both grids
+       together holds the sum to 2.0% at 1.25 times power-virus power.
+     - IR analysis of the combined grids, with its IR map before and after each grid change, beside
+       the sign-off IR check at both levels
+     - pending
+   * - R7
+     - Every slot carries a sample, so the only free output cycles come 800 cycles later. A burst of
+       five packets drops the fifth. A packet read as a plain valid word would also be written as a
+       sample.
+     - medium
+     - Only a valid word with type 0 is a sample. The host keeps at most four packets unanswered on a
+       lane, and drops are counted.
+     - packets run, five packets in a row on a streaming lane giving four responses, one counted
+       drop and no lost sample
+     - pending
+   * - R8
+     - With a 64-point table and T = 16, the gain steps from 0.14 to 1.0 in one instant.
+     - medium
+     - T resets to 64 with the 64-point raised cosine, and a shorter taper needs its own T-point
+       table.
+     - workload run at the reset taper and taper16 run with a 16-point table, both compared sample by
+       sample with the reference model
+     - pending
+   * - C1
+     - After clock-gated sleep the first samples can delete another channel's magnitude from the
+       sorted window, because the one leaving estimator is frozen at another slot phase and its
+       output goes to whichever channel's sample comes next. The window keeps a stale entry and the
+       median stays wrong until a restart.
+     - high
+     - Each channel's leaving magnitude is held in its own register until that channel's next sample
+       uses it.
+     - idle run, with sleep entered after and left at every slot
+     - pending
+   * - C2
+     - A response placed in a blanked instant passes the lane multipliers and leaves as zero, and in a
+       tapered instant its address and data are scaled.
+     - high
+     - Words with type high bypass the gain with the same latency.
+     - packets run, with responses in blanked and tapered instants
+     - pending
+   * - C3
+     - A rotation error arrives while the partition sleeps. The restart never happens, because no
+       valid word opens the root gate, so the windows, pointers and output phase keep their old state.
+     - medium
+     - A pending restart opens the root gate, and the always-clocked input stage holds it until the
+       gated logic has taken it.
+     - idle run, with a rotation error during sleep
+     - pending
+   * - C4
+     - Neither MBIST, which drives the BIST ports, nor scan, which disables the SRAMs, observes the
+       SRAMs' functional input pins (address, data, enables) or their hold delay cells. A stuck
+       address pin passes manufacturing test.
+     - medium
+     - Exclusive-OR trees at the macro pins feed scan observation flops, added with scan insertion.
+       Not built yet. The rule is in *Interface*, section Scan and test, and the case in the
+       *Verification plan*.
+     - observation case of the scan shift simulation, once scan is inserted
+     - pending
+
+The review also added the idle power budget, the X checks on every port and register output, the
+power-virus workload and the clock balance between the top's registers and the partitions'. It
+recomputed these budgets and found that they hold: the one-cycle window update at the slow corner
+(about 4.1 ns with OCV and uncertainty), the two-cycle threshold multiply (about 3 ns), four SRAMs with
+halos along a partition's north edge, the pin pitches at both levels, the scan shift time, and the
+wake path to the root gate (about 0.9 ns of slack). The die came out larger than the first estimate
+from the cell counts, and *Design plan*, section Floorplan and clocking, derives it.

@@ -1,0 +1,191 @@
+Verification plan
+=================
+
+Thimbleweed-IMB is verified by one self-checking testbench of the top level ``imb``, written from
+*Interface* by someone other than the RTL's author, and by a few scripts of the project's own for what
+a testbench cannot see. The testbench drives the four lanes and the test pins, checks every output
+cycle against the reference model in ``model/``, and carries X checks on every port and register
+output. The same runs check the RTL and the netlists of both levels, and two of them give the
+activity for power and IR drop. Each run reports its progress as it goes and ends with its verdict.
+
+Checks in every run
+-------------------
+
+Model comparison. The reference model computes, from each run's stimulus, the output word that every
+lane must present in every cycle: the blanked samples, the responses and their placement, the idle
+words and the slot. The testbench compares ``out_valid``, ``out_type`` and ``out_slot`` in every
+cycle and ``out_data`` in every valid cycle. A sample must leave exactly 800 cycles after it entered,
+on its own lane and slot, on every channel.
+
+Output rules. Independently of the model, a checker follows each lane. ``out_slot`` must rotate in
+every cycle, with one break allowed within 8 cycles of an input rotation error, and ``out_valid`` must
+stay low for 800 cycles after each reset and restart except for responses.
+
+X checks. Following *Being Assertive With Your X* (section on SystemVerilog assertion bind), an
+assertion module is bound to every module of the design. From the first edge after reset every
+output port and every register output must be 0 or 1 in every cycle, ``out_data`` included. On a
+netlist the same checks are bound to the kit's flop cells and the netlist's ports, so the RTL and the
+netlists face one set of checks. The checks fire only in the four-state simulator, which runs every
+run on the RTL and on the final netlists. They are seen to fail once on a bad input, a valid sample
+whose ``in_data`` is X, in a run kept outside the regular list.
+
+Runs
+----
+
+Test inputs that the project writes itself, such as the 16-point taper table, are kept in
+``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - workload
+     - Every slot of every lane a sample, with typical radar data and interference bursts of varied
+       length and spread, at the reset settings. It starts from reset with no MBIST run before it.
+     - Model comparison throughout. Prints ``FIGURE throughput_msps`` (output samples per
+       microsecond over the steady part, one decimal) and ``FIGURE latency_cycles``. Gives the
+       activity of the sustained workload.
+   * - virus
+     - At most 50,000 cycles. Full-scale samples on every channel whose magnitudes re-rank the window
+       with every sample, and bursts that keep blanking and tapers toggling all the time.
+     - Model comparison throughout. Gives the activity for power-virus power and IR drop.
+   * - idle
+     - A frame, an idle gap of several thousand cycles in which the partitions and the top sleep, and
+       a second frame. Sleep is entered after a last sample in each slot and left with a first sample
+       in each slot. One gap carries a rotation error on one lane.
+     - Rotation and ``out_valid`` in every cycle of the gap, ``flag_valid`` pulsing and ``active``
+       low while asleep. The second frame matches the model as if no sleep had happened. The
+       rotation error in the gap is counted and restarts that partition. Gives the idle activity.
+   * - resets
+     - ``rst_n`` low for the minimum length of *Interface*, section Reset, in mid-traffic in each of
+       the four slot phases, during sleep, during an MBIST run and with responses queued. A word at
+       the last ignored edge and a packet at the first accepted edge after each reset.
+     - Register values after reset, the ignored word, the packet's response, no sample for 800
+       cycles, and model comparison after each reset.
+   * - mbist
+     - At least 1,000 idle cycles, so that every partition sleeps, then a lane-0 packet that starts
+       MBIST. Samples and packets arrive during the run, and a second start is written while it
+       runs.
+     - ``MBIST_STATUS`` reads done and pass and ``MBIST_FAIL`` reads 0 for all 16 SRAMs. Samples are
+       dropped and counted in ``SAMPLE_DROPS``, packets are answered, and the partitions restart at
+       the end.
+   * - packets
+     - Reads and writes of every register on every lane, the error cases (undecoded address, write to
+       a read-only register, global packet on lanes 1 to 3), five packets in a row on a streaming
+       lane, responses falling in blanked and tapered instants, a counter write in the cycle of an
+       event and a scale write beside a sample of the same channel.
+     - Response fields, order and placement, four responses and one counted drop in the burst of
+       five, no lost sample, responses unchanged by the gain, and the outcomes of *Interface*,
+       section Where requests meet.
+   * - slot_error
+     - Rotation errors after the windows are full, on one lane and on several, including one whose
+       discarded word is a packet.
+     - ``SLOT_ERRORS``, the break in ``out_slot``, 800 cycles without samples, and model comparison
+       over the next 2 x ``WINDOW_LENGTH`` instants.
+   * - guards
+     - Pre-guard and post-guard at 0, at 127 and between, ``VOTE`` at 0, 1, 16 and 17, bursts closer
+       together than the guards, and ``TAPER_LENGTH`` 0. One case sets the largest look-ahead, a
+       pre-guard of 127 with a taper of 64.
+     - Model comparison of every gain, including the instants whose gain depends on the mask 191
+       instants ahead.
+   * - taper16
+     - ``TAPER_LENGTH`` 16 with a 16-point table from the taper generator, and a write above 64.
+     - Sample-by-sample model comparison of the taper, and that the length reads back as 64 after the
+       write above 64.
+
+The block has one reset and no functional transfer between clocks, since ``test_clk`` serves only scan
+shift. The resets run and the random start states of the gate-level runs therefore cover every reset
+case.
+
+Coverage and mutants
+--------------------
+
+All runs together must reach 90% of the RTL's lines and of its branches, counting both arms of each
+condition and each case item. Of the mutants drawn from the RTL, the runs must catch 26 of 30 over all
+modules and 14 of 20 in control logic (state machines, counters, enables, resets and one-bit
+outputs). A surviving mutant is answered with a better test. The runs
+together take less than 40 seconds in the two-state simulator, since the gate-level and mutant checks
+repeat them many times.
+
+Gate-level runs
+---------------
+
+Every run passes on the synthesized netlist and on the final netlist of each level, from three random
+start states and from all ones, with the kit's cell models and no delays. The four-state simulator
+runs every run on the final netlists from X as well, where the X checks apply.
+
+Own scripts
+-----------
+
+``make signoff`` runs these scripts after the sign-off command. Each is seen to fail once on the bad
+input given in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Script
+     - Passes when
+     - Bad input
+   * - Scan shift simulation
+     - A pattern shifted into each of the 20 chains on ``test_clk`` appears at its ``scan_out`` after
+       exactly the chain's length, on the final netlist of the top with its partitions.
+     - a chain length one short
+   * - Four-state reset simulation
+     - On the final netlist of each level started from X, no control output is unknown after
+       ``rst_n`` has been low for the minimum length. The control outputs are ``out_valid``,
+       ``out_type``, ``out_slot`` and ``scan_out``, and at the partition also ``flag_valid``,
+       ``cfg_req_valid``, ``mbist_done`` and ``active``.
+     - a copy with one register's reset pin tied inactive
+   * - MBIST on the final netlist
+     - The mbist sequence reads done and pass for all 16 SRAMs with the kit's SRAM model, and exactly
+       one fail bit with a model that has one stuck bit.
+     - the stuck-bit model, which must fail the pass check
+   * - Flat timing
+     - Both levels' final netlists with their extracted parasitics, each partition copy by its
+       path, meet setup and hold in every mode at the slow and fast corners, across the boundaries
+       included.
+     - a period 1 ns shorter
+   * - IR analysis
+     - The top's and the partitions' grids together, with the virus run's currents times 1.25, stay
+       within 2.0% (24 mV) on each rail. The IR map and the worst slack are recorded before and after
+       each grid change.
+     - a limit of 1 mV
+   * - Idle power
+     - Standard-cell power over the idle run's sleep window stays within 15% of that over the
+       workload run's steady part.
+     - a limit of 0.1%
+   * - Floorplan and scan targets
+     - The placed design keeps the planned utilizations, keep-outs, pin sides, macro orientation,
+       chains and routing layers, and TopMetal2 lines wider than 5 um keep 5 um apart where they run
+       side by side for over 50 um.
+     - a placement copy with one SRAM turned
+
+Review cases
+------------
+
+Each case of *Design review* has its test. The results stand in that document's table.
+
+======  ==============================  ===========================================================
+Case    Test                            What covers it
+======  ==============================  ===========================================================
+R1      mbist run, MBIST script         start after at least 1,000 idle cycles, done and pass for
+                                        all 16 SRAMs, on the RTL and the final netlist
+R2      idle run                        rotation and valid in every cycle of the gap
+R3      slot_error run                  model comparison over 2 x ``WINDOW_LENGTH`` instants after
+                                        the error
+R4      X checks, workload run          no X from reset without an MBIST run first
+R5      placement timing record         SRAM read paths at the slow corner in func and mbist
+R6      IR analysis                     combined grids at 1.25 times power-virus power
+R7      packets run                     five packets on a streaming lane
+R8      workload and taper16 runs       reset taper and a 16-point taper against the model
+C1      idle run                        sleep entered and left at every slot
+C2      packets run                     responses in blanked and tapered instants
+C3      idle run                        rotation error during sleep
+C4      scan shift simulation           a capture cycle with a fault forced at one SRAM address pin
+                                        of a netlist copy must change ``scan_out``. Not built yet,
+                                        since scan is not inserted.
+======  ==============================  ===========================================================
