@@ -1,0 +1,70 @@
+// SRAM wrapper, 256 x 32
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  input  logic        bist_select,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic [31:0] bist_write_data
+);
+
+  logic gated_clk;
+  logic read_pending;
+  logic [31:0] macro_data;
+
+  // clock the macro and its output register only around accesses
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(read | write | read_pending | bist_select),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // keep the macro quiet in scan test, so shifting flops make no accesses
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK(gated_clk),
+    .A_MEN((read | write) & ~test_mode),
+    .A_WEN(write),
+    .A_REN(read),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_data),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(gated_clk),
+    .A_BIST_EN(bist_select),
+    .A_BIST_MEN((bist_read | bist_write) & ~test_mode),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_write_data),
+    .A_BIST_BM({32{1'b1}})
+  );
+
+  // register read data beside the pins, one cycle after each read
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= bist_select ? bist_read : read;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
