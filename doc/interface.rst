@@ -350,7 +350,7 @@ out_valid          0 (during reset, and for 800 cycles after the first accepted 
                    except for responses)
 out_type           0 except with a response
 out_data           0 until the first response or sample
-out_slot           0 during reset and up to edge r + 6; follows the rotation from edge r + 7
+out_slot           0 during reset and up to edge r + 5; follows the rotation from edge r + 6
 scan_out           defined by scan, 0 in functional use
 =================  ===========================================================
 

@@ -20,6 +20,8 @@ FULL = 0xFFFFFFFF
 # reset, packets and queue
 RESET_MINIMUM = 4
 RESET_TO_ACCEPT = 2
+# the top's out_slot follows the rotation from edge r + 6, four edges after the first word
+SLOT_START = 4
 LANE_ACCESS = 2
 TOP_ACCESS = 3
 QUEUE_ENTRY = 4
@@ -544,7 +546,10 @@ class Model:
         while votes and votes[0][1] + VOTE_MODEL_EDGE <= edge:
             self.vote(*votes.popleft())
 
-        return [self.output(lane, edge) for lane in lanes]
+        outputs = [self.output(lane, edge) for lane in lanes]
+        if edge < self.accept_from + SLOT_START:
+            outputs = [output._replace(slot=0) for output in outputs]
+        return outputs
 
     # instants and the vote
     def open_instant(self, start):

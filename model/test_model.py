@@ -9,7 +9,8 @@ import traceback
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-from detector import Channel, GAIN_ONE, magnitude, multiply, raised_cosine  # noqa: E402
+from detector import (Channel, GAIN_ONE, WINDOW_LENGTH, magnitude, multiply,  # noqa: E402
+                      raised_cosine)
 from imb_model import (CARE_ALL, CARE_SLOT, CARE_VALID, FULL, LANE_MAG_SCALE,  # noqa: E402
                        LANE_PACKET_DROPS, LANE_SAMPLE_DROPS, LANE_SLOT_ERRORS, LANE_STATUS,
                        MBIST_RUN_MAX, MBIST_RUN_MIN, Model, TOP_MBIST_CONTROL,
@@ -166,10 +167,10 @@ def test_window_median():
         median, difference, has_leaving = channel.take(value)
         previous = values[-1] if values else 0
         values.append(value)
-        window = sorted((values[-48:] + [0] * 48)[:48])
-        assert median == window[23], count
+        window = sorted((values[-WINDOW_LENGTH:] + [0] * WINDOW_LENGTH)[:WINDOW_LENGTH])
+        assert median == window[WINDOW_LENGTH // 2 - 1], count
         assert difference == abs(value - previous)
-        assert has_leaving == (len(values) > 48)
+        assert has_leaving == (len(values) > WINDOW_LENGTH)
 
 
 # latency, reset and the lane format
@@ -412,7 +413,7 @@ def test_reset_in_traffic():
                    for out in outputs[edge])
     for edge in range(low + 6, low + 806):
         for lane, out in enumerate(outputs[edge]):
-            assert out.slot == edge % 4 and out.care & CARE_VALID
+            assert out.slot == (edge % 4 if edge >= low + 10 else 0) and out.care & CARE_VALID
             assert out.valid == (1 if (lane, edge) == (1, low + 15) else 0), (edge, lane, out)
     assert outputs[low + 15][1].data == response_data(0, 0, LANE_MAG_SCALE, 0x40)
     restarted = [records[edge] for edge in range(low, len(records))]

@@ -1,0 +1,57 @@
+# Top level with its four lane partitions
+include = "signoff/imb.limits.toml"
+design = "designs/imb.json"
+patience = 4
+
+[files]
+synth = "build/imb/synth.v"
+def = "build/imb/final.def"
+gds = "build/imb/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "imb_lane"
+lef = "build/imb_lane/imb_lane.lef"
+gds = "build/imb_lane/final.gds"
+lib = { slow = "build/imb_lane/imb_lane_slow.lib", typical = "build/imb_lane/imb_lane_typ.lib", fast = "build/imb_lane/imb_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/imb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/imb.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/imb.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/imb.sdc"]
+
+# the outside reset enters the synchronizer in functional modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset from the SoC, asserted at once and released by reset_sync"
+
+# test mode bypasses the synchronizer, so scan drives the reset directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode rst_n is a scan-controlled input, held steady by the tester around capture"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
+
+[power]
+workload = "test=virus"

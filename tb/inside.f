@@ -1,0 +1,4 @@
+tb/imb_lane_x_checks.sv
+tb/imb_sram_x_checks.sv
+tb/imb_lane_sleep_monitor.sv
+tb/imb_binds.sv
