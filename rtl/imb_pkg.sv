@@ -3,7 +3,7 @@
 package imb_pkg;
 
   // sizes
-  localparam int WINDOW_LENGTH = 48;
+  localparam int WINDOW_LENGTH = 56;
   localparam int LANES = 4;
   localparam int CHANNELS = 4;
   localparam int MAGNITUDE_WIDTH = 14;
