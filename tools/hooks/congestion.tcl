@@ -1,0 +1,3 @@
+# Congestion report of a placed stage
+
+check_routability -report_file $build/reports/place_congestion.rpt
