@@ -1,0 +1,64 @@
+# Top power grid
+
+# Join the cells' and partitions' supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Space wide TopMetal2 lines 6 um apart, over the kit's 5 um for runs past 50 um
+set tm2_gap 6.0
+set collector_width 40.0
+set strap_width 10.0
+set strap_pitch [expr {2 * ($strap_width + $tm2_gap)}]
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set collector_band [expr {2 * ($collector_width + $tm2_gap)}]
+set strap_count [expr {int(($core_height - 2 * $collector_band + $tm2_gap) / ($strap_width + $tm2_gap))}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# Lay TopMetal1 in the strips beside the partitions
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 20.0 -offset 2.0
+
+# Lay the collector rails, VDD outermost, along the north and south edges
+# An offset places a strap's centre line, and one pitch spans from the south rail to the north one.
+set inner_rail [expr {$collector_width * 1.5 + $tm2_gap}]
+foreach {net offset} [list VDD [expr {$collector_width / 2}] VSS $inner_rail] {
+  add_pdn_stripe -grid core -layer TopMetal2 -nets $net -width $collector_width \
+    -offset $offset -pitch [expr {$core_height - 2 * $offset}] -number_of_straps 2
+}
+
+# Lay the TopMetal2 straps between the collector rails, counted in pairs
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $tm2_gap \
+  -pitch $strap_pitch -offset [expr {$collector_band + $strap_width / 2}] \
+  -number_of_straps [expr {$strap_count / 2}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 supply pins from TopMetal2
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Record the supply taps on the collector rails, three on the north edge and two on the south
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set taps [open $build/taps.csv w]
+puts $taps "net,layer,x_um,y_um"
+foreach {net rail} [list VDD [expr {$collector_width / 2}] VSS $inner_rail] {
+  foreach {fraction y} [list \
+    [expr {1.0 / 6}] [expr {$core_bottom + $core_height - $rail}] \
+    0.5    [expr {$core_bottom + $core_height - $rail}] \
+    [expr {5.0 / 6}] [expr {$core_bottom + $core_height - $rail}] \
+    0.25   [expr {$core_bottom + $rail}] \
+    0.75   [expr {$core_bottom + $rail}]] {
+    set x [expr {$core_left + $fraction * $core_width}]
+    puts $taps [format "%s,TopMetal2,%.2f,%.2f" $net $x $y]
+    puts [format "Supply tap %s on TopMetal2 at (%.2f, %.2f) um" $net $x $y]
+  }
+}
+close $taps
