@@ -120,10 +120,10 @@ Edge   Stage
 13     vote
 14     fused mask enters the dilation
 796    word leaves the partition
-797    top lane register, gain applied
-798    multiplier first stage
-799    multiplier second stage, rounding and saturation
-800    word leaves the top
+797    top lane register
+798    gain recoded into radix-4 digits
+799    partial products summed in carry-save form, with the rounding constant
+800    final sum and saturation, word leaves the top
 =====  ==============================================================
 
 Detection

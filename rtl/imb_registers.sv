@@ -45,6 +45,7 @@ module imb_registers
   logic                     read_only;
   logic                     error;
   logic                     setting_write;
+  logic                     table_write;
   logic                     bank_clk;
   logic [INDEX_WIDTH-1:0]   table_index;
   logic [LENGTH_WIDTH-1:0]  length_written;
@@ -73,7 +74,8 @@ module imb_registers
 
   // clock the settings and the table only for their writes and reset
   assign setting_write = request_valid & request_write
-                       & (hit_vote | hit_pre_guard | hit_post_guard | hit_taper_length | hit_taper_table);
+                       & (hit_vote | hit_pre_guard | hit_post_guard | hit_taper_length);
+  assign table_write = request_valid & request_write & hit_taper_table;
 
   clock_gate u_bank_gate (
     .clk(clk),
@@ -110,15 +112,28 @@ module imb_registers
     end
   end
 
-  // write the taper table
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < TAPER_ENTRIES; e++) begin
-        taper_table[e] <= TAPER_RESET[e];
+  // Each table entry has a clock of its own that runs only for a write to it, so that its
+  // flip-flops need no enable and the index decoder drives one gate per entry.
+  for (genvar e = 0; e < TAPER_ENTRIES; e++) begin : g_entry
+    logic                  entry_clk;
+    logic [GAIN_WIDTH-1:0] entry_q;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable((table_write && table_index == INDEX_WIDTH'(e)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= TAPER_RESET[e];
+      end else begin
+        entry_q <= request_data;
       end
-    end else if (request_valid && request_write && hit_taper_table) begin
-      taper_table[table_index] <= request_data;
     end
+
+    assign taper_table[e] = entry_q;
   end
 
   // A run begins on a write of 1 and ends once every partition reports done. The start is raised
