@@ -34,13 +34,16 @@ module lane_detector
   logic [CHANNELS-1:0] channel_2;
   logic restart_3;
   logic [1:0] slot_3;
+  logic [CHANNELS-1:0] read_2;
+  logic [CHANNELS-1:0] leave_2;
+  logic [MAGNITUDE_WIDTH-1:0] magnitude_2;
   logic [CHANNELS-1:0] write_3;
-  logic [CHANNELS-1:0] read_3;
   logic [CHANNELS-1:0] leave_3;
   logic [MAGNITUDE_WIDTH-1:0] magnitude_3;
   logic [1:0] slot_4;
   logic armed_4;
-  logic [CHANNELS-1:0] tap_4;
+  logic [CHANNELS-1:0] median_tap_4;
+  logic [CHANNELS-1:0] scale_tap_4;
   logic [MAGNITUDE_WIDTH-1:0] magnitude_4;
   logic [MAGNITUDE_WIDTH-1:0] difference_4;
   logic [MAGNITUDE_WIDTH-1:0] median;
@@ -50,18 +53,21 @@ module lane_detector
 
   logic leave_arrived;
   logic [1:0] leave_arrived_channel;
+  logic [CHANNELS-1:0] leave_arriving;
   logic [CHANNELS-1:0] leave_ready;
+  logic [MAGNITUDE_WIDTH-1:0] leave_ready_magnitude_next;
   logic [MAGNITUDE_WIDTH-1:0] leave_ready_magnitude;
   logic [CHANNELS-1:0][MAGNITUDE_WIDTH-1:0] leave_held;
   logic [CHANNELS-1:0][MAGNITUDE_WIDTH-1:0] leave_current;
-  logic [MAGNITUDE_WIDTH-1:0] leave_magnitude;
+  logic [MAGNITUDE_WIDTH-1:0] leave_next;
 
   // magnitude of the new sample, edges 2 and 3
   lane_magnitude u_sample_magnitude (
     .clk(clk),
     .rst_n(rst_n),
     .data(sample_data),
-    .magnitude(magnitude_3)
+    .magnitude(magnitude_3),
+    .magnitude_next(magnitude_2)
   );
 
   // word control, edge 2
@@ -84,20 +90,22 @@ module lane_detector
   end
 
   // Decode the update at edge 3. A word behind a restart reads no array, previous magnitude or
-  // leaving magnitude, since the restart clears them only as it passes edge 4.
+  // leaving magnitude, since the restart clears them only as it passes edge 4. The window and the
+  // difference register their own copies of the read select.
+  assign read_2 = channel_2 & ~empty & {CHANNELS{~restart_2 & ~restart_3}};
+  assign leave_2 = channel_2 & window_full & {CHANNELS{~restart_2 & ~restart_3}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_3 <= 1'b0;
       slot_3 <= '0;
       write_3 <= '0;
-      read_3 <= '0;
       leave_3 <= '0;
     end else begin
       restart_3 <= restart_2;
       slot_3 <= slot_2;
       write_3 <= channel_2;
-      read_3 <= channel_2 & ~empty & {CHANNELS{~restart_2 & ~restart_3}};
-      leave_3 <= channel_2 & window_full & {CHANNELS{~restart_2 & ~restart_3}};
+      leave_3 <= leave_2;
     end
   end
 
@@ -143,8 +151,16 @@ module lane_detector
     .clk(clk),
     .rst_n(rst_n),
     .data(leave_data),
-    .magnitude(leave_ready_magnitude)
+    .magnitude(leave_ready_magnitude),
+    .magnitude_next(leave_ready_magnitude_next)
   );
+
+  // decode the channel of the leaving sample that arrives
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      leave_arriving[c] = leave_arrived & (leave_arrived_channel == 2'(c));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,14 +170,12 @@ module lane_detector
     end else begin
       leave_arrived <= leave_valid;
       leave_arrived_channel <= leave_channel;
-      for (int c = 0; c < CHANNELS; c++) begin
-        leave_ready[c] <= leave_arrived & (leave_arrived_channel == 2'(c));
-      end
+      leave_ready <= leave_arriving;
     end
   end
 
   // Hold each channel's leaving magnitude until its next sample. That sample may meet it in the
-  // cycle it becomes ready, so the update reads the holding registers' inputs.
+  // cycle it becomes ready, so the pick below reads the holding registers' inputs.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       leave_current[c] = leave_ready[c] ? leave_ready_magnitude : leave_held[c];
@@ -176,11 +190,14 @@ module lane_detector
     end
   end
 
-  // pick the leaving magnitude, 0 until the window is full
+  // Pick the leaving magnitude of the next update, 0 until the window is full. It is the value
+  // that the channel's leave_current takes at the next edge, so the window can register it.
   always_comb begin
-    leave_magnitude = '0;
+    leave_next = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      leave_magnitude = leave_magnitude | ({MAGNITUDE_WIDTH{leave_3[c]}} & leave_current[c]);
+      leave_next = leave_next
+                 | ({MAGNITUDE_WIDTH{leave_2[c] & leave_arriving[c]}} & leave_ready_magnitude_next)
+                 | ({MAGNITUDE_WIDTH{leave_2[c] & ~leave_arriving[c]}} & leave_current[c]);
     end
   end
 
@@ -190,10 +207,10 @@ module lane_detector
     .rst_n(rst_n),
     .scan_en(scan_en),
     .write(write_3),
-    .read_select(read_3),
-    .new_magnitude(magnitude_3),
-    .leave_magnitude(leave_magnitude),
-    .tap_select(tap_4),
+    .read_next(read_2),
+    .new_next(magnitude_2),
+    .leave_next(leave_next),
+    .tap_select(median_tap_4),
     .median(median)
   );
 
@@ -202,22 +219,25 @@ module lane_detector
     .clk(clk),
     .rst_n(rst_n),
     .write(write_3),
-    .read_select(read_3),
+    .read_next(read_2),
     .magnitude(magnitude_3),
     .difference(difference_4)
   );
 
-  // carry the sample to the threshold, edge 4
+  // Carry the sample to the threshold, edge 4. The median tap and the scale picks each have their
+  // own copy of the channel select, since one register driving both delays the multiply.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_4 <= '0;
       armed_4 <= 1'b0;
-      tap_4 <= '0;
+      median_tap_4 <= '0;
+      scale_tap_4 <= '0;
       magnitude_4 <= '0;
     end else begin
       slot_4 <= slot_3;
       armed_4 <= |leave_3;
-      tap_4 <= write_3;
+      median_tap_4 <= write_3;
+      scale_tap_4 <= write_3;
       magnitude_4 <= magnitude_3;
     end
   end
@@ -226,7 +246,7 @@ module lane_detector
   lane_threshold u_threshold (
     .clk(clk),
     .rst_n(rst_n),
-    .select(tap_4),
+    .select(scale_tap_4),
     .slot(slot_4),
     .armed(armed_4),
     .median(median),

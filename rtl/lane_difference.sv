@@ -6,21 +6,47 @@ module lane_difference
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [CHANNELS-1:0]        write,
-  input  logic [CHANNELS-1:0]        read_select,
+  input  logic [CHANNELS-1:0]        read_next,
   input  logic [MAGNITUDE_WIDTH-1:0] magnitude,
   output logic [MAGNITUDE_WIDTH-1:0] difference
 );
 
   logic [CHANNELS-1:0][MAGNITUDE_WIDTH-1:0] previous;
+  logic [CHANNELS-1:0][MAGNITUDE_WIDTH-1:0] previous_next;
+  logic [MAGNITUDE_WIDTH-1:0] last_next;
   logic [MAGNITUDE_WIDTH-1:0] last;
   logic [MAGNITUDE_WIDTH:0] rise;
   logic [MAGNITUDE_WIDTH-1:0] fall;
 
-  // pick the channel's previous magnitude, 0 after a restart
+  // keep each channel's last magnitude
   always_comb begin
-    last = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      last = last | ({MAGNITUDE_WIDTH{read_select[c]}} & previous[c]);
+      previous_next[c] = write[c] ? magnitude : previous[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= '0;
+    end else begin
+      previous <= previous_next;
+    end
+  end
+
+  // Pick the channel's previous magnitude one edge ahead, 0 after a restart. The pick reads the
+  // inputs of the previous registers, so that a write at the same edge is not missed.
+  always_comb begin
+    last_next = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      last_next = last_next | ({MAGNITUDE_WIDTH{read_next[c]}} & previous_next[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= '0;
+    end else begin
+      last <= last_next;
     end
   end
 
@@ -35,19 +61,6 @@ module lane_difference
       difference <= fall;
     end else begin
       difference <= rise[MAGNITUDE_WIDTH-1:0];
-    end
-  end
-
-  // keep each channel's last magnitude
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (write[c]) begin
-          previous[c] <= magnitude;
-        end
-      end
     end
   end
 

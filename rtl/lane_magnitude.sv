@@ -6,7 +6,8 @@ module lane_magnitude
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [31:0]                data,
-  output logic [MAGNITUDE_WIDTH-1:0] magnitude
+  output logic [MAGNITUDE_WIDTH-1:0] magnitude,
+  output logic [MAGNITUDE_WIDTH-1:0] magnitude_next
 );
 
   logic [15:0] in_phase;
@@ -37,6 +38,7 @@ module lane_magnitude
   // add max, min/4 and min/8, then scale to 14 bits
   assign sum = larger + 16'(smaller_quarter) + 16'(smaller_quarter[13:1]);
   assign scaled = MAGNITUDE_WIDTH'(sum >> 2);
+  assign magnitude_next = scaled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -55,7 +55,6 @@ module lane_mbist
   logic       read_expect;
   logic       next_descending;
 
-  logic       bist_bit;
   logic [3:0] check_valid;
   logic [3:0] check_bit;
 
@@ -139,24 +138,23 @@ module lane_mbist
     end
   end
 
-  // register the BIST port signals
+  // Register the BIST port signals. Each write data bit has its own register, since one
+  // register would drive the data pins of all four SRAMs across the partition.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_select <= 1'b0;
       bist_read <= 1'b0;
       bist_write <= 1'b0;
       bist_address <= 8'd0;
-      bist_bit <= 1'b0;
+      bist_write_data <= 32'd0;
     end else begin
       bist_select <= owns_memory;
       bist_read <= (state == RUN) && op_read;
       bist_write <= (state == RUN) && op_write;
       bist_address <= address;
-      bist_bit <= op_bit;
+      bist_write_data <= {32{op_bit}};
     end
   end
-
-  assign bist_write_data = {32{bist_bit}};
 
   // follow each read to its capture register, three edges after the request
   always_ff @(posedge engine_clk or negedge rst_n) begin

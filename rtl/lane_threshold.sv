@@ -23,14 +23,18 @@ module lane_threshold
 
   localparam int PRODUCT_WIDTH = MAGNITUDE_WIDTH + SCALE_WIDTH;
   localparam int THRESHOLD_WIDTH = PRODUCT_WIDTH - 4;
+  localparam int NIBBLE_PRODUCT_WIDTH = MAGNITUDE_WIDTH + 4;
 
   logic [SCALE_WIDTH-1:0] mag_scale_selected;
   logic [SCALE_WIDTH-1:0] diff_scale_selected;
-  logic [MAGNITUDE_WIDTH-1:0] median_held;
-  logic [SCALE_WIDTH-1:0] mag_scale_held;
-  logic [SCALE_WIDTH-1:0] diff_scale_held;
-  logic [PRODUCT_WIDTH-1:0] mag_product;
-  logic [PRODUCT_WIDTH-1:0] diff_product;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] mag_low_product;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] diff_low_product;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] mag_high_product;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] diff_high_product;
+  logic [MAGNITUDE_WIDTH-1:0] mag_low_held;
+  logic [MAGNITUDE_WIDTH-1:0] diff_low_held;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] mag_high_held;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] diff_high_held;
   logic [THRESHOLD_WIDTH-1:0] mag_threshold;
   logic [THRESHOLD_WIDTH-1:0] diff_threshold;
   logic [1:0][MAGNITUDE_WIDTH-1:0] magnitude_delay;
@@ -49,30 +53,40 @@ module lane_threshold
     end
   end
 
-  // hold the median and scales for the multiply
+  // multiply the median by each nibble of the scales
+  assign mag_low_product = NIBBLE_PRODUCT_WIDTH'(median)
+                         * NIBBLE_PRODUCT_WIDTH'(mag_scale_selected[3:0]);
+  assign diff_low_product = NIBBLE_PRODUCT_WIDTH'(median)
+                          * NIBBLE_PRODUCT_WIDTH'(diff_scale_selected[3:0]);
+  assign mag_high_product = NIBBLE_PRODUCT_WIDTH'(median)
+                          * NIBBLE_PRODUCT_WIDTH'(mag_scale_selected[7:4]);
+  assign diff_high_product = NIBBLE_PRODUCT_WIDTH'(median)
+                           * NIBBLE_PRODUCT_WIDTH'(diff_scale_selected[7:4]);
+
+  // Hold the two partial products at edge 5. The four fraction bits of the threshold come from
+  // the low product alone, so they are dropped here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      median_held <= '0;
-      mag_scale_held <= '0;
-      diff_scale_held <= '0;
+      mag_low_held <= '0;
+      diff_low_held <= '0;
+      mag_high_held <= '0;
+      diff_high_held <= '0;
     end else begin
-      median_held <= median;
-      mag_scale_held <= mag_scale_selected;
-      diff_scale_held <= diff_scale_selected;
+      mag_low_held <= MAGNITUDE_WIDTH'(mag_low_product >> 4);
+      diff_low_held <= MAGNITUDE_WIDTH'(diff_low_product >> 4);
+      mag_high_held <= mag_high_product;
+      diff_high_held <= diff_high_product;
     end
   end
 
-  // multiply and drop the four fraction bits
-  assign mag_product = PRODUCT_WIDTH'(median_held) * PRODUCT_WIDTH'(mag_scale_held);
-  assign diff_product = PRODUCT_WIDTH'(median_held) * PRODUCT_WIDTH'(diff_scale_held);
-
+  // add the partial products into the thresholds at edge 6
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_threshold <= '0;
       diff_threshold <= '0;
     end else begin
-      mag_threshold <= THRESHOLD_WIDTH'(mag_product >> 4);
-      diff_threshold <= THRESHOLD_WIDTH'(diff_product >> 4);
+      mag_threshold <= THRESHOLD_WIDTH'(mag_high_held) + THRESHOLD_WIDTH'(mag_low_held);
+      diff_threshold <= THRESHOLD_WIDTH'(diff_high_held) + THRESHOLD_WIDTH'(diff_low_held);
     end
   end
 

@@ -7,11 +7,11 @@ module lane_window
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  // update of one channel's array
+  // update of one channel's array, read and magnitudes one edge ahead
   input  logic [CHANNELS-1:0]        write,
-  input  logic [CHANNELS-1:0]        read_select,
-  input  logic [MAGNITUDE_WIDTH-1:0] new_magnitude,
-  input  logic [MAGNITUDE_WIDTH-1:0] leave_magnitude,
+  input  logic [CHANNELS-1:0]        read_next,
+  input  logic [MAGNITUDE_WIDTH-1:0] new_next,
+  input  logic [MAGNITUDE_WIDTH-1:0] leave_next,
 
   // median of one channel's array
   input  logic [CHANNELS-1:0]        tap_select,
@@ -19,7 +19,12 @@ module lane_window
 );
 
   localparam int MEDIAN_ENTRY = WINDOW_LENGTH / 2 - 1;
+  localparam int GROUP_ENTRIES = 8;
+  localparam int GROUPS = (WINDOW_LENGTH + GROUP_ENTRIES - 1) / GROUP_ENTRIES;
 
+  logic [GROUPS-1:0][CHANNELS-1:0] read_select;
+  logic [GROUPS-1:0][MAGNITUDE_WIDTH-1:0] new_magnitude;
+  logic [GROUPS-1:0][MAGNITUDE_WIDTH-1:0] leave_magnitude;
   logic [CHANNELS-1:0][WINDOW_LENGTH-1:0][MAGNITUDE_WIDTH-1:0] entries;
   logic [WINDOW_LENGTH+1:0][MAGNITUDE_WIDTH-1:0] current;
   logic [WINDOW_LENGTH-1:0][MAGNITUDE_WIDTH-1:0] updated;
@@ -54,13 +59,28 @@ module lane_window
     return less[0];
   endfunction
 
+  // Register the read select and both magnitudes once for each group of entries. Each copy
+  // drives one group alone, since a single register would drive every entry of the network.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= '0;
+      new_magnitude <= '0;
+      leave_magnitude <= '0;
+    end else begin
+      read_select <= {GROUPS{read_next}};
+      new_magnitude <= {GROUPS{new_next}};
+      leave_magnitude <= {GROUPS{leave_next}};
+    end
+  end
+
   // Read the selected array between two zero entries. With no channel selected the network sees
   // an array of zeros, which is how an emptied window is filled on its first update.
   always_comb begin
     current = '0;
     for (int i = 0; i < WINDOW_LENGTH; i++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        current[i + 1] = current[i + 1] | ({MAGNITUDE_WIDTH{read_select[c]}} & entries[c][i]);
+        current[i + 1] = current[i + 1]
+                       | ({MAGNITUDE_WIDTH{read_select[i / GROUP_ENTRIES][c]}} & entries[c][i]);
       end
     end
   end
@@ -68,8 +88,8 @@ module lane_window
   // compare every entry with both magnitudes
   always_comb begin
     for (int i = 0; i < WINDOW_LENGTH; i++) begin
-      below_leave[i] = less_than(current[i + 1], leave_magnitude);
-      within_new[i] = ~less_than(new_magnitude, current[i + 1]);
+      below_leave[i] = less_than(current[i + 1], leave_magnitude[i / GROUP_ENTRIES]);
+      within_new[i] = ~less_than(new_magnitude[i / GROUP_ENTRIES], current[i + 1]);
     end
   end
 
@@ -93,7 +113,7 @@ module lane_window
       updated[i] = ({MAGNITUDE_WIDTH{take_lower[i]}} & current[i])
                  | ({MAGNITUDE_WIDTH{take_own[i]}} & current[i + 1])
                  | ({MAGNITUDE_WIDTH{take_upper[i]}} & current[i + 2])
-                 | ({MAGNITUDE_WIDTH{take_new[i]}} & new_magnitude);
+                 | ({MAGNITUDE_WIDTH{take_new[i]}} & new_magnitude[i / GROUP_ENTRIES]);
     end
   end
 

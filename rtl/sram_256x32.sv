@@ -18,6 +18,7 @@ module sram_256x32 (
 );
 
   logic gated_clk;
+  logic read_clk;
   logic read_pending;
   logic [31:0] macro_data;
 
@@ -50,7 +51,7 @@ module sram_256x32 (
     .A_BIST_BM({32{1'b1}})
   );
 
-  // register read data beside the pins, one cycle after each read
+  // mark the cycle after each read
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -59,10 +60,19 @@ module sram_256x32 (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Register read data beside the pins on a clock gated by the read strobe, so that A_DOUT meets
+  // the flop with no hold mux. The register keeps its reset value until the first read.
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_pending) begin
+    end else begin
       read_data <= macro_data;
     end
   end
