@@ -43,12 +43,13 @@ cells: build/imb_lane/synth.v build/imb/synth.v
 # Floorplan and placement
 # Each stage writes its database and a DEF to build/LEVEL and starts from the stage before it.
 THREADS ?= 4
-LANE_VIEWS := build/imb_lane/imb_lane.lef build/imb_lane/imb_lane_slow.lib
+LANE_VIEWS := build/imb_lane/imb_lane.lef build/imb_lane/imb_lane_slow.lib build/imb_lane/imb_lane_typ.lib \
+  build/imb_lane/imb_lane_fast.lib
 layout_env = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) NETLIST=build/$(1)/synth.v \
   SDC=constraints/$(1).sdc LANE_LEF=build/imb_lane/imb_lane.lef LANE_LIB=build/imb_lane/imb_lane_slow.lib \
   $(PNR_HOOKS)
-run_stage = start=$$SECONDS; $(call layout_env,$(1)) STAGE=$(2) MODE=$(4) $(PNR_RUN) flow/$(3).tcl 2>&1 \
-  | tee build/$(1)/$(3)$(4).log; echo "$(3) of $(1) took $$((SECONDS - start)) s" | tee -a build/$(1)/$(3)$(4).log
+run_stage = start=$$SECONDS; $(call layout_env,$(1)) STAGE=$(2) MODE=$(4) CORNER=$(5) $(PNR_RUN) flow/$(3).tcl 2>&1 \
+  | tee build/$(1)/$(3)$(4)$(5).log; echo "$(3) of $(1) took $$((SECONDS - start)) s" | tee -a build/$(1)/$(3)$(4)$(5).log
 
 .PHONY: floorplan-imb_lane place-imb_lane abstract-imb_lane floorplan-imb place-imb pictures layout
 
@@ -79,10 +80,12 @@ build/%/place.odb: build/%/place.sum
 	$(call run_stage,$*,place,report,mbist)
 
 build/imb_lane/abstract.sum: build/imb_lane/place.odb FORCE
-	@$(call inputs,$@,$< flow/abstract.tcl)
+	@$(call inputs,$@,$< flow/abstract.tcl flow/settings.tcl constraints/imb_lane.sdc)
 
 $(LANE_VIEWS) &: build/imb_lane/abstract.sum
-	$(call run_stage,imb_lane,abstract,abstract)
+	$(call run_stage,imb_lane,abstract,abstract,,slow)
+	$(call run_stage,imb_lane,abstract,abstract,,typ)
+	$(call run_stage,imb_lane,abstract,abstract,,fast)
 
 # The router draws no pictures, so OpenROAD draws them from the DEF.
 build/imb_lane/place.png: LANE_LEF_PICTURE :=
@@ -95,13 +98,13 @@ build/%/place.png: build/%/place.odb flow/picture.tcl
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(2) \
-  $(addprefix --lef ,$(LAYOUT_LEFS) $(3)) --limits signoff/$(1).limits.toml
+  $(addprefix --lef ,$(LAYOUT_LEFS) $(3)) --limits signoff/$(1).limits.toml $(4)
 
 .PHONY: check-floorplan check-floorplan-faults check-tm2 check-tm2-faults
 
 check-floorplan: build/imb_lane/place.odb build/imb/place.odb
-	$(call check_floorplan,imb_lane,build/imb_lane/place.def)
-	$(call check_floorplan,imb,build/imb/place.def,build/imb_lane/imb_lane.lef)
+	$(call check_floorplan,imb_lane,build/imb_lane/place.def,,--pending signoff/pending)
+	$(call check_floorplan,imb,build/imb/place.def,build/imb_lane/imb_lane.lef,--pending signoff/pending)
 
 # Show the check failing on a partition with a turned SRAM, a north pin and a flop without scan
 check-floorplan-faults:
@@ -124,7 +127,7 @@ check-tm2-faults:
 	grep -q "^FAIL (10.00, 25.00) to (110.00, 29.00): 4.00 um" build/pd/tm2_faults.log
 
 # Reference model and simulation
-RUNS := workload virus idle resets mbist packets slot_error guards taper16 corners
+RUNS := workload virus idle resets mbist packets slot_error guards taper16 corners detector counters
 
 .PHONY: model-test cases sim-4state
 model-test:
@@ -165,7 +168,16 @@ signoff-early: build/imb_lane/place.odb build/imb/place.odb
 	$(call signoff_run,imb,--early build/imb/place.def,early)
 
 # Landing checks, as .ci/run calls them
-.PHONY: ci
-ci: model-test signoff-bench signoff-mutants sim-4state layout signoff-early check-floorplan \
-    check-floorplan-faults check-tm2 check-tm2-faults pictures
+# The mutants and four-state runs go side by side with the layout, which keeps to its own threads.
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) model-test signoff-bench
+	$(MAKE) -j2 ci-function ci-layout
 	echo "ci: all checks passed"
+
+ci-function:
+	$(MAKE) signoff-mutants
+	$(MAKE) sim-4state
+
+ci-layout:
+	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults pictures

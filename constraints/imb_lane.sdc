@@ -81,7 +81,11 @@ if {$mode eq "mbist"} {
 
 # Drivers and loads
 # Every input is driven by a buffer of the top and every output drives one, placed beside the pin.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The partition's timing views are written without it, since the top's own buffer drives each pin
+# there, and a driving cell of one corner's library would be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port groups

@@ -2,16 +2,21 @@
 
 source flow/settings.tcl
 
-# Read the placed partition
+# Read the placed partition at one corner
+# Each corner's view is written in a session of its own, because with several corners loaded the
+# fast view takes the slow clock-to-output and would hide hold misses at the top.
 read_libraries
 read_db $build/place.odb
 set ::SIGNOFF_MODE func
+set ::timing_view 1
 read_sdc $::env(SDC)
 set_layer_use
 estimate_parasitics -placement
 
-# Write the outline, pins and blockages for the top
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
+# Write the outline, pins and blockages for the top once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
 
-# Write the slow-corner timing view of the functional mode
-write_timing_model -library_name ${level}_slow $build/${level}_slow.lib
+# Write this corner's timing view of the functional mode
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

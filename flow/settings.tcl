@@ -10,9 +10,17 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $sram_views/lef/$sram_master.lef]
+
+# Corner of the session, slow unless a stage asks for another
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner $::env(CORNER)
+}
+set stdcell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set libraries [list \
-  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+  $platform/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib \
+  $sram_views/lib/${sram_master}_[dict get $sram_corners $corner].lib]
 
 # Partition views at the top
 set lane_master imb_lane
