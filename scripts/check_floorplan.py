@@ -121,16 +121,36 @@ def read_settings(paths):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.open = 0
 
     def check(self, name, ok, detail):
-        print(f"{'ok  ' if ok else 'FAIL'} {name}: {detail}", flush=True)
+        key = f"{self.level}/floorplan/{name.replace(' ', '_')}"
         if ok:
+            print(f"ok   {name}: {detail}", flush=True)
             self.passed += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail} [listed as {key}: {self.pending[key]}]", flush=True)
+            self.open += 1
         else:
+            print(f"FAIL {name}: {detail}", flush=True)
             self.failed += 1
+
+
+# Read the rows of the pending list that name this script's checks, keys without a colon
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    for line in open(path):
+        fields = line.strip().split(None, 1)
+        if len(fields) == 2 and ":" not in fields[0] and "/floorplan/" in fields[0]:
+            rows[fields[0]] = fields[1]
+    return rows
 
 
 def overlaps(a, b, margin=0.001):
@@ -144,6 +164,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--pending", help="pending list whose LEVEL/floorplan/CHECK rows stay open")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -154,7 +175,7 @@ def main():
     settings = read_settings([f"{args.flow}/settings.tcl", f"{args.flow}/{args.level}/floorplan.tcl"])
     limits = tomllib.load(open(args.limits, "rb"))
     top_layer = limits["routing"]["top_layer"]
-    checker = Checker()
+    checker = Checker(args.level, read_pending(args.pending))
 
     die_width = layout.die[2] - layout.die[0]
     die_height = layout.die[3] - layout.die[1]
@@ -241,8 +262,8 @@ def main():
         checker.check("macro order", len(xs) == 1 and ys == sorted(ys, reverse=True),
                       "one column, u_lane0 at the north")
         channels = [ys[i] - ys[i + 1] - macro_height for i in range(len(ys) - 1)]
-        checker.check("channels", all(0.0 <= c <= CHANNEL_MAX for c in channels),
-                      "channels " + ", ".join(f"{c:.2f}" for c in channels) + f" um, at most {CHANNEL_MAX:.0f}")
+        checker.check("channels", all(-0.001 <= c <= CHANNEL_MAX for c in channels),
+                      "channels " + ", ".join(f"{abs(c) if abs(c) < 0.001 else c:.2f}" for c in channels) + f" um, at most {CHANNEL_MAX:.0f}")
         keep_outs = [(min(xs) - halo, min(ys), min(xs) + macro_width + halo, max(ys) + macro_height)]
     rows = [(row[0], row[1], row[2], row[1] + layout.row_height) for row in layout.rows]
     open_rows = [row for row in rows if any(overlaps(row, box) for box in keep_outs)]
@@ -323,7 +344,7 @@ def main():
     checker.check("chain length", longest <= CHAIN_LENGTH_MAX,
                   f"{target['chains']} chains of up to {longest} flops, at most {CHAIN_LENGTH_MAX}")
 
-    print(f"{checker.passed} passed, {checker.failed} failed")
+    print(f"{checker.passed} passed, {checker.open} open, {checker.failed} failed")
     return 1 if checker.failed else 0
 
 

@@ -11,6 +11,15 @@ gds = "build/imb/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Ports beyond the lanes, and the lanes in shift mode, where they are held still but timed alike
+# scan ports take 10 ns of the 25 ns shift cycle on each side
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "imb_lane"
 lef = "build/imb_lane/imb_lane.lef"

@@ -11,6 +11,38 @@ gds = "build/imb_lane/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Port budgets, derived from the top's in 2.8 ns and out 2.5 ns and its wiring
+# lane inputs: the top's 2.8 ns and 0.4 ns through the west buffer strip
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# feeds the top's root clock gate, which sits about 1.2 ns ahead of the top's registers
+[[timing.port]]
+name = "cfg_req_valid"
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan shift at 40 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every other port meets a top register or comes from one
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/imb_lane.sdc"]
