@@ -5,8 +5,8 @@ The design plan was reviewed before design work began. Each review pass had only
 and the plan, worked concrete cases through them step by step, recomputed the budgets, and reported
 only faults that it could show with a failing case. The plan was corrected for every finding, R1 to
 R8. A second review of the corrected plan found four further cases, C1 to C4, and the plan and
-*Interface* carry their fixes. The last column gives the result of the covering test or run, which
-stays pending until that test passes.
+*Interface* carry their fixes. The last column gives the result of the covering test or run as it
+stands, and a miss where the test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ stays pending until that test passes.
      - The root gate stays open while ``mbist_start``, a level held until done, or the engine is
        busy, and while a request or response is pending.
      - mbist run, started after at least 1,000 idle cycles, on the RTL and the final netlist
-     - pending
+     - passes in the mbist run on the RTL; the final netlist is not built yet
    * - R2
      - After a frame the partitions and the top's datapath sleep. ``out_slot`` holds its last value
        through the gap although the slot must rotate in every cycle, and jumps back to the running
@@ -36,7 +36,7 @@ stays pending until that test passes.
        the ungated branch at both levels, with ``out_valid`` low while asleep.
      - idle run, whose output checker checks rotation and valid in every cycle of a gap of several
        thousand cycles with sleep and wake
-     - pending
+     - passes in the idle run on the RTL
    * - R3
      - The windows are full and the write pointer is at 137. A rotation error sets the ring pointer
        back but keeps the windows. The next 48 leaving reads fetch words that are not in the array,
@@ -46,7 +46,7 @@ stays pending until that test passes.
        sets the ring pointers back. Wake is not a restart.
      - slot_error run, a rotation error after the windows are full, compared with the reference
        model for the next 2 x ``WINDOW_LENGTH`` instants
-     - pending
+     - passes in the slot_error run on the RTL
    * - R4
      - After reset the leaving read for sample 1 targets a word never written. The SRAM model returns
        X, and the X checks on the register outputs fire in every run.
@@ -55,7 +55,8 @@ stays pending until that test passes.
        their value otherwise.
      - X checks in every run, with the workload run starting from reset without an MBIST run, on the
        RTL and the netlists
-     - pending
+     - passes in all ten runs on the RTL in the four-state simulator, with the checks bound
+       inside; netlists not run yet
    * - R5
      - ``A_CLK`` to ``A_DOUT`` takes 5.2 ns at the slow corner, leaving 0.28 ns. Any mux or long wire
        before the first register misses setup, and a separate BIST clock net would leave the BIST
@@ -66,7 +67,8 @@ stays pending until that test passes.
        hold delay cells per partition are budgeted.
      - placement timing run record, slow corner in func and mbist modes, with the SRAM read paths
        listed
-     - pending
+     - placed SRAM read paths +0.07 ns in func and mbist (run record *Retiming for 160 MHz*);
+       after the clock tree not run yet
    * - R6
      - All five taps land over the partition column, and north-south current crosses the partitions'
        TopMetal1. The top's own run sees each partition as one node and reads 2 to 3 mV, while a sheet
@@ -77,7 +79,7 @@ stays pending until that test passes.
        together holds the sum to 2.0% at 1.25 times power-virus power.
      - IR analysis of the combined grids, with its IR map before and after each grid change, beside
        the sign-off IR check at both levels
-     - pending
+     - miss: the combined IR analysis does not exist yet
    * - R7
      - Every slot carries a sample, so the only free output cycles come 800 cycles later. A burst of
        five packets drops the fifth. A packet read as a plain valid word would also be written as a
@@ -87,7 +89,7 @@ stays pending until that test passes.
        lane, and drops are counted.
      - packets run, five packets in a row on a streaming lane giving four responses, one counted
        drop and no lost sample
-     - pending
+     - passes in the packets run on the RTL
    * - R8
      - With a 64-point table and T = 16, the gain steps from 0.14 to 1.0 in one instant.
      - medium
@@ -95,7 +97,7 @@ stays pending until that test passes.
        table.
      - workload run at the reset taper and taper16 run with a 16-point table, both compared sample by
        sample with the reference model
-     - pending
+     - passes in the workload and taper16 runs on the RTL
    * - C1
      - After clock-gated sleep the first samples can delete another channel's magnitude from the
        sorted window, because the one leaving estimator is frozen at another slot phase and its
@@ -105,14 +107,14 @@ stays pending until that test passes.
      - Each channel's leaving magnitude is held in its own register until that channel's next sample
        uses it.
      - idle run, with sleep entered after and left at every slot
-     - pending
+     - passes in the idle run on the RTL
    * - C2
      - A response placed in a blanked instant passes the lane multipliers and leaves as zero, and in a
        tapered instant its address and data are scaled.
      - high
      - Words with type high bypass the gain with the same latency.
      - packets run, with responses in blanked and tapered instants
-     - pending
+     - passes in the packets run on the RTL
    * - C3
      - A rotation error arrives while the partition sleeps. The restart never happens, because no
        valid word opens the root gate, so the windows, pointers and output phase keep their old state.
@@ -120,7 +122,7 @@ stays pending until that test passes.
      - A pending restart opens the root gate, and the always-clocked input stage holds it until the
        gated logic has taken it.
      - idle run, with a rotation error during sleep
-     - pending
+     - passes in the idle run on the RTL
    * - C4
      - Neither MBIST, which drives the BIST ports, nor scan, which disables the SRAMs, observes the
        SRAMs' functional input pins (address, data, enables) or their hold delay cells. A stuck
@@ -130,7 +132,7 @@ stays pending until that test passes.
        Not built yet. The rule is in *Interface*, section Scan and test, and the case in the
        *Verification plan*.
      - observation case of the scan shift simulation, once scan is inserted
-     - pending
+     - not built yet
 
 The review also added the idle power budget, the X checks on every port and register output, the
 power-virus workload and the clock balance between the top's registers and the partitions'. It

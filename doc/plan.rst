@@ -30,8 +30,10 @@ travel as in-band packets on the lanes, and a memory BIST engine in each partiti
 SRAMs on request.
 
 The window length ``WINDOW_LENGTH`` is a constant of the package ``imb_pkg``: planned 48, accepted
-16 to 56, and even. At 16 the cell count drops by about 40% (estimate) and the throughput is
-unchanged.
+16 to 56, and even. The first synthesis set it to 56, the value that brings the block nearest its
+planned 117,000 cells: the window costs about 288 cells for each entry of its four arrays, and at 56
+the block has 103,070 cells (run record *First synthesis*). At 16 the cell count drops by about 40%
+(estimate) and the throughput is unchanged.
 
 Three events restart a partition: a reset, the end of an MBIST run and a slot-rotation error. A
 restart empties the windows and fill counts, sets the ring pointers back, and makes the replay treat
@@ -163,7 +165,7 @@ Cycle of the instant   Access
 
 Word map. A sample leaves 800 cycles, or 200 instants, after it arrived. Its channel writes at most
 one sample per instant, so at most 199 newer samples stand behind it when it is read, and the leaving
-sample, 48 samples back, lies within the same span. The sample ring therefore needs 200 words. The
+sample, ``WINDOW_LENGTH`` (56) samples back, lies within the same span. The sample ring therefore needs 200 words. The
 valid ring keeps one bit per instant. Its bits are collected 32 at a time before they are written and
 read 32 at a time before the first is needed, so it must span 200 + 32 instants, which 8 words (256
 instants) cover. Words 0 to 247 hold the sample ring and words 248 to 255 the valid ring.
@@ -257,24 +259,21 @@ Test
 Scan. Both levels have full scan, with the scan ports in the RTL from the start. Each partition has 4
 chains and the top 4, 20 in all. Chain i of ``u_laneL`` runs from ``scan_in[4L+i]`` to
 ``scan_out[4L+i]``, and the top's chains use bits 16 to 19. The chains are stitched by placement, and
-none ends on a stage of the reset synchronizer. The flop counts below are estimates, set from the
-first synthesis:
+none ends on a stage of the reset synchronizer. The flop counts are those of the synthesis at
+``WINDOW_LENGTH`` 56, after the retiming for 160 MHz:
 
 =================================================  ================
 Group                                              Flops
 =================================================  ================
-sorted arrays, 4 x 48 x 14                         2,688
-delay line (read registers, valid ring, pointers)  about 470
-detection pipeline and per-channel state           about 350
-packet unit (scales, counters, response queue)     about 290
-input, output and MBIST, SRAM observation          about 100
-**partition**                                      **about 3,900**
-**top** (taper table 1,024, lane paths, dilation)  **about 2,300**
+sorted arrays, 4 x 56 x 14                         3,136
+**partition**                                      **5,193**
+**top** (taper table 1,024, lane paths, dilation)  **2,441**
 =================================================  ================
 
-A partition's chains hold about 975 flops each and the top's about 575. The longest chain sets the
-load time, 975 x 25 ns = about 24.4 us at 40 MHz, within the target of about 1,000 flops and 25 us a
-chain.
+A partition's chains hold up to 1,299 flops each and the top's up to 611. The longest chain sets the
+load time, 1,299 x 25 ns = about 32.5 us at 40 MHz, over the target of about 1,000 flops and 25 us a
+chain. With the chain count fixed at 20 by the ports, this stays an open item: the window length
+that the cell target asks for outgrows the chain target.
 
 The SRAMs are disabled in test mode, so shifting flops cause no accesses. Their functional input pins
 (address, data and enables, after the hold delay cells) are observed by exclusive-OR trees at the

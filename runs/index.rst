@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5%
+derates and 190 ps of setup uncertainty, in func mode unless the row says otherwise. Before a clock
+tree the clocks are ideal and hold is not judged, so the hold column reads "not run". Areas are
+standard cells and macros placed in the level, the top's including its four partitions. A figure at
+the top rests on the partition's placed timing view and is an estimate.
+
+===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
+Run                  Commit   Level     Stage        WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
+===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
+synthesis-first      00290e3  imb_lane  synthesis    -0.62     -204.8     not run   --        --     358,948
+synthesis-first      00290e3  imb       synthesis    -0.80     -117.1     not run   --        --     256,652
+placement-first      00290e3  imb_lane  placement    -0.45     -8.73      not run   not run   --     not recorded
+placement-first      00290e3  imb       placement    +0.19     0.00       not run   not run   --     not recorded
+retiming             928b20e  imb       synthesis    +0.24     0.00       not run   --        --     250,308
+retiming             a36936f  imb_lane  placement    +0.07     0.00       not run   not run   --     714,619
+placement-ci         8382973  imb_lane  placement    +0.07     0.00       not run   not run   --     714,619
+placement-ci         8382973  imb       placement    +0.15     0.00       not run   not run   --     4,784,734
+===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
+
+The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The records:
+
+.. toctree::
+
+   synthesis-first
+   placement-first
+   retiming
