@@ -68,7 +68,9 @@
       "+test=slot_error",
       "+test=guards",
       "+test=taper16",
-      "+test=corners"
+      "+test=corners",
+      "+test=detector",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

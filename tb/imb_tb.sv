@@ -855,7 +855,8 @@ module imb_tb;
       "mbist": begin
         run_mbist();
       end
-      "virus", "idle", "resets", "packets", "slot_error", "guards", "taper16", "corners": begin
+      "virus", "idle", "resets", "packets", "slot_error", "guards", "taper16", "corners",
+      "detector", "counters": begin
         play_case(test_name);
       end
       default: begin

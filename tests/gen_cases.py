@@ -2,16 +2,19 @@
 """Testbench case writer."""
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
 import re
 import subprocess
 import sys
+from collections import deque
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import detector as arithmetic  # noqa: E402
 import imb_model as model  # noqa: E402
 
 LANES = 4
@@ -116,6 +119,10 @@ class Radar:
         return to_word(value.real, value.imag)
 
 
+# Paced packets wait while this many responses are owed on their lane
+QUEUE_PACED = 3
+
+
 class Case:
 
     def __init__(self, name):
@@ -124,6 +131,7 @@ class Case:
         self.slot = [0] * LANES
         self.generator = Generator()
         self.check_edges = None
+        self.follower = None
 
     def edge(self, words=(None,) * LANES, rst_n=1, slots=(None,) * LANES):
         """One edge. A word is None (idle), ('s', data), ('p', data) or ('g',)."""
@@ -151,6 +159,8 @@ class Case:
             tokens.append(token)
             records.append(record)
         self.rows.append((rst_n, tokens, records))
+        if self.follower is not None:
+            self.follower.step(rst_n, records)
 
     def reset(self, length=8):
         for _ in range(length):
@@ -191,6 +201,23 @@ class Case:
                     if step == lane % spacing and queues[lane]:
                         words[lane] = ("p", queues[lane].pop(0))
                 self.edge(words)
+
+    def paced_packets(self, per_lane):
+        """Send each lane's packets in order, each when fewer responses are owed than QUEUE_PACED.
+
+        A model follows the case from here on. While the output is busy with samples it holds the
+        responses back, and a packet sent at a fixed pace could then meet a full queue."""
+        if self.follower is None:
+            self.follower = model.Model(window_length=WINDOW_LENGTH)
+            for rst_n, _, records in self.rows:
+                self.follower.step(rst_n, records)
+        queues = [list(words) for words in per_lane]
+        while any(queues):
+            words = [None] * LANES
+            for lane in range(LANES):
+                if queues[lane] and self.follower.lanes[lane].stage.outstanding() < QUEUE_PACED:
+                    words[lane] = ("p", queues[lane].pop(0))
+            self.edge(words)
 
     def write(self, directory):
         simulation = model.Model(window_length=WINDOW_LENGTH)
@@ -614,9 +641,270 @@ def corners():
     return case
 
 
+# Detector run, where the gain of each instant shows channel flags one by one
+
+DETECTOR_SEED = 131
+DETECTOR_SAMPLES = 90
+WALK_SAMPLES = 16
+DETECTOR_GROUP = 4
+FLAG_COST = 0.25
+SCALE_INSENSITIVE = 0xFF
+
+
+def magnitude_word(rng, value):
+    """A sample with random I and Q whose magnitude is value, never 0 in both halves."""
+    for _ in range(64):
+        smaller = rng.randrange(0, 4 * value + 4)
+        larger = 4 * value - (smaller >> 2) - (smaller >> 3) + rng.randrange(4)
+        if smaller <= larger <= 32768 and larger > 0:
+            break
+    else:
+        smaller, larger = 0, 4 * value + 1
+    if rng.random() < 0.5:
+        smaller, larger = larger, smaller
+    i = -larger if rng.random() < 0.5 else larger
+    q = -smaller if rng.random() < 0.5 else smaller
+    return (i & 0xFFFF) << 16 | (q & 0xFFFF)
+
+
+class Pattern:
+    """Magnitudes of one detector phase, with a state for each of the 16 channels."""
+
+    def __init__(self, kind, rng):
+        self.kind = kind
+        self.rng = rng
+        self.states = {}
+
+    def next(self, channel):
+        rng = self.rng
+        state = self.states.get(channel)
+        if state is None:
+            state = {"count": 0, "center": rng.randrange(64, 9000),
+                     "base": rng.choice((96, 112, 128, 160, 200)),
+                     "edge": rng.choice((256, 512, 1024, 2048, 4096, 8192))}
+            self.states[channel] = state
+        state["count"] += 1
+        count = state["count"]
+        kind = self.kind
+        if kind in ("full", "small"):
+            limit = 32768 if kind == "full" else 61
+            data = to_word(rng.randrange(-limit, limit), rng.randrange(-limit, limit))
+            return data if data else 1
+        if kind == "log":
+            return magnitude_word(rng, int(math.exp(rng.uniform(0, math.log(11000)))))
+        if kind == "high":
+            if count % 8 == 0:
+                return to_word(-32768, rng.randrange(-32768, 32768))
+            return magnitude_word(rng, rng.randrange(7000, 11265))
+        if kind == "rise":
+            return magnitude_word(rng, state["base"] + count // 4 + rng.randrange(4))
+        if kind == "fall":
+            return magnitude_word(rng, state["base"] + 60 - count // 4 + rng.randrange(4))
+        if kind == "rise_edge":
+            return magnitude_word(rng, state["edge"] - 70 + count + rng.randrange(6))
+        if kind == "fall_edge":
+            return magnitude_word(rng, state["edge"] + 70 - count + rng.randrange(6))
+        if kind == "alternate":
+            low = state["center"]
+            value = low if rng.random() < 0.5 else 2 * low
+            return magnitude_word(rng, value + rng.randrange(8))
+        if kind == "steps":
+            if count % 24 == 0:
+                state["center"] = rng.randrange(64, 9000)
+            return magnitude_word(rng, state["center"] + rng.randrange(12))
+        if kind == "wander":
+            # Step by a 250th of the value up to 16 times it, so that every scale meets values
+            # close to its threshold.
+            level = state.get("level", 2000.0)
+            step = math.exp(rng.uniform(math.log(0.004), math.log(2.8)))
+            level *= math.exp(step if rng.random() < 0.5 else -step)
+            if not 16 <= level <= 11000:
+                level = math.exp(rng.uniform(math.log(64), math.log(4000)))
+            state["level"] = level
+            return magnitude_word(rng, int(level))
+        if kind == "equal":
+            step = rng.choice((-1, 1, 2)) if rng.random() < 0.2 else 0
+            return magnitude_word(rng, state["center"] + step)
+        raise ValueError(kind)
+
+
+def sensitive_scale(channel, samples, compare):
+    """The scale whose threshold lies within one step of the channel's values most often.
+
+    Each raised flag counts against a scale, since it takes an instant of its own."""
+    trial = copy.deepcopy(channel)
+    trace = []
+    for data in samples:
+        value = arithmetic.magnitude(data)
+        median, difference, armed = trial.take(value)
+        if armed:
+            trace.append((value if compare == "mag" else difference, median))
+    best = None
+    for scale in range(1, 256):
+        hits = 0
+        raised = 0
+        for value, median in trace:
+            threshold = median * scale >> 4
+            hits += abs(value - threshold) <= 1
+            raised += value > threshold
+        key = (hits - FLAG_COST * raised, -abs(scale - 16))
+        if best is None or key > best[0]:
+            best = (key, scale)
+    return best[1]
+
+
+def flag_of(channel, data, scales):
+    value = arithmetic.magnitude(data)
+    median, difference, armed = channel.take(value)
+    return armed and (value > median * scales[0] >> 4 or difference > median * scales[1] >> 4)
+
+
+def detector_instants(case, queues):
+    """Send the queued samples of all 16 channels so that every flag is seen.
+
+    A sample that raises its flag goes alone in its instant, whose gain then shows it. The
+    samples that raise none go together in the other instants, which a wrong flag would blank.
+    A channel whose next sample raises its flag waits, while the others go on."""
+    while any(queues):
+        quiet = [channel for channel, queue in enumerate(queues) if queue and not queue[0][1]]
+        raising = [channel for channel, queue in enumerate(queues) if queue and queue[0][1]]
+        rows = [[None] * LANES for _ in range(CHANNELS)]
+        if len(quiet) >= DETECTOR_GROUP or not raising:
+            taken = quiet
+        else:
+            taken = raising[:1]
+        for channel in taken:
+            rows[channel % CHANNELS][channel // CHANNELS] = ("s", queues[channel].popleft()[0])
+        for row in rows:
+            case.edge(row)
+
+
+def detector():
+    case = Case("detector")
+    rng = random.Random(DETECTOR_SEED)
+    case.reset()
+    case.idle(4)
+    case.packets([[write(model.TOP_VOTE, 1, 1), write(model.TOP_PRE_GUARD, 0, 1),
+                   write(model.TOP_POST_GUARD, 0, 1), write(model.TOP_TAPER_LENGTH, 0, 1)],
+                  [], [], []])
+    case.idle(16)
+
+    # Fill all windows at once, since no flag is raised before a window is full
+    channels = [arithmetic.Channel(WINDOW_LENGTH) for _ in range(LANES * CHANNELS)]
+    case.align()
+    for _ in range(WINDOW_LENGTH):
+        for slot in range(CHANNELS):
+            row = []
+            for lane in range(LANES):
+                data = to_word(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                channels[CHANNELS * lane + slot].take(arithmetic.magnitude(data))
+                row.append(("s", data))
+            case.edge(row)
+
+    # Patterns of magnitudes, each with the scales that put the values at the thresholds
+    phases = [(kind, compare, DETECTOR_SAMPLES) for kind, compare in
+              (("full", "mag"), ("small", "mag"), ("rise", "mag"), ("fall", "mag"),
+               ("rise_edge", "mag"), ("fall_edge", "mag"), ("alternate", "diff"), ("log", "mag"),
+               ("steps", "mag"), ("high", "mag"), ("equal", "mag"))]
+
+    # Walk each scale through the powers of two, the difference scale high while the magnitude
+    # scale is low and the other way round, on values that wander by small and large steps
+    phases += [("wander", step, WALK_SAMPLES) for step in range(8)]
+    for kind, compare, count in phases:
+        pattern = Pattern(kind, rng)
+        queues = []
+        scales = []
+        for channel in range(LANES * CHANNELS):
+            samples = [pattern.next(channel) for _ in range(count)]
+            if compare == "mag":
+                pair = (sensitive_scale(channels[channel], samples, "mag"), SCALE_INSENSITIVE)
+            elif compare == "diff":
+                pair = (SCALE_INSENSITIVE, sensitive_scale(channels[channel], samples, "diff"))
+            else:
+                exponent = (channel + compare) % 8
+                pair = (1 << exponent, 1 << 7 - exponent)
+            scales.append(pair)
+            queues.append(deque((data, flag_of(channels[channel], data, pair))
+                                for data in samples))
+        writes = []
+        for lane in range(LANES):
+            words = []
+            for slot in range(CHANNELS):
+                mag, diff = scales[CHANNELS * lane + slot]
+                words += [write(model.LANE_MAG_SCALE + slot, mag),
+                          write(model.LANE_DIFF_SCALE + slot, diff)]
+            writes.append(words)
+        case.paced_packets(writes)
+        case.idle(8)
+        case.align()
+        detector_instants(case, queues)
+    case.idle(LATENCY + 16)
+    return case
+
+
+# Counters run, with over 512 rotation errors and dropped packets on every lane
+
+ROTATION_ERRORS = 530
+ERROR_SPACING = 10
+BURST_PACKETS = 530
+
+
+def counters():
+    case = Case("counters")
+    radar = Radar(113)
+    radar.burst(120, 4)
+    radar.burst(420, 3)
+    case.reset()
+    case.idle(20)
+
+    # Skip one to three slots every 10 edges, in idle words, samples and packets alike. A packet
+    # that breaks the rotation is discarded, so its write of a scale must not show.
+    breaking = (None, ("s", to_word(9000, -9000)), ("p", write(model.LANE_MAG_SCALE, 0x00)))
+    for index in range(ROTATION_ERRORS):
+        skip = 1 + index % 3
+        slots = tuple((case.slot[lane] + skip) & 3 for lane in range(LANES))
+        case.edge([breaking[index % 3]] * LANES, slots=slots)
+        case.idle(ERROR_SPACING - 1)
+        if index == 300:
+            case.packets([[read(model.LANE_SLOT_ERRORS)]] * LANES)
+            case.idle(ERROR_SPACING)
+    case.idle(20)
+    case.packets([[read(model.LANE_SLOT_ERRORS), read(model.LANE_MAG_SCALE)]] * LANES)
+    case.idle(20)
+
+    # Five packets in a row on every streaming lane, then a burst of 530 with four answered. The
+    # dropped packets would clear the counters or change a scale if they were taken.
+    dropped = (write(model.LANE_PACKET_DROPS, 0), write(model.LANE_SLOT_ERRORS, 0),
+               write(model.LANE_MAG_SCALE + 2, 0x01), read(model.LANE_STATUS))
+    stream_packets = {}
+    for lane in range(LANES):
+        for index in range(5):
+            position = 4 * 60 + 5 * lane + index
+            key = (position // 4, lane, position % 4)
+            if index < 4:
+                stream_packets[key] = read(model.LANE_MAG_SCALE + index)
+            else:
+                stream_packets[key] = write(model.LANE_DIFF_SCALE + 1, 0x22)
+        for index in range(BURST_PACKETS):
+            position = 4 * 300 + index
+            key = (position // 4, lane, position % 4)
+            if index < 4:
+                stream_packets[key] = read(model.LANE_PACKET_DROPS)
+            else:
+                stream_packets[key] = dropped[index % 4]
+    case.align()
+    case.stream(radar, 0, 640, stream_packets)
+    case.idle(LATENCY + 40)
+    case.packets([[read(model.LANE_PACKET_DROPS), read(model.LANE_SLOT_ERRORS),
+                   read(model.LANE_MAG_SCALE + 2), read(model.LANE_DIFF_SCALE + 1),
+                   write(model.LANE_PACKET_DROPS, 0), read(model.LANE_PACKET_DROPS)]] * LANES)
+    case.idle(LATENCY + 40)
+    return case
+
+
 RUNS = {"workload": workload, "virus": virus, "idle": idle, "resets": resets, "mbist": mbist,
         "packets": packets, "slot_error": slot_error, "guards": guards, "taper16": taper16,
-        "corners": corners}
+        "corners": corners, "detector": detector, "counters": counters}
 
 
 def main():
