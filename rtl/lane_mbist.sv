@@ -27,8 +27,10 @@ module lane_mbist
   typedef enum logic [2:0] {
     IDLE,
     SETTLE,
+    TAKE,
     RUN,
     DRAIN,
+    RELEASE,
     DONE
   } state_t;
 
@@ -101,8 +103,20 @@ module lane_mbist
         end
         SETTLE: begin
           if (address == SETTLE_CYCLES - 8'd1) begin
-            state <= RUN;
+            state <= TAKE;
             owns_memory <= 1'b1;
+            address <= 8'd0;
+          end else begin
+            address <= address + 8'd1;
+          end
+        end
+
+        // Leave the SRAMs an idle edge on each side of the BIST select change, since the
+        // macro allows no access in the cycle before or after A_BIST_EN changes. The select
+        // rises on the second edge here, after the delay line's last request has been served.
+        TAKE: begin
+          if (address == 8'd1) begin
+            state <= RUN;
             address <= 8'd0;
           end else begin
             address <= address + 8'd1;
@@ -124,9 +138,19 @@ module lane_mbist
         end
         DRAIN: begin
           if (check_valid == 4'd0) begin
+            state <= RELEASE;
+            owns_memory <= 1'b0;
+            address <= 8'd0;
+          end
+        end
+
+        RELEASE: begin
+          if (address == 8'd1) begin
             state <= DONE;
             busy <= 1'b0;
-            owns_memory <= 1'b0;
+            address <= 8'd0;
+          end else begin
+            address <= address + 8'd1;
           end
         end
         default: begin
@@ -148,7 +172,7 @@ module lane_mbist
       bist_address <= 8'd0;
       bist_write_data <= 32'd0;
     end else begin
-      bist_select <= owns_memory;
+      bist_select <= owns_memory && !(state == TAKE && address == 8'd0);
       bist_read <= (state == RUN) && op_read;
       bist_write <= (state == RUN) && op_write;
       bist_address <= address;
@@ -190,8 +214,8 @@ module lane_mbist
       mbist_done <= 1'b0;
       finish <= 1'b0;
     end else begin
-      mbist_done <= (state == DONE && mbist_start) || (state == DRAIN && check_valid == 4'd0);
-      finish <= (state == DRAIN) && (check_valid == 4'd0);
+      mbist_done <= (state == DONE && mbist_start) || (state == RELEASE && address == 8'd1);
+      finish <= (state == RELEASE) && (address == 8'd1);
     end
   end
 

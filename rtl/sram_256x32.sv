@@ -20,12 +20,24 @@ module sram_256x32 (
   logic gated_clk;
   logic read_clk;
   logic read_pending;
+  logic select_hold;
   logic [31:0] macro_data;
+
+  // Give the macro one idle edge after each BIST select change, since it allows no access in
+  // the cycle after A_BIST_EN changes and a gated clock would otherwise skip that cycle. The
+  // hold resets to 1, because a reset can clear the select between edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_hold <= 1'b1;
+    end else begin
+      select_hold <= bist_select;
+    end
+  end
 
   // clock the macro and its output register only around accesses
   clock_gate u_gate (
     .clk(clk),
-    .enable(read | write | read_pending | bist_select),
+    .enable(read | write | read_pending | bist_select | select_hold),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
