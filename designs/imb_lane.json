@@ -66,7 +66,7 @@
       "+test=taper16",
       "+test=corners",
       "+test=detector",
-      "+test=counters"
+      "+test=counters +sram_fault=9"
     ],
     "timescale": "1ns/1ps"
   },

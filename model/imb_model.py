@@ -450,8 +450,9 @@ class Lane:
 
 class Model:
 
-    def __init__(self, window_length=WINDOW_LENGTH):
+    def __init__(self, window_length=WINDOW_LENGTH, sram_fault=None):
         self.window_length = window_length
+        self.sram_fault = sram_fault
         self.edge = 0
         self.known = False
         self.in_reset = False
@@ -489,6 +490,7 @@ class Model:
         self.running = TimedBit(0)
         self.done = TimedBit(0)
         self.passed = TimedBit(0)
+        self.failed = TimedBit(0)
 
     # one clock edge
     def step(self, rst_n, words):
@@ -765,7 +767,11 @@ class Model:
         if address == TOP_MBIST_FAIL:
             if write:
                 return True, 0, 0xFFFF
-            return False, 0, 0xFFFF
+            if self.sram_fault is None:
+                return False, 0, 0xFFFF
+            bit = 1 << self.sram_fault
+            failed, failed_known = self.failed.value(read_edge)
+            return False, bit if failed else 0, 0xFFFF if failed_known else 0xFFFF & ~bit
         return True, 0, 0xFFFF
 
     def set_global(self, write_edge, address, value):
@@ -804,14 +810,19 @@ class Model:
         end_min = write_edge + MBIST_RUN_MIN
         end_max = write_edge + MBIST_RUN_MAX
         self.mbist_end = end_max
-        for bit in (self.running, self.done, self.passed):
+        for bit in (self.running, self.done, self.passed, self.failed):
             bit.settle(edge)
         self.running.change(write_edge, write_edge + MBIST_START_SPREAD, 1)
         self.running.change(end_min, end_max, 0)
         self.done.change(write_edge, write_edge + MBIST_START_SPREAD, 0)
         self.done.change(end_min, end_max, 1)
+        # a faulty SRAM ends the run without pass and with its fail bit set
+        faulty = self.sram_fault is not None
         self.passed.change(write_edge, write_edge, None)
-        self.passed.change(end_min, end_max, 1)
+        self.passed.change(end_min, end_max, 0 if faulty else 1)
+        if faulty:
+            self.failed.change(write_edge, write_edge, None)
+            self.failed.change(end_min, end_max, 1)
         for lane in self.lanes:
             lane.mbist_start(edge, write_edge, end_min, end_max)
 

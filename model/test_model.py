@@ -13,7 +13,7 @@ from detector import (Channel, GAIN_ONE, WINDOW_LENGTH, magnitude, multiply,  # 
                       raised_cosine)
 from imb_model import (CARE_ALL, CARE_SLOT, CARE_VALID, FULL, LANE_MAG_SCALE,  # noqa: E402
                        LANE_PACKET_DROPS, LANE_SAMPLE_DROPS, LANE_SLOT_ERRORS, LANE_STATUS,
-                       MBIST_RUN_MAX, MBIST_RUN_MIN, Model, TOP_MBIST_CONTROL,
+                       MBIST_RUN_MAX, MBIST_RUN_MIN, Model, TOP_MBIST_CONTROL, TOP_MBIST_FAIL,
                        TOP_MBIST_STATUS, TOP_PRE_GUARD, TOP_TAPER_LENGTH, TOP_TAPER_TABLE,
                        TOP_VOTE, compare, figures, idle, packet, read_expected, response_data,
                        run, sample, write_vectors)
@@ -519,6 +519,23 @@ def test_mbist():
     assert lane_status.data & 0x1F == 0 and lane_status.mask == FULL
 
 
+def test_mbist_fault():
+    records = reset_records()
+    quiet(records, 3200)
+    start = 100
+    put(records, start, 0, packet(start, 1, 1, TOP_MBIST_CONTROL, 1))
+    put(records, start + 1000, 0, packet(start + 1000, 0, 1, TOP_MBIST_FAIL))
+    put(records, start + 3000, 0, packet(start + 3000, 0, 1, TOP_MBIST_STATUS))
+    put(records, start + 3001, 0, packet(start + 3001, 0, 1, TOP_MBIST_FAIL))
+    outputs = run(records, Model(sram_fault=9))
+    running = response_at(outputs, start + 1009, 0)
+    assert running.data & 0xFFFF == 0 and running.mask == 0xFFFF0000 | 0xFDFF
+    status = response_at(outputs, start + 3009, 0)
+    assert status.data == response_data(0, 1, TOP_MBIST_STATUS, 1) and status.mask == FULL
+    failed = response_at(outputs, start + 3010, 0)
+    assert failed.data == response_data(0, 1, TOP_MBIST_FAIL, 0x200) and failed.mask == FULL
+
+
 def test_timed_values():
     counter = TimedCounter()
     counter.event(8, 11)
@@ -603,6 +620,7 @@ TESTS = [
     test_responses_across_rotation_error,
     test_reset_in_traffic,
     test_mbist,
+    test_mbist_fault,
     test_random_stress,
     test_timed_values,
     test_vector_files,

@@ -8,8 +8,10 @@ synth = "build/imb/synth.v"
 def = "build/imb/final.def"
 gds = "build/imb/final.gds"
 
+# The SRAM's own simulation model adds a fault for the memory test and follows its March C- runs
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # Ports beyond the lanes, and the lanes in shift mode, where they are held still but timed alike
 # scan ports take 10 ns of the 25 ns shift cycle on each side

@@ -8,8 +8,10 @@ synth = "build/imb_lane/synth.v"
 def = "build/imb_lane/final.def"
 gds = "build/imb_lane/final.gds"
 
+# The SRAM's own simulation model adds a fault for the memory test and follows its March C- runs
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # Port budgets, derived from the top's in 2.8 ns and out 2.5 ns and its wiring
 # lane inputs: the top's 2.8 ns and 0.4 ns through the west buffer strip

@@ -153,6 +153,7 @@ module imb_tb;
   real         period_ns;
   real         drive_delay;
   longint      edge_number;
+  logic        reset_applied;
   int          errors;
   int          test_checks;
   longint      compared;
@@ -178,6 +179,7 @@ module imb_tb;
   initial begin
     test_name = "";
     edge_number = 0;
+    reset_applied = 1'b0;
     errors = 0;
     test_checks = 0;
     compared = 0;
@@ -587,7 +589,8 @@ module imb_tb;
     end
   end
 
-  // Time each channel's first sample through the design and count the output samples
+  // Time each channel's first sample through the design and count the output samples. Words
+  // before the first reset come from the start state and are left out.
   longint first_in [LANES*CHANNELS];
   longint first_out [LANES*CHANNELS];
   longint samples_at_edge [$];
@@ -603,7 +606,7 @@ module imb_tb;
   end
 
   always @(negedge clk) begin
-    if (figures_on) begin
+    if (figures_on && reset_applied) begin
       int count;
       count = 0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -626,12 +629,6 @@ module imb_tb;
   end
 
   // Hold scan_out at 0 in functional use once reset has been applied
-  logic reset_applied;
-
-  initial begin
-    reset_applied = 1'b0;
-  end
-
   always @(negedge clk) begin
     if (rst_n === 1'b0) begin
       reset_applied = 1'b1;

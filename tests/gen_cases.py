@@ -3,6 +3,7 @@
 import argparse
 import cmath
 import copy
+import json
 import math
 import os
 import random
@@ -132,6 +133,7 @@ class Case:
         self.generator = Generator()
         self.check_edges = None
         self.follower = None
+        self.sram_fault = None
 
     def edge(self, words=(None,) * LANES, rst_n=1, slots=(None,) * LANES):
         """One edge. A word is None (idle), ('s', data), ('p', data) or ('g',)."""
@@ -208,7 +210,7 @@ class Case:
         A model follows the case from here on. While the output is busy with samples it holds the
         responses back, and a packet sent at a fixed pace could then meet a full queue."""
         if self.follower is None:
-            self.follower = model.Model(window_length=WINDOW_LENGTH)
+            self.follower = model.Model(window_length=WINDOW_LENGTH, sram_fault=self.sram_fault)
             for rst_n, _, records in self.rows:
                 self.follower.step(rst_n, records)
         queues = [list(words) for words in per_lane]
@@ -220,7 +222,7 @@ class Case:
             self.edge(words)
 
     def write(self, directory):
-        simulation = model.Model(window_length=WINDOW_LENGTH)
+        simulation = model.Model(window_length=WINDOW_LENGTH, sram_fault=self.sram_fault)
         outputs = [simulation.step(rst_n, records) for rst_n, _, records in self.rows]
         for edge, text in simulation.warnings:
             print("gen_cases: %s: model warning at case edge %d: %s" % (self.name, edge, text))
@@ -288,6 +290,69 @@ def write_runs(path, lines, description):
             count = 1
         if previous is not None:
             handle.write("%d %s\n" % (count, previous))
+
+
+def run_plusarg(run, name):
+    """The number that +name= gives the run in the bench of both designs, which must agree."""
+    values = set()
+    for design in ("imb", "imb_lane"):
+        with open(os.path.join(ROOT, "designs", design + ".json")) as handle:
+            plusargs = json.load(handle)["bench"]["plusargs"]
+        for entry in plusargs:
+            fields = dict(item.lstrip("+").split("=", 1) for item in entry.split())
+            if fields.get("test") == run:
+                values.add(fields.get(name))
+    if len(values) != 1 or None in values:
+        sys.exit("gen_cases: run %s needs the same +%s= in both designs, found %s"
+                 % (run, name, sorted(str(value) for value in values)))
+    return int(values.pop())
+
+
+# Flags seen one by one: with VOTE 1, no guards and no taper the gain of an instant is 0 when one
+# of its flags is raised and 1.0 otherwise
+def flag_settings():
+    return [write(model.TOP_VOTE, 1, 1), write(model.TOP_PRE_GUARD, 0, 1),
+            write(model.TOP_POST_GUARD, 0, 1), write(model.TOP_TAPER_LENGTH, 0, 1)]
+
+
+# Restart probe. Windows full of large magnitudes meet a restart and then small ones. An emptied
+# window holds only the small ones once WINDOW_LENGTH samples have passed, so a sample of medium
+# magnitude raises its flag and so does the fall after it. A window that kept the large ones would
+# raise neither, since small leaving magnitudes never remove them.
+PROBE_LARGE = (9000, 11000)
+PROBE_SMALL = 100
+PROBE_MEDIUM = 2000
+RESETS_SEED = 149
+MBIST_SEED = 139
+SLOT_ERROR_SEED = 137
+
+
+def large_instants(case, rng, count):
+    """Instants of large magnitudes on all 16 channels, from lane 0's slot 0."""
+    case.align()
+    for _ in range(count):
+        for _ in range(CHANNELS):
+            case.edge([("s", magnitude_word(rng, rng.randrange(*PROBE_LARGE)))
+                       for _ in range(LANES)])
+
+
+def restart_probe(case, rng):
+    """Small magnitudes until the windows are full, then one medium sample on each channel in
+    turn, in an instant of its own with two quiet instants after it."""
+    case.align()
+    for _ in range(WINDOW_LENGTH + 2):
+        for _ in range(CHANNELS):
+            case.edge([("s", magnitude_word(rng, PROBE_SMALL)) for _ in range(LANES)])
+    for channel in range(LANES * CHANNELS):
+        for instant in range(3):
+            for slot in range(CHANNELS):
+                row = []
+                for lane in range(LANES):
+                    value = PROBE_SMALL
+                    if instant == 0 and CHANNELS * lane + slot == channel:
+                        value = PROBE_MEDIUM
+                    row.append(("s", magnitude_word(rng, value)))
+                case.edge(row)
 
 
 # Runs
@@ -420,6 +485,14 @@ def resets():
                ("p", read(model.LANE_MAG_SCALE + 3)), ("s", radar.sample(12, 800))],
               slots=(3,) * LANES)
     case.stream(radar, 801, 60)
+
+    # Reset with the windows full of large magnitudes, then the probe with flags seen one by one
+    rng = random.Random(RESETS_SEED)
+    large_instants(case, rng, WINDOW_LENGTH + 4)
+    case.reset(4)
+    case.idle(4)
+    case.packets([flag_settings(), [], [], []])
+    restart_probe(case, rng)
     case.idle(LATENCY + 40)
     return case
 
@@ -428,9 +501,13 @@ def mbist():
     case = Case("mbist")
     radar = Radar(41, level=9000.0)
     radar.burst(150, 4, amplitude=30000.0)
+    rng = random.Random(MBIST_SEED)
     case.reset()
     case.idle(4)
+    case.packets([flag_settings(), [], [], []])
+    case.idle(16)
     case.stream(radar, 0, 300)
+    large_instants(case, rng, WINDOW_LENGTH + 4)
 
     # Start in traffic; the samples that follow are dropped and the output carries none
     case.align()
@@ -450,11 +527,8 @@ def mbist():
                                                  read(model.LANE_STATUS)]] * 3)
     case.idle(40)
 
-    # Restart: low-level data whose bursts only empty windows can flag
-    quiet = Radar(43, level=1500.0, noise=150.0)
-    quiet.burst(55, 4, amplitude=9000.0)
-    quiet.burst(120, 4, amplitude=9000.0)
-    case.stream(quiet, 0, 200)
+    # Restart: only emptied windows flag the probe
+    restart_probe(case, rng)
     case.idle(LATENCY + 40)
     return case
 
@@ -538,14 +612,20 @@ def slot_error():
     quiet.burst(75, 2, amplitude=8000.0)
     quiet.burst(150, 3, amplitude=8000.0)
     quiet.burst(290, 4, amplitude=8000.0)
+    rng = random.Random(SLOT_ERROR_SEED)
     case.reset()
     case.idle(4)
+    case.packets([flag_settings(), [], [], []])
+    case.idle(16)
     case.stream(loud, 0, 120)
+    large_instants(case, rng, WINDOW_LENGTH + 4)
 
-    # Skip slot 2 on every lane with the windows full; the word in slot 3 is discarded
+    # Skip slot 2 on every lane with the windows full of large magnitudes; the word in slot 3 is
+    # discarded, and only emptied windows flag the probe that follows
     case.edge([("s", loud.sample(4 * lane, 120)) for lane in range(LANES)])
     case.edge([("s", loud.sample(4 * lane + 1, 120)) for lane in range(LANES)])
     case.edge([("s", loud.sample(4 * lane + 3, 120)) for lane in range(LANES)], slots=(3,) * LANES)
+    restart_probe(case, rng)
     case.stream(quiet, 0, 250)
 
     # Break lane 1 alone, then put it back in step with the others
@@ -784,9 +864,7 @@ def detector():
     rng = random.Random(DETECTOR_SEED)
     case.reset()
     case.idle(4)
-    case.packets([[write(model.TOP_VOTE, 1, 1), write(model.TOP_PRE_GUARD, 0, 1),
-                   write(model.TOP_POST_GUARD, 0, 1), write(model.TOP_TAPER_LENGTH, 0, 1)],
-                  [], [], []])
+    case.packets([flag_settings(), [], [], []])
     case.idle(16)
 
     # Fill all windows at once, since no flag is raised before a window is full
@@ -847,6 +925,7 @@ def detector():
 ROTATION_ERRORS = 530
 ERROR_SPACING = 10
 BURST_PACKETS = 530
+MBIST_WAIT = 3000
 
 
 def counters():
@@ -899,7 +978,42 @@ def counters():
                    read(model.LANE_MAG_SCALE + 2), read(model.LANE_DIFF_SCALE + 1),
                    write(model.LANE_PACKET_DROPS, 0), read(model.LANE_PACKET_DROPS)]] * LANES)
     case.idle(LATENCY + 40)
+
+    # Memory test in traffic with the faulty SRAM that +sram_fault names. Every lane counts the
+    # samples it drops, and the run ends with that SRAM's fail bit alone and without pass.
+    case.sram_fault = run_plusarg("counters", "sram_fault")
+    radar = Radar(127)
+    case.align()
+    case.edge([("p", write(model.TOP_MBIST_CONTROL, 1, 1))] + [("s", radar.sample(4 * lane, 0))
+                                                               for lane in range(1, LANES)])
+    case.stream(radar, 0, 100)
+    case.idle(MBIST_WAIT)
+    case.packets([[read(model.TOP_MBIST_STATUS, 1), read(model.TOP_MBIST_FAIL, 1),
+                   read(model.TOP_MBIST_CONTROL, 1)], [], [], []])
+
+    # Clear each counter while the other two count, on every lane. Writes to the other registers
+    # leave all three alone.
+    counts = [read(model.LANE_SLOT_ERRORS), read(model.LANE_SAMPLE_DROPS),
+              read(model.LANE_PACKET_DROPS)]
+    others = [write(address, model.SCALE_RESET) for address in range(2 * CHANNELS)]
+    others.append(write(model.LANE_STATUS, 0x1F))
+    drop_packet(case)
+    case.packets([counts + others + counts + [write(model.LANE_SLOT_ERRORS, 0xFFFF)] + counts]
+                 * LANES)
+    case.edge(slots=tuple((slot + 2) & 3 for slot in case.slot))
+    case.idle(20)
+    case.packets([[write(model.LANE_PACKET_DROPS, 0xFFFF)] + counts] * LANES)
+    drop_packet(case)
+    case.packets([[write(model.LANE_SAMPLE_DROPS, 0xFFFF)] + counts] * LANES)
+    case.idle(40)
     return case
+
+
+def drop_packet(case):
+    """Five packets in a row on every idle lane, of which the fifth finds the queue full."""
+    for _ in range(model.QUEUE_DEPTH + 1):
+        case.edge([("p", read(model.LANE_STATUS))] * LANES)
+    case.idle(20)
 
 
 RUNS = {"workload": workload, "virus": virus, "idle": idle, "resets": resets, "mbist": mbist,
