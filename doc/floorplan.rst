@@ -1,70 +1,77 @@
-Floorplan and placement
-=======================
+Layout
+======
 
 The layout is built in stages, each a Tcl script that the router runs from the repository root. A
-stage reads the database of the stage before it and writes its own database and a DEF to
-``build/LEVEL``, so you restart from the stage that changed. The partition ``imb_lane`` is floorplanned
-and placed first, and its abstract then stands in for the four copies at the top, ``imb``.
+stage reads the database of the stage before it and writes its own database to ``build/LEVEL``, so
+you restart from the stage that changed. The partition ``imb_lane`` is taken to GDS first. Its
+abstract and its timing views, written from the routed partition, then stand in for the four copies
+at the top, ``imb``. ``make layout`` builds both levels to GDS.
 
-========================  =============================  ==========================================
-Target                    Writes                         Script
-========================  =============================  ==========================================
-``floorplan-imb_lane``    ``floorplan.odb``, ``.def``    ``flow/floorplan.tcl`` with
-                                                         ``flow/imb_lane/floorplan.tcl``,
-                                                         ``flow/scan_swap.tcl``,
-                                                         ``flow/imb_lane/pdn.tcl``
-``place-imb_lane``        ``place.odb``, ``.def``,       ``flow/place.tcl``, ``flow/report.tcl``
-                          ``reports/``
-``abstract-imb_lane``     ``imb_lane.lef``,              ``flow/abstract.tcl``
-                          ``imb_lane_slow.lib``
-``floorplan-imb``         ``floorplan.odb``, ``.def``,   ``flow/floorplan.tcl`` with
-                          ``taps.csv``                   ``flow/imb/floorplan.tcl``,
-                                                         ``flow/scan_swap.tcl``, ``flow/imb/pdn.tcl``
-``place-imb``             ``place.odb``, ``.def``,       ``flow/place.tcl`` with
-                          ``reports/``                   ``flow/imb/place.tcl``, ``flow/report.tcl``
-``pictures``              ``place.png`` of each level    ``flow/picture.tcl``
-========================  =============================  ==========================================
+==========================  =================================  =====================================
+Target                      Writes                             Script
+==========================  =================================  =====================================
+``floorplan-LEVEL``         ``floorplan.odb``, ``.def``,       ``flow/floorplan.tcl`` with
+                            ``taps.csv`` at the top            ``flow/LEVEL/floorplan.tcl``,
+                                                               ``flow/scan_swap.tcl``,
+                                                               ``flow/LEVEL/pdn.tcl``
+``place-LEVEL``             ``place.odb``, ``.def``            ``flow/place.tcl`` with
+                                                               ``flow/LEVEL/place.tcl``,
+                                                               ``flow/scan_stitch.tcl``
+``cts-LEVEL``               ``cts.odb``, ``.def``              ``flow/cts.tcl``
+``grt-LEVEL``               ``grt.odb``                        ``flow/grt.tcl``, at the top with
+                                                               ``flow/imb/grt.tcl``
+``route-LEVEL``             ``final.odb``, ``final.def``       ``flow/route.tcl``
+``gds-LEVEL``               ``final.gds``                      ``flow/gds.py``
+``abstract-imb_lane``       ``imb_lane.lef``,                  ``flow/abstract.tcl``
+                            ``imb_lane_slow.lib``, ``_typ``,
+                            ``_fast``
+``pictures``                ``place.png``, ``final.png``       ``flow/picture.tcl``
+==========================  =================================  =====================================
 
-Settings shared by the stages, such as the kit's views, the scan twins of the flops, the row and
-margin sizes, the layers and the placement densities, stand in ``flow/settings.tcl``. Each stage
-runs on ``THREADS`` threads (4 unless you set it) and logs to ``build/LEVEL/STAGE.log`` with its run
-time on the last line.
+Settings shared by the stages, such as the kit's views, the scan twins, the row and margin sizes,
+the layers, the clock cells, the hold margin and the routing adjustments, stand in
+``flow/settings.tcl`` in the order of the stages. Each stage runs on ``THREADS`` threads (4 unless you
+set it) and logs to ``build/LEVEL/STAGE.log`` with its run time on the last line. The clock tree and
+the routed layout are timed in every mode at the slow and the fast corner, one session each, by
+``flow/report.tcl``, which logs a line starting ``TIMING`` and writes the paths to
+``build/LEVEL/reports``. The router's own options for the clock tree and the congestion report stand
+in the tool layer, in ``tools/hooks``.
 
 Partition floorplan
 -------------------
 
 The outline is sized from the synthesized netlist, with every flop counted as the scan flop that
 replaces it after the floorplan. At 62% utilization, SRAMs included, and a strip six times as wide as
-it is tall, the netlist of the first synthesis gives these sizes:
+it is tall, the present netlist gives these sizes:
 
 ==================================  ================================================================
 Size                                Derivation
 ==================================  ================================================================
-cell area                           423,545 um2 of cells and 197,953 um2 of SRAMs = 621,498 um2
-core area                           621,498 / 0.62 = 1,002,416 um2
-core height                         (1,002,416 / 6) ^ 0.5 = 408.7 um, up to 109 rows = 412.02 um
-core width                          1,002,416 / 412.02 = 2,433.12 um (5,069 sites)
-outline                             core and a margin of 10 sites and 1 row, 2,442.72 x 419.58 um
-SRAM row                            4 x 416.64 + 3 x 10 = 1,696.56 um, centred, 368.16 um from
+cell area                           680,906 um2, of which 197,953 um2 are SRAMs
+core area                           680,906 / 0.62 = 1,098,235 um2
+core height                         (1,098,235 / 6) ^ 0.5 = 427.8 um, up to 114 rows = 430.92 um
+core width                          1,098,235 / 430.92 = 2,548.6 um, up to 5,310 sites = 2,548.80 um
+outline                             core and a margin of 10 sites and 1 row, 2,558.40 x 438.48 um
+SRAM row                            4 x 416.64 + 3 x 10 = 1,696.56 um, centred, 426.24 um from
                                     the core's west edge
-rows below the SRAMs                412.02 - 118.78 - 10 = 283.24 um
+rows below the SRAMs                430.92 - 118.78 - 10 = 302.14 um
 ==================================  ================================================================
 
 The four SRAMs are found by their master, ``RM_IHPSG13_1P_256x32_c2_bm_bist``, and stand in channel
 order from west to east, flush with the core's north edge. They keep orientation R0, so their pins,
 which are all on the macro's bottom edge, face south into the logic. Rows are cut 10 um south of each
 SRAM, for the pins' escape, and 5 um beside it, so the 10 um gaps between neighbours hold no cells.
-The ends of the strip, 368 um each, take the input stage in the west and the output, flag,
-configuration and MBIST logic in the east. The placer finds those places from the pins and the SRAM
-connections alone, so no placement region is set.
+The ends of the strip take the input stage in the west and the output, flag, configuration and
+MBIST logic in the east. The placer finds those places from the pins and the SRAM connections alone,
+so no placement region is set.
 
 The pins are spread evenly along the east and west edges, each edge's list north to south:
 
 ====  =====  ===========================================================================  ========
 Edge  Pins   Order                                                                        Pitch
 ====  =====  ===========================================================================  ========
-west  36     ``in_data[0..31]``, ``in_slot``, ``in_valid``, ``in_type``                   11.2 um
-east  109    ``out_*``, ``flag``, ``flag_valid``, ``cfg_req_valid``, ``cfg_req_write``,   3.7 um
+west  36     ``in_data[0..31]``, ``in_slot``, ``in_valid``, ``in_type``                   11.8 um
+east  111    ``out_*``, ``flag``, ``flag_valid``, ``cfg_req_valid``, ``cfg_req_write``,   3.8 um
              ``cfg_req_addr``, ``clk``, ``rst_n``, ``cfg_req_data``, ``cfg_rsp_*``,
              ``mbist_*``, ``active``, ``test_mode``, ``scan_en``, ``scan_in``,
              ``scan_out``
@@ -85,18 +92,18 @@ the strips' rails and straps stop at the column and the channels stay plain.
 The core height solves the utilization for a die of 1.6:1. With the core less the column as the free
 area, (1.6 (H + 2 m) - 2 m' - C) H = A / 0.66, where H is the core height, C the column width, m and
 m' the vertical and horizontal die margins and A the top's cell area. The channels take the height
-that the column leaves, rounded to whole rows and held to 30 um. For the first synthesis:
+that the column leaves, rounded to whole rows and held to 30 um. For the present netlist:
 
 ==================================  ================================================================
 Size                                Derivation
 ==================================  ================================================================
-top cell area                       273,985 um2, flops counted as scan flops
-column width                        2,442.72 + 2 x 4.8 = 2,452.32 um
-core height                         solves to about 1,685 um; the column needs 4 x 419.58 + 3.78
-                                    = 1,682.10 um, so the channels round to 0 rows
-die                                 1.6 x 1,689.66 = 2,703.36 um wide, 2,703.36 x 1,689.66 um
-east strip                          2,693.76 - 20.16 - 2,452.32 = 221.28 um
-utilization                         273,985 / (241.44 x 1,682.10) = 67.5%
+top cell area                       285,822 um2, flops counted as scan flops
+column width                        2,558.40 + 2 x 4.8 = 2,568.00 um
+core height                         the column needs 4 x 438.48 + 3.78 = 1,757.70 um, more than
+                                    the utilization asks, so the channels round to 0 rows
+die                                 1.6 x 1,765.26 = 2,824.32 um wide, 2,824.32 x 1,765.26 um
+east strip                          2,814.72 - 20.16 - 2,568.00 = 226.56 um
+utilization                         285,822 / (246.72 x 1,757.70) = 65.9%
 ==================================  ================================================================
 
 Because the channels move in whole rows, the top lands within about 1.5 points of 66%. Here the
@@ -119,7 +126,9 @@ imb_lane   Metal5 over each SRAM                           five pairs of 4 um st
 imb_lane   TopMetal1, the partition's supply pins          10 um straps, VDD and VSS alternating
                                                            every 20 um (25% per net)
 imb        Metal1                                          rails in both strips
-imb        TopMetal1 in the strips                         6 um straps, alternating every 10 um
+imb        TopMetal1 in the strips                         6 um straps, alternating every 10 um,
+                                                           joined to the rails by stacks four
+                                                           cuts wide
 imb        TopMetal2 collector rails                       40 um per net on the north and south
                                                            edges, VDD outermost, 6 um apart
 imb        TopMetal2 straps                                10 um, alternating every 16 um (31% per
@@ -133,67 +142,239 @@ straps over the logic. It runs parallel to the Metal1 rails, so straps there wou
 below them and would only take tracks from the window network. The rails reach TopMetal1 through
 via stacks.
 
+At the top the via stacks from the rails to the TopMetal1 straps are held to four cuts across. A
+stack as wide as its 6 um strap stands on every rail of its net, every 7.56 um, and cuts the Metal2
+and Metal4 tracks under the strap. With full-width stacks the strips kept only 56% of their vertical
+tracks, and the top overflowed in global routing (see *Routing*).
+
 TopMetal2 lines are 6 um apart, so every pair keeps the kit's 5 um for lines wider than 5 um that
-run side by side for over 50 um. TopMetal2 covers 65% of the die, within the kit's 25% to 70%.
+run side by side for over 50 um.
 
 The supply enters at five taps per net on the collector rails, which sign-off takes as the power
-sources. The floorplan writes them to ``build/imb/taps.csv``. For the first synthesis they are:
+sources. The floorplan writes them to ``build/imb/taps.csv``. For the present netlist they are:
 
 ====  ===========  =================  =================
 Net   Edge         x (um)             y (um)
 ====  ===========  =================  =================
-VDD   north        453.76             1,665.88
-VDD   north        1,351.68           1,665.88
-VDD   north        2,249.60           1,665.88
-VDD   south        678.24             23.78
-VDD   south        2,025.12           23.78
-VSS   north        453.76             1,619.88
-VSS   north        1,351.68           1,619.88
-VSS   north        2,249.60           1,619.88
-VSS   south        678.24             69.78
-VSS   south        2,025.12           69.78
+VDD   north        473.92             1,741.48
+VDD   north        1,412.16           1,741.48
+VDD   north        2,350.40           1,741.48
+VDD   south        708.48             23.78
+VDD   south        2,115.84           23.78
+VSS   north        473.92             1,695.48
+VSS   north        1,412.16           1,695.48
+VSS   north        2,350.40           1,695.48
+VSS   south        708.48             69.78
+VSS   south        2,115.84           69.78
 ====  ===========  =================  =================
 
 The taps on the north edge stand at a sixth, a half and five sixths of the core width, and those on
 the south edge at a quarter and three quarters, on the centre lines of the rails.
 
-Scan flops and placement
-------------------------
+Placement
+---------
 
 After the floorplan, and before the grid, every ``sg13g2_dfrbp*`` and ``sg13g2_dfrbpq*`` flop is
 replaced by its scan twin under the same name. The swap is an edit of the database made before the
 grid, because scan replacement crashes on this kit once the grid stands. Scan enable and scan data
-are tied low through one tie cell until the chains are stitched, and repair splits that tie into
-local ones once the flops are placed.
+are tied low through one tie cell until the chains are stitched.
 
-Placement buffers the ports, runs timing-driven global placement at a density of 0.65 in the
-partition and 0.75 at the top, repairs slew, load and fanout and legalizes. At the top the lane
+Placement buffers the ports and fixes the clock root cells beside the ``clk`` pin (see *Clock
+trees*). It then runs timing-driven global placement at a density of 0.65 in the partition and 0.75
+at the top, stitches the scan chains by the flops' places, repairs slew, load and fanout and
+legalizes. The scan tie is kept out of the placer's repairs, since its ten thousand pins move to the
+chains right after. Once the chains stand, the buffer on each port is kept from later repairs, which
+had taken out the one on ``in_valid`` and left the port driving a clock gate. At the top the lane
 input buffers are packed into the west strip beside their ports and fenced there, so no other cell
-goes into the strip and no wire crosses the column. The report stage then reads the placed design
-in the func and mbist modes and writes slow-corner setup, with the SRAM read paths apart.
+goes into the strip and no wire crosses the column.
 
-Results at placement
---------------------
+Scan chains
+-----------
 
-Clocks are ideal at placement, and the top is timed with the partition's view from its placed
-database, so the top's figures are estimates.
+Each level has four chains, on ``scan_in[3:0]`` and ``scan_out[3:0]`` in the partition and on
+``scan_in[19:16]`` and ``scan_out[19:16]`` at the top. Every scan flop is on a chain, the SRAM
+read capture registers included. ``flow/scan_stitch.tcl`` orders them by the flops' places after the
+first global placement.
 
-==============================  ===================  ===================
-Figure                          imb_lane             imb
-==============================  ===================  ===================
-utilization at the floorplan    62.0%                67.5%
-utilization placed              66.3%                70.6%
-setup WNS, func, slow corner    -0.45 ns             +0.19 ns
-setup TNS, func, slow corner    -8.73 ns             0.00 ns
-SRAM read paths, func           -0.19 ns             none
-congestion, tightest tile       105%                 136%
-run time, floorplan and place   11 s                 13 s
-==============================  ===================  ===================
+The core is cut across its long side into four bands that hold equal numbers of flops, and each
+band gets the chain whose ports stand on the same side. A chain runs out along one half of its band
+and comes back along the other, so it starts and ends beside its ports. Within a half the flops are
+taken in steps of 20 um along the core, each step crossed in the opposite direction to the one
+before, so neighbouring flops follow each other. In the partition the chains run west from the
+scan ports at the south end of the east edge. At the top they run north from the test pins on the
+south edge.
 
-In the partition the worst paths run through the first-difference logic, about 25 cells in one
-cycle. The SRAM read paths miss by up to 0.19 ns: A_CLK to A_DOUT takes 5.4 ns with the 5% derate,
-and the capture register's enable gate (0.15 ns) and the scan flop's setup (0.33 ns) leave no room
-for the 190 ps of uncertainty.
+=========  ==========================  ========================  =============================
+Level      Ports                       Flops per chain           Wire between flops (at place)
+=========  ==========================  ========================  =============================
+imb_lane   ``scan_in[3:0]``            1,297, 1,300, 1,300,      73 mm in all
+                                       1,300
+imb        ``scan_in[19:16]``          611, 611, 611, 608        36 mm in all
+=========  ==========================  ========================  =============================
+
+A chain's first flop reads ``scan_in`` through a ``sg13g2_buf_4`` at the port, which is kept from
+later repairs. Its last flop drives the port's buffer, which the RTL tied low until then. No chain
+ends on the first stage of ``u_reset_sync``, since a capture there fails the crossing check. The
+stitcher swaps such a flop with the one before it. Every ``SCE`` pin is moved from the tie to the
+net behind the ``scan_en`` port buffer, and the repair of fanout builds its buffer tree (928
+buffers in 19 levels in the partition, 457 in 15 levels at the top).
+
+The partition's chains are about 1,300 flops long, against about 1,000 in the plan. With
+``WINDOW_LENGTH`` of 56 the partition has 5,197 flops, and its ports fix four chains, so a load takes
+32.5 us at 40 MHz. This stands in the pending list.
+
+Chains cross clock gate domains, since the bands follow places rather than gates. All of a level's
+gates are opened by ``scan_en`` during shift and hang on one clock, so the domains differ only in
+insertion delay, and the shift paths get hold repair like any other. No lockup latch is inserted.
+A chain that crossed between clocks would need a ``sg13g2_dllrq_1`` with ``RESET_B`` tied high at
+each crossing.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds each level's tree from the clock root cells that placement fixed beside the
+``clk`` pin. It clusters at most eight sinks under a leaf, since the kit's fanout limit of 8 holds on
+clock nets too, takes ``sg13g2_buf_2`` to ``sg13g2_buf_16``, and aims at 150 ps of slew at the
+register pins. Clock trunks are routed on Metal4 and Metal5, whose lower resistance took 0.15 ns off
+the partition's insertion delay. The tree is then followed by a second reading of the constraints,
+with ``::clock_tree_built`` set, so that the port delays follow the registers' mean clock arrival.
+The buffer trees of ``rst_n`` and ``scan_en``, which placement's repairs had strung into chains of
+small buffers, are taken out and built again. Setup is repaired first, then hold with a margin of
+0.1 ns at the slow and fast corners together, which the SRAM inputs need at sign-off, and the cells
+are legalized.
+
+In the partition the root gate ``u_root_gate`` stands right behind the ``clk`` pin, on the east edge.
+Behind it the tree feeds the fine gates (the sorted arrays, SRAMs, register banks, engine and queue)
+and the gated registers directly. The ungated branch from the pin takes the input stage, the slot
+counter, the ``out_slot``, ``out_valid``, ``out_type`` and ``flag_valid`` registers and the sleep
+logic. The tree builder balances both branches together.
+
+At the top the clock mux ``u_clock_mux`` stands right behind the ``clk`` pin, and the datapath's
+root gate beside it. The mux output feeds the four partition ``clk`` pins, the reset synchronizer,
+the ungated output slot, valid and type registers and the root gate. Each partition's timing view
+carries its insertion delay as the clock tree path of its ``clk`` pin, and the tree builder balances
+the top's own registers against the partitions' registers behind those pins. Hold on the paths from
+the top into the partitions is timed against the views' hold checks and padded by the same repair.
+
+===================================  ==================  ====================================
+Figure (slow corner)                 imb_lane            imb
+===================================  ==================  ====================================
+clock buffers                        841                 495
+levels                               11                  16
+insertion at the registers, tree     1.58 to 1.76 ns     0.81 ns at the partition pins, 2.79
+                                                         ns at the latest register
+insertion at the registers, routed   1.88 to 2.36 ns     2.35 to 2.92 ns, the partitions'
+                                     (timing view)       registers included
+slew at register pins                150 ps              150 ps
+===================================  ==================  ====================================
+
+The partition's routed insertion is about 1.9 ns at the slow corner and 1.3 ns at the typical one,
+against about 1.2 ns in the plan. The root gate stands at the east end of a 2.5 mm strip, so the
+trunk to the input stage and the window arrays is long, and two gates lie on the way to most
+registers. At the top the four partition pins are reached at the same time, 0.75 to 0.83 ns behind
+``clk``, and the top's registers land among the partitions' registers behind them.
+
+Routing
+-------
+
+``flow/grt.tcl`` routes globally on Metal2 to Metal5, with capacity held back for the detailed router
+on the lower layers (Metal2 50%, Metal3 30%, Metal4 and Metal5 10%). It then repairs setup and hold
+on the global routes, routes the changes and repairs antennas with ``sg13g2_antennanp`` diodes. At
+the top, ``flow/imb/grt.tcl`` first puts a diode beside each partition input and beside each gate that
+a partition output drives, because the partition's abstract has no antenna values. Diodes of the
+lane inputs join the fenced west strip.
+
+``flow/route.tcl`` routes in detail between Metal1 and Metal5, then repairs setup and hold on the
+extracted wires with the router's own step (``tools/hooks/routed_repair.tcl``), with a setup margin
+of 0.1 ns and the hold margin of 0.1 ns. It then fills the rows with ``sg13g2_fill_*`` cells, without
+decap cells, which break the kit's Metal1 spacing, writes ``final.odb`` and ``final.def`` before
+extraction, and reports the extracted timing.
+
+Every stage takes the technology LEF's via resistance, 20 ohm a cut from Via1 to Via4, as sign-off
+does. The platform's wire file sets a tenth of that, and with it the partition's routed setup read
++0.22 ns in the flow and -0.06 ns at sign-off, on a window path whose NAND drives 185 fF of wire.
+Sign-off also reads the slow corner's wires about 11% above the nominal extraction used here, which
+the setup margin of the routed repair covers.
+
+With the full-width via stacks and the reserve of the partition's first run (Metal2 65%, Metal3
+50%), the top's east strip was short of vertical tracks. Global routing left 11,563 tracks over the
+reserve on 5,056 gcell edges, 23 edges had more wires than free tracks, and setup missed by 0.16 ns
+after routing (a path from ``u_lane0/cfg_req_addr`` into ``u_registers``). Four cuts per stack raised
+the strips' vertical tracks from 60,954 to 109,068 gcell tracks on Metal2, and the smaller reserve
+left no edge above its real track count.
+
+GDS and views
+-------------
+
+``flow/gds.py`` streams ``final.def`` through KLayout with the kit's layer map and takes every cell
+from its GDS: the standard cells, the SRAM and, at the top, the partition's ``final.gds``. The
+partition's copies of the kit's cells are merged back into the originals, and a cell that no GDS
+holds stops the stream. The partition's abstract is written with every used layer closed over the
+outline, and its timing views for the slow, typical and fast corners each in a session of its own
+from the routed and extracted partition, with the constraints read without the driving cell
+(``::timing_view``).
+
+Results
+-------
+
+The figures below are the flow's own, in the merged mode of both clocks, with the slow and fast
+corners loaded together for repair. Placement uses ideal clocks. The routed figures come from the
+flow's extraction with the kit's nominal rules. The top is timed with the partition's views.
+
+==============================  ====================  ====================
+Figure                          imb_lane              imb
+==============================  ====================  ====================
+utilization at the floorplan    62.0%                 65.9%
+utilization routed              66.3%                 71.6%
+setup WNS, placed, slow         +0.21 ns              -0.44 ns (ideal clocks)
+setup WNS, tree, slow           +0.33 ns              +0.33 ns
+hold WNS, tree, fast            +0.10 ns              +0.10 ns
+setup WNS, global route         +0.30 ns              +0.19 ns
+hold WNS, global route          +0.10 ns              +0.10 ns
+setup WNS, routed, slow         +0.23 ns              +0.29 ns
+hold WNS, routed, fast          +0.08 ns              +0.10 ns
+TNS, every stage after tree     0                     0
+global route, edges over the    17, by 18 tracks      32, by 32 tracks
+reserve (none over its tracks)
+router DRC markers              0                     0
+antenna violations              0                     0
+hold buffers                    471                   269
+antenna diodes                  35                    631
+==============================  ====================  ====================
+
+At the top the placed setup figure counts the partitions' clock-to-output, which holds their
+insertion delay, against ideal clocks at the top's registers, so it reads low until the tree stands.
+The routed utilization at the top counts its own cells over the core less the column.
+
+Sign-off's ``slack``, ``electrical``, ``clocks``, ``routing`` and ``antenna`` checks pass at both
+levels on the routed layouts. The top is timed there with the partition's views.
+
+==============================  ====================  ====================
+Sign-off figure                 imb_lane              imb
+==============================  ====================  ====================
+setup slack                     +0.062 ns             +0.206 ns
+hold slack                      +0.075 ns             +0.097 ns
+==============================  ====================  ====================
+
+Run times
+---------
+
+On 4 threads, ``make layout`` takes about 4.5 minutes from the synthesized netlists to both GDS
+files.
+
+=======================================  ===========  ======
+Stage                                    imb_lane     imb
+=======================================  ===========  ======
+floorplan                                1 s          1 s
+place with scan chains                   16 s         6 s
+clock tree and repair                    36 s         12 s
+eight timing reports of the tree         10 s         6 s
+global route, repair, antennas           13 s         9 s
+detailed route, repair and fill          43 s         22 s
+eight timing reports of the route        30 s         18 s
+GDS                                      8 s          16 s
+three timing views and the abstract      18 s         none
+=======================================  ===========  ======
 
 Checks
 ------
@@ -223,8 +404,11 @@ Target                      Runs
 Open items
 ----------
 
-The partition has 4,442 flops, so four chains would need 1,111 flops each, and the floorplan check
-fails its chain length. The partition's setup at placement misses by 0.45 ns in the first-difference
-logic and by 0.19 ns on the SRAM read paths. The chains are not stitched yet, so scan enable and
-scan data are still tied low. The partition's timing view is written from constraints that set a
-driving cell on every input.
+The partition's chains hold about 1,300 flops, over the plan's 1,000, and the floorplan check fails
+its chain length. The partition's insertion delay is about 1.9 ns at the slow corner against the
+plan's 1.2 ns. The flow extracts with the kit's nominal rules, while sign-off takes the slow corner
+at maximum and the fast corner at minimum RC, so the partition's routed setup reads 0.17 ns better
+here than at sign-off. Sign-off's antenna check does not see the diodes at the partition pins, and
+the stricter antenna deck has not been run on the top's GDS. The narrower via stacks of the top's
+grid have not been through the IR-drop analysis yet. DRC, LVS, power and IR have not been run on
+these layouts.

@@ -18,5 +18,6 @@ was checked against.
    interface
    integration
    budgets
+   floorplan
    testplan
    design_review

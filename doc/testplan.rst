@@ -134,16 +134,24 @@ input given in the last column.
      - A pattern shifted into each of the 20 chains on ``test_clk`` appears at its ``scan_out`` after
        exactly the chain's length, on the final netlist of the top with its partitions.
      - a chain length one short
-   * - Four-state reset simulation
-     - On the final netlist of each level started from X, no control output is unknown after
-       ``rst_n`` has been low for the minimum length. The control outputs are ``out_valid``,
-       ``out_type``, ``out_slot`` and ``scan_out``, and at the partition also ``flag_valid``,
-       ``cfg_req_valid``, ``mbist_done`` and ``active``.
-     - a copy with one register's reset pin tied inactive
-   * - MBIST on the final netlist
-     - The mbist sequence reads done and pass for all 16 SRAMs with the kit's SRAM model, and exactly
-       one fail bit with a model that has one stuck bit.
-     - the stuck-bit model, which must fail the pass check
+   * - Equivalence (``make equiv``)
+     - The netlist of the last layout stage of each level, the placed one with its scan chains
+       today, equals the RTL with ``scan_en`` and ``test_mode`` at 0 and ``scan_out`` left out. The
+       top is compared with ``imb_lane`` as a black box on both sides.
+     - a partition netlist with one NAND turned into a NOR (``make equiv-faults``)
+   * - Four-state reset simulation (``make sim-reset``)
+     - On the RTL and the synthesized netlist of each level, started from X, no control output is
+       unknown in any of the 400 cycles after ``rst_n`` has been low for the minimum length. The
+       cycles carry idle words, one packet and two instants of samples. The control outputs are
+       ``out_valid``, ``out_type`` and ``out_slot``, and at the partition also ``flag``,
+       ``flag_valid``, ``cfg_req_valid``, ``mbist_done``, ``mbist_fail`` and ``active``.
+     - a partition netlist with the reset pin of the ``mbist_fail[0]`` register tied inactive
+       (``make sim-reset-faults``)
+   * - MBIST on the netlist (``make sim-mbist-netlist``)
+     - The mbist run reads done and pass for all 16 SRAMs on the synthesized netlists of both
+       levels.
+     - one SRAM read data bit held at 1, which must give fail bit 9 alone
+       (``make sim-mbist-netlist-faults``)
    * - Flat timing
      - Both levels' final netlists with their extracted parasitics, each partition copy by its
        path, meet setup and hold in every mode at the slow and fast corners, across the boundaries

@@ -2,21 +2,23 @@
 
 source flow/settings.tcl
 
-# Read the placed partition at one corner
+# Read the routed partition at one corner, with its extracted wires
 # Each corner's view is written in a session of its own, because with several corners loaded the
 # fast view takes the slow clock-to-output and would hide hold misses at the top.
 read_libraries
-read_db $build/place.odb
+read_db $build/final.odb
 set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC)
 set_layer_use
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # Write the outline, pins and blockages for the top once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }
 
-# Write this corner's timing view of the functional mode
+# Write this corner's timing view of the functional mode, with the clock tree's latency in its arcs
+report_clock_latency
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -17,8 +17,17 @@ if {[file exists flow/$level/place.tcl]} {
   source flow/$level/place.tcl
 }
 
-# Place for timing, then repair slew, load and fanout and legalize
+# Place for timing
+# The scan tie is kept as it is, since its ten thousand pins move to the chains right after.
+set_dont_touch [get_nets scan_tie_low]
 global_placement -timing_driven -density [dict get $placement_density $level]
+
+# Stitch the scan chains by the flops' places
+unset_dont_touch [get_nets scan_tie_low]
+source flow/scan_stitch.tcl
+keep_port_buffers
+
+# Repair slew, load and fanout, the scan enable's tree among them, and legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement

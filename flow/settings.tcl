@@ -9,6 +9,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
+set extraction_rules $platform/IHP_rcx_patterns.rules
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $sram_views/lef/$sram_master.lef]
 
 # Corner of the session, slow unless a stage asks for another
@@ -25,8 +26,8 @@ set libraries [list \
 # Partition views at the top
 set lane_master imb_lane
 if {$level eq "imb"} {
-  lappend cell_lefs $::env(LANE_LEF)
-  lappend libraries $::env(LANE_LIB)
+  lappend cell_lefs $::env(LANE_VIEWS).lef
+  lappend libraries $::env(LANE_VIEWS)_$corner.lib
 }
 
 # Scan twins of the synthesized flops
@@ -36,6 +37,14 @@ set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# Scan chain ports, input then output, and the synchronizer stages that no chain may end on
+# Stage names are matched as regular expressions, since the netlist escapes their brackets.
+set scan_ports {}
+foreach bit [dict get {imb_lane {0 1 2 3} imb {16 17 18 19}} $level] {
+  lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set synchronizer_first_stages {{^u_reset_sync\.stage\\?\[0\\?\]}}
 
 # Rows and margins
 set site CoreSite
@@ -49,7 +58,10 @@ set west_strip 20.16
 set lane_halo 4.8
 
 # Layers
+# Clock trunks keep to the two upper signal layers, whose lower resistance takes about 0.15 ns off the
+# partition's insertion delay.
 set signal_layers Metal2-Metal5
+set clock_trunk_layers Metal4-Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
@@ -103,19 +115,141 @@ proc check_pins_placed {} {
   }
 }
 
-# Read the slow-corner views
+# Read the views of the session's corner
 proc read_libraries {} {
   foreach library $::libraries {
     read_liberty $library
   }
 }
 
+# Read the slow and fast views together, for the stages that repair setup and hold
+proc read_repair_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner \
+      $::platform/lib/sg13g2_stdcell_[dict get $::stdcell_corners $corner].lib
+    read_liberty -corner $corner \
+      $::sram_views/lib/${::sram_master}_[dict get $::sram_corners $corner].lib
+    if {$::level eq "imb"} {
+      read_liberty -corner $corner $::env(LANE_VIEWS)_$corner.lib
+    }
+  }
+}
+
+# Take out the buffers that repair put behind a port buffer, so that the net's tree can be built again
+# The port buffer itself stays, and so do cells that are kept from repair.
+proc remove_port_tree {port_name} {
+  set block [ord::get_db_block]
+  set names {}
+  set pending {}
+  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pending [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] \
+        && ![$inst isDoNotTouch]} {
+        lappend names [$inst getName]
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "Took [llength $names] buffers out of the tree of $port_name"
+}
+
+# Keep the buffer that buffer_ports put on each port, which later repairs would otherwise take out
+proc keep_port_buffers {} {
+  set kept 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "Kept $kept port buffers from repair"
+}
+
+# Place a clock cell in the core row nearest a port, the given distance inside the core edge
+# The cell is fixed, so that placement builds the logic around it and the tree starts from it.
+proc place_beside_port {inst_name port_name inset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  lassign [[$block findBTerm $port_name] getFirstPinLocation] found port_x port_y
+  set core [$block getCoreArea]
+  set nearest NULL
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$port_x < [$box xMin] - $dbu * 50 || $port_x > [$box xMax] + $dbu * 50} {
+      continue
+    }
+    if {$nearest eq "NULL" || abs([$box yMin] - $port_y) < abs([[$nearest getBBox] yMin] - $port_y)} {
+      set nearest $row
+    }
+  }
+  set row_box [$nearest getBBox]
+  set width [[$inst getMaster] getWidth]
+  set step [expr {round($::site_width * $dbu)}]
+  set offset [expr {round($inset * $dbu / $step) * $step}]
+  if {$port_x >= [$core xMax]} {
+    set x [expr {[$row_box xMax] - $offset - $width}]
+  } else {
+    set x [expr {[$row_box xMin] + $offset}]
+  }
+  $inst setOrient [$nearest getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  puts [format "Placed %s at (%.2f, %.2f) um beside %s" $inst_name [expr {double($x) / $dbu}] \
+    [expr {double([$row_box yMin]) / $dbu}] $port_name]
+}
+
 # Set the wire values and routing layers, and keep repairs off the clock gates and the double-drive flop
+# The vias take the technology LEF's resistance per cut, as sign-off does, over the platform's values,
+# which are ten times lower. With those, routed paths through long wires read up to 0.28 ns better
+# here than at sign-off.
 proc set_layer_use {} {
   source $::platform/setRC.tcl
-  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
 # Placement density, a little over each level's use of its free area
 set placement_density {imb_lane 0.65 imb 0.75}
+
+# Clock tree cells
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Hold margin of every repair, which the SRAM inputs need at sign-off
+set hold_margin 0.1
+
+# Setup margin of the repair on global routes, for what detailed routing took from the reset tree
+set route_setup_margin 0.1
+
+# Global routing capacity held back for the detailed router, most on the crowded lower layers
+# Holding back more left the top's narrow east strip short of vertical tracks.
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+
+# Fill cells, without decap cells
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -33,7 +33,10 @@ foreach {net offset} [list VDD [expr {$collector_width / 2}] VSS $inner_rail] {
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $tm2_gap \
   -pitch $strap_pitch -offset [expr {$collector_band + $strap_width / 2}] \
   -number_of_straps [expr {$strap_count / 2}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep each rail's via stack to four cuts across
+# A stack as wide as the 6 um strap cuts the vertical tracks under it at every rail of its net, so the
+# strips lost most of their Metal2 and Metal4 tracks, and the top overflowed in global routing.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 supply pins from TopMetal2

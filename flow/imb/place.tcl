@@ -57,3 +57,7 @@ foreach term [$block getBTerms] {
     }
   }
 }
+
+# Stand the clock mux right behind the clk pin, and the datapath's root gate beside it
+place_beside_port u_clock_mux.u_cell clk 0
+place_beside_port u_root_gate.u_cell clk 10
