@@ -68,7 +68,8 @@ report_stage = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(call run_sta
 .PHONY: floorplan-imb place-imb cts-imb grt-imb route-imb gds-imb
 
 layout: gds-imb_lane gds-imb
-pictures: build/imb_lane/place.png build/imb/place.png build/imb_lane/final.png build/imb/final.png
+pictures: build/imb_lane/place.png build/imb/place.png build/imb_lane/final.png build/imb/final.png \
+  build/imb/final_gds.png
 $(foreach level,imb_lane imb,$(eval floorplan-$(level): build/$(level)/floorplan.odb))
 $(foreach level,imb_lane imb,$(eval place-$(level): build/$(level)/place.odb))
 $(foreach level,imb_lane imb,$(eval cts-$(level): build/$(level)/cts.odb))
@@ -154,6 +155,11 @@ build/imb/%.png: LANE_LEF_PICTURE := build/imb_lane/imb_lane.lef
 build/%/place.png: build/%/place.odb flow/picture.tcl
 	DEF=build/$*/place.def PICTURE=$@ LANE_LEF=$(LANE_LEF_PICTURE) PICTURE_LAYERS= \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+# The top's picture from its GDS shows the partitions' cells as well
+build/%/final_gds.png: build/%/final.gds flow/gds_picture.py
+	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
+	  $(PYTHON_EXE) flow/gds_picture.py
+
 build/%/final.png: build/%/final.def flow/picture.tcl
 	DEF=build/$*/final.def PICTURE=$@ LANE_LEF=$(LANE_LEF_PICTURE) PICTURE_LAYERS= \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl

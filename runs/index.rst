@@ -18,12 +18,18 @@ retiming             928b20e  imb       synthesis    +0.24     0.00       not ru
 retiming             a36936f  imb_lane  placement    +0.07     0.00       not run   not run   --     714,619
 placement-ci         8382973  imb_lane  placement    +0.07     0.00       not run   not run   --     714,619
 placement-ci         8382973  imb       placement    +0.15     0.00       not run   not run   --     4,784,734
+routing-first        ee22ed0  imb_lane  final        +0.062    0.00       +0.075    0 edges   0      not recorded
+routing-first        ee22ed0  imb       final        +0.206    0.00       +0.097    0 edges   0      not recorded
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
-The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The records:
+The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
+sign-off's slack check on the routed layouts (setup at the slow corner, hold at the fast corner, in
+every mode), and their overflow column counts global-route edges over the real track count. The
+records:
 
 .. toctree::
 
    synthesis-first
    placement-first
    retiming
+   routing-first
