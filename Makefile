@@ -234,6 +234,12 @@ signoff-mutants:
 	$(call signoff_run,imb_lane,--only mutants,mutants)
 	$(call signoff_run,imb,--only mutants,mutants)
 
+# Whole sign-off of every level from a clean checkout, partition first, and the own checks
+signoff: layout
+	$(call signoff_run,imb_lane,,full)
+	$(call signoff_run,imb,,full)
+	$(MAKE) check-floorplan check-tm2 equiv sim-reset sim-mbist-netlist
+
 signoff-early: build/imb_lane/place.odb build/imb/place.odb
 	$(call signoff_run,imb_lane,--early build/imb_lane/place.def,early)
 	$(call signoff_run,imb,--early build/imb/place.def,early)

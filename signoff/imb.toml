@@ -27,6 +27,7 @@ name = "imb_lane"
 lef = "build/imb_lane/imb_lane.lef"
 gds = "build/imb_lane/final.gds"
 lib = { slow = "build/imb_lane/imb_lane_slow.lib", typical = "build/imb_lane/imb_lane_typ.lib", fast = "build/imb_lane/imb_lane_fast.lib" }
+report = "build/signoff/imb_lane-full/report.json"
 
 [[mode]]
 name = "func"
@@ -64,5 +65,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
 
+# The supply enters at five taps per net on the TopMetal2 collector rails, three north and two south,
+# as the floorplan places them (doc/floorplan.rst, build/imb/taps.csv)
 [power]
 workload = "test=virus"
+sources.VDD = [["TopMetal2", 473.92, 1741.48], ["TopMetal2", 1412.16, 1741.48], ["TopMetal2", 2350.40, 1741.48], ["TopMetal2", 708.48, 23.78], ["TopMetal2", 2115.84, 23.78]]
+sources.VSS = [["TopMetal2", 473.92, 1695.48], ["TopMetal2", 1412.16, 1695.48], ["TopMetal2", 2350.40, 1695.48], ["TopMetal2", 708.48, 69.78], ["TopMetal2", 2115.84, 69.78]]
