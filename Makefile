@@ -290,7 +290,9 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: build/%/$(NETLIST_STAGE).v build/%/synth
 	  echo "equivalence of the $(NETLIST_STAGE) netlist of $* passed in $$((SECONDS - start)) s"
 
 # Show the equivalence check failing on a partition netlist with one NAND turned into a NOR
-equiv-faults: build/imb_lane/$(NETLIST_STAGE).v build/imb_lane/synth.v
+# The synthesized netlist carries the turned gate, since after repair the first NAND can sit where
+# the checker finds no relation between the registers and gives no answer instead of a difference.
+equiv-faults: build/imb_lane/synth.v
 	mkdir -p $(NETCHECK)/faults
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $< > $(NETCHECK)/faults/lane_nor.v
 	diff $< $(NETCHECK)/faults/lane_nor.v | tee $(NETCHECK)/faults/lane_nor.diff || true
