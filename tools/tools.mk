@@ -42,4 +42,6 @@ check_equivalence = (folder=$$(realpath -m $(3)) && rm -rf $$folder && mkdir -p 
   cd $$folder && $(EQUIV) --config job.yaml)
 
 # Four-state run of a small bench from unknown state: $(call simulate_bench,SOURCES,TOP)
-simulate_bench = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) -f tb/kit.f --top $(2) --seed 1
+# The SRAM model reads the bench package, whose reset flag these benches never set.
+simulate_bench = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) tb/imb_bench_pkg.sv -f tb/kit.f \
+  --top $(2) --seed 1
