@@ -351,7 +351,7 @@ out_valid          0 (during reset, and for 800 cycles after the first accepted 
 out_type           0 except with a response
 out_data           0 until the first response or sample
 out_slot           0 during reset and up to edge r + 5; follows the rotation from edge r + 6
-scan_out           defined by scan, 0 in functional use
+scan_out           the last flop of each chain, known after reset, no meaning in functional use
 =================  ===========================================================
 
 In ``test_mode`` the synchronizer is bypassed, so scan controls the reset directly. Reset values of

@@ -122,19 +122,24 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     if (A_BIST_EN === 1'b1) begin
       read_word <= access(1'b1, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN,
                           A_BIST_BM);
-      follow_march(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+      // Follow March C- from the first reset
+      if (imb_bench_pkg::reset_applied) begin
+        follow_march(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+      end
     end
   end
 
   // Check the edges on each side of a change of A_BIST_EN. The last edge that samples the old
   // select and the first that samples the new one must make no access on the port that each
-  // selects. The ports share one gated clock, so these edges can lie many cycles apart. Edges with
-  // an unknown select are skipped, so that values before reset do not count.
+  // selects. The ports share one gated clock, so these edges can lie many cycles apart. The check
+  // starts at the bench's first reset, because a random start state may break the rule at any
+  // edge, and it skips edges with an unknown select.
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     logic select;
     logic read;
     logic write;
-    if ($realtime != clock_edge && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
+    if ($realtime != clock_edge && imb_bench_pkg::reset_applied &&
+        (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
       select = A_BIST_EN;
       if (select) begin
         read = A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1;
@@ -202,7 +207,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   endfunction
 
   // Follow a run that begins with a write of zeros to word 0 and stop at any access that March C-
-  // does not make. Accesses from a random start before reset seldom begin so and are not followed.
+  // does not make
   function automatic void follow_march(logic enable, logic write, logic read,
                                        logic [7:0] address, logic [31:0] data,
                                        logic [31:0] mask);

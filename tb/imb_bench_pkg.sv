@@ -8,4 +8,7 @@ package imb_bench_pkg;
   // Set by the testbench a few edges before it judges the run
   logic run_ending = 1'b0;
 
+  // Set by the testbench when rst_n first falls
+  logic reset_applied = 1'b0;
+
 endpackage

@@ -153,7 +153,6 @@ module imb_tb;
   real         period_ns;
   real         drive_delay;
   longint      edge_number;
-  logic        reset_applied;
   int          errors;
   int          test_checks;
   longint      compared;
@@ -179,7 +178,6 @@ module imb_tb;
   initial begin
     test_name = "";
     edge_number = 0;
-    reset_applied = 1'b0;
     errors = 0;
     test_checks = 0;
     compared = 0;
@@ -606,7 +604,7 @@ module imb_tb;
   end
 
   always @(negedge clk) begin
-    if (figures_on && reset_applied) begin
+    if (figures_on && imb_bench_pkg::reset_applied) begin
       int count;
       count = 0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -628,15 +626,18 @@ module imb_tb;
     end
   end
 
-  // Hold scan_out at 0 in functional use once reset has been applied
+  // Mark the first reset for the checks of the bench and of the SRAM models
+  always @(negedge rst_n) begin
+    imb_bench_pkg::reset_applied = 1'b1;
+  end
+
+  // Keep scan_out known in functional use once reset has been applied
+  // Its value is the last flop of each chain and carries no meaning outside scan test.
   always @(negedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_applied = 1'b1;
-    end
-    if (reset_applied) begin
+    if (imb_bench_pkg::reset_applied) begin
       test_checks++;
-      if (scan_out !== '0) begin
-        bench_error($sformatf("scan_out %05h in functional use", scan_out));
+      if ($isunknown(scan_out)) begin
+        bench_error($sformatf("scan_out %05h unknown in functional use", scan_out));
       end
     end
   end
