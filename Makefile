@@ -227,8 +227,8 @@ comma := ,
 
 .PHONY: signoff-bench signoff-mutants signoff-early signoff
 signoff-bench:
-	$(call signoff_run,imb_lane,--only lock$(comma)design$(comma)bench,bench)
-	$(call signoff_run,imb,--only lock$(comma)design$(comma)bench,bench)
+	$(call signoff_run,imb_lane,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
 signoff-mutants:
 	$(call signoff_run,imb_lane,--only mutants,mutants)

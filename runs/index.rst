@@ -33,3 +33,4 @@ records:
    placement-first
    retiming
    routing-first
+   signoff-first

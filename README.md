@@ -35,7 +35,8 @@ paths inside the partitions.
 | Scan chains | about 1,000 flops each, 20 chains | 20 chains; 1,297 to 1,300 flops in each partition chain, 608 to 611 at the top | open |
 | Static IR drop | 2% (24 mV) at 1.25 times power-virus power | not run | open |
 | Idle standard-cell power | at most 15% of full load | not run | open |
-| DRC and LVS | clean | not run | open |
+| DRC and LVS | clean | partition clean (first whole sign-off run, runs/signoff-first.rst); top not run | open at the top |
+| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches (bench on the RTL, commit a2c7e36) | met |
 
 ## Running it
 
@@ -46,13 +47,15 @@ checkout, is
     .ci/run
 
 It installs what it uses and calls `make ci`: the reference model's self-test, sign-off's lock,
-design, bench and mutants checks at both levels, the bench in the four-state simulator with the
+design, bench, coverage and mutants checks at both levels, the bench in the four-state simulator with the
 checks bound inside the design, the layout of both levels at full size from synthesis to GDS,
 `signoff run --early` on each placed DEF, the project's own floorplan and TopMetal2 spacing checks,
 equivalence of the final netlists with the RTL, and the four-state reset and netlist MBIST
 simulations, each own check with its run on a bad input. Make `build/` a link to a scratch folder
 first if you want the results outside the checkout. Single steps are `make synth`, `make layout`,
-`make cells`, `make signoff-bench`, `make sim-4state`, `make equiv` and `make pictures`.
+`make cells`, `make signoff-bench`, `make sim-4state`, `make equiv` and `make pictures`. `make
+signoff` runs the whole sign-off at both levels, partition first, and the own checks; it takes about
+an hour and runs outside CI.
 
 | Folder | Contents |
 |---|---|
@@ -77,8 +80,11 @@ hold met in every mode and corner by sign-off's slack check; the final netlists 
 RTL.
 
 Open, each listed in `signoff/pending` with its figure: the partition's mutants (25 of 30, the
-survivors change nothing at the ports) and the scan chain length. Not run yet: a whole sign-off run
-at each level (DRC, LVS, power, IR drop, gate-level simulation, coverage), flat timing across the
-levels, the combined IR analysis, the idle power comparison and the scan shift simulation. Not
+survivors change nothing at the ports) and the scan chain length. The first whole sign-off run of the
+partition passed 23 checks, DRC and LVS among them, and failed gate-level simulation, power, IR drop,
+the RTL check and the record on faults of the bench and of a design file, since mended (the record
+says which); gate-level simulation then passed alone. Not run yet: a whole sign-off run of the top,
+flat timing across the levels, the combined IR analysis, the idle power comparison and the scan
+shift simulation. Not
 built yet: the scan observation of the SRAMs' functional inputs. The partition's clock insertion is
 about 1.9 ns against the plan's 1.2 ns. The design is not signed off.
