@@ -26,7 +26,8 @@ stands, and a miss where the test or run does not exist yet.
      - The root gate stays open while ``mbist_start``, a level held until done, or the engine is
        busy, and while a request or response is pending.
      - mbist run, started after at least 1,000 idle cycles, on the RTL and the final netlist
-     - passes in the mbist run on the RTL; the final netlist is not built yet
+     - passes in the mbist run on the RTL, on both synthesized netlists, and on the partition's
+       final netlist in sign-off's gate-level runs; the top's final netlist is not run yet
    * - R2
      - After a frame the partitions and the top's datapath sleep. ``out_slot`` holds its last value
        through the gap although the slot must rotate in every cycle, and jumps back to the running
@@ -55,8 +56,8 @@ stands, and a miss where the test or run does not exist yet.
        their value otherwise.
      - X checks in every run, with the workload run starting from reset without an MBIST run, on the
        RTL and the netlists
-     - passes in all ten runs on the RTL in the four-state simulator, with the checks bound
-       inside; netlists not run yet
+     - passes in all twelve runs on the RTL in the four-state simulator, with the checks bound
+       inside, and in the four-state reset and mbist runs on both synthesized netlists
    * - R5
      - ``A_CLK`` to ``A_DOUT`` takes 5.2 ns at the slow corner, leaving 0.28 ns. Any mux or long wire
        before the first register misses setup, and a separate BIST clock net would leave the BIST
@@ -67,8 +68,8 @@ stands, and a miss where the test or run does not exist yet.
        hold delay cells per partition are budgeted.
      - placement timing run record, slow corner in func and mbist modes, with the SRAM read paths
        listed
-     - placed SRAM read paths +0.07 ns in func and mbist (run record *Retiming for 160 MHz*);
-       after the clock tree not run yet
+     - the routed partition meets setup in func and mbist at the slow corner with +0.062 ns
+       over all paths (run record *First route to GDS*); placed SRAM read paths +0.07 ns
    * - R6
      - All five taps land over the partition column, and north-south current crosses the partitions'
        TopMetal1. The top's own run sees each partition as one node and reads 2 to 3 mV, while a sheet
