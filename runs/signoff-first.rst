@@ -54,8 +54,35 @@ After the gate-level fixes, ``signoff run --only gatesim`` on the same layout pa
 (every run on the synthesized and the final netlist, from three random starts and from all ones).
 The mutants stay open at 25 of 30, as ``signoff/pending`` says.
 
+Second run
+----------
+
+After the fixes, the whole run was repeated on the same layout with ``--record``, which wrote
+``runs/signoff.csv``. It took 29 minutes and ended::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN imb_lane (not signed off): 27 passed; open: mutants
+
+==========================================  ===================================
+Figure                                      Value
+==========================================  ===================================
+power at the virus workload, 6.25 ns        51.9 mW (clock 6.5, SRAMs 7.8)
+static IR drop of the partition's own grid  0.23 mV (0.02%), fed at its
+                                            TopMetal1 pins, against 0.4%
+setup / hold slack                          +0.062 / +0.075 ns
+clock latency / skew                        1.87 / 0.21 ns
+utilization                                 66.3%
+==========================================  ===================================
+
+The partition's IR figure treats its TopMetal1 pins as ideal supplies. The drop across the top's
+grid and the partitions together, which the specification holds to 2% at 1.25 times this power, is
+the project's own analysis and was not run.
+
 Not run
 -------
 
-The top's whole sign-off was not run in this record, since its ``levels`` check needs a partition
-run without failures. DRC density was not checked (the command's note).
+The top's whole sign-off was not run in this record. DRC density was not checked (the command's note).

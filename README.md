@@ -33,7 +33,8 @@ paths inside the partitions.
 | Channels between partitions | at most 30 um | 0 um (partitions abut) | met |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5; router DRC 0, antenna 0 at both levels | met |
 | Scan chains | about 1,000 flops each, 20 chains | 20 chains; 1,297 to 1,300 flops in each partition chain, 608 to 611 at the top | open |
-| Static IR drop | 2% (24 mV) at 1.25 times power-virus power | not run | open |
+| Power at the virus workload | about 0.2 W for the block (estimate) | 51.9 mW a partition (sign-off's power check); top not run | open at the top |
+| Static IR drop | 2% (24 mV) at 1.25 times power-virus power, 0.4% in a partition | 0.02% in the partition's own grid; combined analysis not run | open |
 | Idle standard-cell power | at most 15% of full load | not run | open |
 | DRC and LVS | clean | partition clean (first whole sign-off run, runs/signoff-first.rst); top not run | open at the top |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches (bench on the RTL, commit a2c7e36) | met |
@@ -80,10 +81,10 @@ hold met in every mode and corner by sign-off's slack check; the final netlists 
 RTL.
 
 Open, each listed in `signoff/pending` with its figure: the partition's mutants (25 of 30, the
-survivors change nothing at the ports) and the scan chain length. The first whole sign-off run of the
-partition passed 23 checks, DRC and LVS among them, and failed gate-level simulation, power, IR drop,
-the RTL check and the record on faults of the bench and of a design file, since mended (the record
-says which); gate-level simulation then passed alone. Not run yet: a whole sign-off run of the top,
+survivors change nothing at the ports) and the scan chain length. The partition's whole sign-off run
+ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, gate-level simulation, power and IR drop among them, and
+only the listed mutants stay open (runs/signoff-first.rst; figures in runs/signoff.csv). Not run yet:
+a whole sign-off run of the top,
 flat timing across the levels, the combined IR analysis, the idle power comparison and the scan
 shift simulation. Not
 built yet: the scan observation of the SRAMs' functional inputs. The partition's clock insertion is
