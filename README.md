@@ -33,8 +33,8 @@ paths inside the partitions.
 | Channels between partitions | at most 30 um | 0 um (partitions abut) | met |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5; router DRC 0, antenna 0 at both levels | met |
 | Scan chains | about 1,000 flops each, 20 chains | 20 chains; 1,297 to 1,300 flops in each partition chain, 608 to 611 at the top | open |
-| Power at the virus workload | about 0.2 W for the block (estimate) | 51.9 mW a partition (sign-off's power check); top not run | open at the top |
-| Static IR drop | 2% (24 mV) at 1.25 times power-virus power, 0.4% in a partition | 0.02% in the partition's own grid; combined analysis not run | open |
+| Power at the virus workload | about 0.2 W for the block (the plan's estimate) | 226 mW for the block, 51.9 mW of it in each partition (sign-off's power check, `--only power,ir` at the top) | measured |
+| Static IR drop | 1.6% at power-virus power, 0.4% in a partition and 1.2% at the top; 2% (24 mV) at 1.25 times that power for both together | 0.02% in the partition's own grid; 0.51% (6.1 mV) in the top's grid from the five taps per net; the combined analysis of both grids is not run | open |
 | Idle standard-cell power | at most 15% of full load | not run | open |
 | DRC and LVS | clean | partition clean (first whole sign-off run, runs/signoff-first.rst); top not run | open at the top |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches (bench on the RTL, commit a2c7e36) | met |
