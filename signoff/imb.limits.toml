@@ -49,3 +49,9 @@ min = 640
 figure = "bench_latency_cycles"
 min = 800
 max = 800
+
+# outline fixed at RTL freeze: 2,837.28 x 1,776.60 um puts the top at 66% of the core less the
+# partition column, with the partitions at 62% and the die at 1.6:1 to within 0.2%
+[[goal]]
+figure = "die_area_um2"
+max = 5042000

@@ -24,3 +24,8 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.19]
+
+# outline fixed at RTL freeze: 2,573.28 x 438.48 um at 62% with the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 1128400
