@@ -102,7 +102,7 @@ build/%/place.odb: build/%/place.sum
 
 # Clock tree and its repair
 build/%/cts.sum: build/%/place.odb FORCE
-	@$(call inputs,$@,$< flow/settings.tcl flow/cts.tcl flow/report.tcl $(PNR_HOOK_FILES))
+	@$(call inputs,$@,$< flow/settings.tcl flow/cts.tcl flow/fanout_tree.tcl flow/report.tcl $(PNR_HOOK_FILES))
 
 build/%/cts.odb: build/%/cts.sum
 	$(call run_stage,$*,cts,cts)

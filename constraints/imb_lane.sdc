@@ -130,13 +130,14 @@ foreach clock $mode_clocks {
 }
 
 # Scan ports, timed against the test clock
-# The top leaves the tester 10 ns of each 25 ns cycle and spends up to 2 ns on its route from the south
-# edge to the partition's pins. test_mode is held in every sign-off mode and is timed only when merged.
+# The top leaves the tester 10 ns of each 25 ns cycle and spends up to 4 ns on its route between the
+# south edge and the partition's pins, which leaves the partition's scan enable tree about 10.5 ns.
+# test_mode is held in every sign-off mode and is timed only when merged.
 if {$mode in {shift merged}} {
   set outside [at_mean_arrival test_clk]
-  set_input_delay {*}$outside -max 12.0 $scan_inputs
+  set_input_delay {*}$outside -max 14.0 $scan_inputs
   set_input_delay {*}$outside -min 0.0 $scan_inputs
-  set_output_delay {*}$outside -max 12.0 $scan_outputs
+  set_output_delay {*}$outside -max 14.0 $scan_outputs
   set_output_delay {*}$outside -min 0.0 $scan_outputs
 }
 

@@ -30,11 +30,24 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
-# Build the reset and scan enable trees again
-# Repair strings chains of small buffers on these nets of five thousand loads, and the reset's
-# recovery paths then ran 0.3 ns later than with a tree built afresh.
-foreach port {rst_n scan_en} {
-  remove_port_tree $port
+# Build the reset and scan enable trees by plan
+# Repair strings chains of small buffers on these nets of five thousand loads, 19 levels deep on the
+# partition's scan enable, so each is stripped and built as a balanced tree by place. At the top the
+# tree of the synchronized reset starts at the net that reaches the partitions' rst_n pins.
+source flow/fanout_tree.tcl
+set block [ord::get_db_block]
+set tree_pins [dict create scan_en [[$block findBTerm scan_en] getNet]]
+if {$level eq $lane_master} {
+  dict set tree_pins reset [[$block findBTerm rst_n] getNet]
+} else {
+  dict set tree_pins reset [[[$block findInst u_lane0] findITerm rst_n] getNet]
+}
+set tree_roots [dict create]
+dict for {name pin_net} $tree_pins {
+  set root [tree_root_net $pin_net]
+  puts "Took [strip_buffers $root] buffers out of the former tree of $name"
+  build_fanout_tree $root $name
+  dict set tree_roots $name [$root getName]
 }
 repair_design
 estimate_parasitics -placement
@@ -57,6 +70,9 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build/reports/cts_electrical.rpt
+dict for {name net_name} $tree_roots {
+  report_tree_depth $name [$block findNet $net_name]
+}
 
 write_db $build/cts.odb
 write_def $build/cts.def

@@ -140,35 +140,6 @@ proc read_repair_libraries {} {
   }
 }
 
-# Take out the buffers that repair put behind a port buffer, so that the net's tree can be built again
-# The port buffer itself stays, and so do cells that are kept from repair.
-proc remove_port_tree {port_name} {
-  set block [ord::get_db_block]
-  set names {}
-  set pending {}
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pending [[[$iterm getInst] findITerm X] getNet]
-    }
-  }
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] \
-        && ![$inst isDoNotTouch]} {
-        lappend names [$inst getName]
-        lappend pending [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
-  }
-  puts "Took [llength $names] buffers out of the tree of $port_name"
-}
-
 # Keep the buffer that buffer_ports put on each port, which later repairs would otherwise take out
 # The port's own net is held too, since a repair that splits a buffered net's loads can otherwise
 # move a load onto the port side of the buffer (seen on in_valid and its clock gate).

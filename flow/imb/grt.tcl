@@ -29,8 +29,12 @@ foreach lane [$block getInsts] {
     }
     foreach target $targets {
       lassign [$target getAvgXY] found x y
+      # Connect the diode while the net is briefly released, since planned trees are held from change
       set diode [odb::dbInst_create $block $diode_master "lane_diode_$diode_count"]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$diode findITerm A] connect $net
+      $net setDoNotTouch $held
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       incr diode_count
