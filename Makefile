@@ -50,7 +50,8 @@ cells: build/imb_lane/synth.v build/imb/synth.v
 # for the four copies at the top.
 THREADS ?= 4
 LANE_VIEWS := build/imb_lane/imb_lane.lef build/imb_lane/imb_lane_slow.lib build/imb_lane/imb_lane_typ.lib \
-  build/imb_lane/imb_lane_fast.lib
+  build/imb_lane/imb_lane_fast.lib build/imb_lane/imb_lane_slow.insertion build/imb_lane/imb_lane_fast.insertion \
+  build/imb_lane/imb_lane_typ.insertion
 layout_env = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) NETLIST=build/$(1)/synth.v \
   SDC=constraints/$(1).sdc LANE_VIEWS=build/imb_lane/imb_lane \
   $(PNR_HOOKS)
@@ -189,13 +190,17 @@ check-floorplan-faults:
 check-tm2: build/imb/place.odb
 	$(PYTHON) scripts/tm2_spacing.py build/imb/place.def
 
-# Show the spacing check failing on two wide straps 4 um apart
+# Show the check failing on two wide straps 4 um apart and on a 40 um line
 check-tm2-faults:
 	mkdir -p build/pd
 	if $(PYTHON) scripts/tm2_spacing.py tests/cases/tm2_close_straps.def > build/pd/tm2_faults.log; \
 	  then cat build/pd/tm2_faults.log; echo "The close straps passed the check"; exit 1; fi
 	cat build/pd/tm2_faults.log
 	grep -q "^FAIL (10.00, 25.00) to (110.00, 29.00): 4.00 um" build/pd/tm2_faults.log
+	if $(PYTHON) scripts/tm2_spacing.py tests/cases/tm2_wide_line.def > build/pd/tm2_wide.log; \
+	  then cat build/pd/tm2_wide.log; echo "The 40 um line passed the check"; exit 1; fi
+	cat build/pd/tm2_wide.log
+	grep -q "^FAIL (10.00, 20.00) to (290.00, 60.00): TopMetal2 wider than 30.0 um" build/pd/tm2_wide.log
 
 # Reference model and simulation
 .PHONY: model-test cases sim-4state
@@ -306,7 +311,7 @@ flat_extract_all = echo "flat timing: $(FLAT_PARASITICS) parasitics of $(FLAT_LE
 
 # Time one mode at one corner: $(call flat_session,MODE,CORNER,LOG,SETTINGS)
 # SETTINGS replace the usual inputs, for the fault cases.
-flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) LEVEL=imb BUILD=build/imb LANE_BUILD=build/imb_lane \
+flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) LEVEL=imb BUILD=build/imb LANE_BUILD=build/imb_lane \
   LANE_VIEWS=build/imb_lane/imb_lane THREADS=1 SDC=constraints/imb.sdc TOP_SPEF=$(FLAT)/imb_$(2).spef \
   LANE_SPEF=$(FLAT)/imb_lane_$(2).spef LANE_COPIES="$(FLAT_COPIES)" REPORTS=$(dir $(3))reports \
   KNOWN_WARNINGS="$(FLAT_KNOWN_WARNINGS)" $(4) $(PNR_RUN) flow/flat_timing.tcl > $(3) 2>&1'

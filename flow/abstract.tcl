@@ -22,3 +22,18 @@ if {$corner eq "slow"} {
 # Write this corner's timing view of the functional mode, with the clock tree's latency in its arcs
 report_clock_latency
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+
+# Write the mean clock arrival at the partition's registers, counted from its clk pin
+# The top balances its own registers to these figures, one corner at a time.
+set clock_pins [all_registers -clock_pins]
+set insertion [open $build/${level}_$corner.insertion w]
+foreach edge {late early} property {arrival_max_rise arrival_min_rise} {
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr {$sum + [get_property $pin $property]}]
+  }
+  set mean [expr {$sum / [llength $clock_pins]}]
+  puts $insertion [format "%s %.4f" $edge $mean]
+  puts [format "Mean %s clock arrival at %d register clock pins: %.3f ns" $edge [llength $clock_pins] $mean]
+}
+close $insertion

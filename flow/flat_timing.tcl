@@ -198,6 +198,56 @@ dict for {crossing selection} $crossings {
   puts $line
 }
 
+# Compare the clock arrival at the top's output port registers with that at the partitions' registers
+# The port budgets count from the mean arrival at every register, which flat is mostly the partitions',
+# so a top register clocked ahead of them loses that much hold at the out_* ports, and one behind them
+# loses setup.
+proc mean_arrival {pins property} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set port_clock_pins {}
+foreach port [get_ports out_*] {
+  set pin [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+  while {$pin ne ""} {
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pins] > 0} {
+      lappend port_clock_pins {*}$clock_pins
+      break
+    }
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    set pin [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+  }
+}
+set lane_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[in_partition $pin]} {
+    lappend lane_clock_pins $pin
+  }
+}
+if {[llength $port_clock_pins] == 0 || [llength $lane_clock_pins] == 0} {
+  lappend failures "no registers for the clock balance"
+} else {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+  set balance_line "Clock balance in $mode mode at the $corner corner:"
+  foreach edge {late early} property {arrival_max_rise arrival_min_rise} {
+    set top_mean [mean_arrival $port_clock_pins $property]
+    set lane_mean [mean_arrival $lane_clock_pins $property]
+    set skew [expr {$top_mean - $lane_mean}]
+    append balance_line [format " %s top port registers %.3f ns partition registers %.3f ns skew %+.3f ns," \
+      $edge $top_mean $lane_mean $skew]
+    if {abs($skew) > $skew_limit} {
+      lappend failures [format "clock skew %+.3f ns over %.3f ns" $skew $skew_limit]
+    }
+  }
+  puts [format "%s %d and %d clock pins, limit %.3f ns" $balance_line [llength $port_clock_pins] \
+    [llength $lane_clock_pins] $skew_limit]
+}
+
 # Read the worst slacks that the level's own stage report gave alone
 proc level_alone {folder name} {
   set log $folder/final_report_${::mode}_$::corner.log

@@ -26,8 +26,12 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# Repair setup and hold on the global routes, then route the changes
+# Balance the level's own registers to its partitions' registers, then repair setup and hold on the
+# global routes and route the changes
 global_route -start_incremental
+if {[file exists flow/$level/clock_balance.tcl]} {
+  source flow/$level/clock_balance.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
