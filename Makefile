@@ -111,7 +111,8 @@ build/%/cts.odb: build/%/cts.sum
 
 # Global route, its repair and antenna diodes
 build/%/grt.sum: build/%/cts.odb FORCE
-	@$(call inputs,$@,$< flow/settings.tcl flow/grt.tcl $(wildcard flow/$*/grt.tcl) $(PNR_HOOK_FILES))
+	@$(call inputs,$@,$< flow/settings.tcl flow/grt.tcl $(wildcard flow/$*/grt.tcl flow/$*/clock_balance.tcl) \
+	  $(PNR_HOOK_FILES))
 
 build/%/grt.odb: build/%/grt.sum
 	$(call run_stage,$*,grt,grt)
@@ -268,6 +269,10 @@ FLAT_LEVELS := imb_lane imb
 FLAT_CORNERS := slow fast
 FLAT_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(MODES),$(mode)_$(corner)))
+
+# Highest skew between the top's output port registers and the partitions' registers, in either
+# direction, derived in the budgets
+CLOCK_SKEW_LIMIT := 0.1
 
 # Clock period of the fault case, short enough for negative setup slack
 FLAT_FAULT_PERIOD := 5.5

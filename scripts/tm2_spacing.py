@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""TopMetal2 wide-line spacing."""
+"""TopMetal2 wide-line spacing and slot width."""
 import argparse
 import re
 import sys
@@ -12,6 +12,10 @@ WIDE_LINE = 5.0
 SPACE = 5.0
 PARALLEL_RUN = 50.0
 GDS_LAYER = (134, 0)
+
+# The kit's Slt.c.TM2 asks for slits in TopMetal2 wider than 30 um, which the grid never draws, so no
+# TopMetal2 may be that wide.
+SLOT_WIDTH = 30.0
 
 
 def read_def(path):
@@ -100,8 +104,19 @@ def main():
         with open(args.report, "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
     print(f"{len(pairs)} places closer than {SPACE} um beside wide TopMetal2 over {PARALLEL_RUN} um")
-    print(f"{0 if pairs else 1} passed, {1 if pairs else 0} failed")
-    return 1 if pairs else 0
+
+    # Find the parts wider than the slot limit: sizing in by half of it drops anything up to 30 um.
+    slot_half = round(SLOT_WIDTH / 2 * units)
+    too_wide = region.sized(-slot_half).sized(slot_half) & region
+    for polygon in list(too_wide.each())[:10]:
+        box = polygon.bbox()
+        print(f"FAIL ({box.left / units:.2f}, {box.bottom / units:.2f}) to ({box.right / units:.2f}, "
+              f"{box.top / units:.2f}): TopMetal2 wider than {SLOT_WIDTH} um without slits")
+    print(f"{too_wide.count()} TopMetal2 parts wider than {SLOT_WIDTH} um")
+
+    failed = int(bool(pairs)) + int(not too_wide.is_empty())
+    print(f"{2 - failed} passed, {failed} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

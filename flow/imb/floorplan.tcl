@@ -49,8 +49,13 @@ if {$channel > $channel_max} {
 }
 set core_height [expr {4 * $lane_height + 3 * $channel + $row_height}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $die_margin_x) / $site_width) * $site_width}]
+
+# Solve the core width for 66% once the column has fixed the height
+# Rounding the width from the aspect instead lands on 64.6% or 67.7%, a step of one channel apart, so
+# the aspect is left to land near 1.6, where the floorplan check holds it.
+set core_width [expr {round(($free_area / $core_height + $column_width) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]
+puts [format "Top die %.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 set east_strip [expr {$core_width - $west_strip - $column_width}]
 puts [format "Top core %.2f x %.2f um for %.0f um2 of cells, channels %.2f um, strips %.2f and %.2f um, utilization %.1f%%" \
   $core_width $core_height $cell_area $channel $west_strip $east_strip \

@@ -21,7 +21,7 @@ set line_pitch [expr {$collector_line + $tm2_gap}]
 set collector_band [expr {2 * $collector_lines * $line_pitch}]
 set strap_count [expr {int(($core_height - 2 * $collector_band + $tm2_gap) / ($strap_width + $tm2_gap))}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Lay TopMetal1 in the strips beside the partitions
@@ -54,25 +54,111 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# Record the supply taps on each net's outer collector line, three on the north edge and two on the
-# south
+# Draw the supply taps, three a net on the north edge and two on the south
+# Each tap is a TopMetal2 stub from the net's outer collector line to the die edge, and a supply pin
+# over the same shape. VSS lies inside the VDD lines, so each VSS stub passes through a gap cut in both
+# VDD lines, with the usual TopMetal2 gap to their ends. A tap's two stubs stand side by side, VDD to
+# the west.
+set tech [[ord::get_db] getTech]
+set tm2 [$tech findLayer TopMetal2]
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set tap_width 20.0
+set tap_offset 25.0
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set vdd_band [expr {$collector_lines * $line_pitch}]
+set vss_reach [expr {[lindex [dict get $line_offsets VSS] 0] + $collector_line / 2}]
+set vdd_reach $collector_line
+
+# Give a shape in database units from a box in microns
+proc box_dbu {x1 y1 x2 y2} {
+  return [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $::dbu)}}]
+}
+
+# Cut a net's TopMetal2 wires and TopVia2 cuts out of a window, keeping the parts either side
+proc cut_window {net_name x1 y1 x2 y2} {
+  lassign [box_dbu $x1 $y1 $x2 $y2] left bottom right top
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $bottom || [$box yMin] >= $top} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getTopLayer] eq $::tm2} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $::tm2} {
+        continue
+      }
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+      odb::dbSBox_destroy $box
+      lassign $shape box_left box_bottom box_right box_top type
+      if {$box_left < $left} {
+        odb::dbSBox_create $swire $::tm2 $box_left $box_bottom $left $box_top $type
+      }
+      if {$box_right > $right} {
+        odb::dbSBox_create $swire $::tm2 $right $box_bottom $box_right $box_top $type
+      }
+    }
+  }
+}
+
+# Draw a stub on a net's wiring and make it one of the net's supply pins
+proc draw_tap {net_name x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  lassign [box_dbu $x1 $y1 $x2 $y2] left bottom right top
+  odb::dbSBox_create [lindex [$net getSWires] 0] $::tm2 $left $bottom $right $top STRIPE
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $::tm2 $left $bottom $right $top
+  $pin setPlacementStatus FIRM
+}
+
 set taps [open $build/taps.csv w]
 puts $taps "net,layer,x_um,y_um"
-foreach net {VDD VSS} {
-  set rail [lindex [dict get $line_offsets $net] 0]
-  foreach {fraction y} [list \
-    [expr {1.0 / 6}] [expr {$core_bottom + $core_height - $rail}] \
-    0.5    [expr {$core_bottom + $core_height - $rail}] \
-    [expr {5.0 / 6}] [expr {$core_bottom + $core_height - $rail}] \
-    0.25   [expr {$core_bottom + $rail}] \
-    0.75   [expr {$core_bottom + $rail}]] {
-    set x [expr {$core_left + $fraction * $core_width}]
-    puts $taps [format "%s,TopMetal2,%.2f,%.2f" $net $x $y]
-    puts [format "Supply tap %s on TopMetal2 at (%.2f, %.2f) um" $net $x $y]
+foreach {fraction edge} {0.1666667 north 0.5 north 0.8333333 north 0.25 south 0.75 south} {
+  set x [expr {$core_left + $fraction * $core_width}]
+  set vdd_x [expr {$x - $tap_offset}]
+  set vss_x [expr {$x + $tap_offset}]
+  if {$edge eq "north"} {
+    set vdd_y [list [expr {$core_top - $vdd_reach}] $die_top]
+    set vss_y [list [expr {$core_top - $vss_reach}] $die_top]
+    set band [list [expr {$core_top - $vdd_band}] $core_top]
+  } else {
+    set vdd_y [list 0.0 [expr {$core_bottom + $vdd_reach}]]
+    set vss_y [list 0.0 [expr {$core_bottom + $vss_reach}]]
+    set band [list $core_bottom [expr {$core_bottom + $vdd_band}]]
+  }
+
+  # Cut the VDD lines for the VSS stub
+  cut_window VDD [expr {$vss_x - $tap_width / 2 - $tm2_gap}] [lindex $band 0] \
+    [expr {$vss_x + $tap_width / 2 + $tm2_gap}] [lindex $band 1]
+
+  # Draw both stubs and record each at its centre
+  foreach net {VDD VSS} stub_x [list $vdd_x $vss_x] stub_y [list $vdd_y $vss_y] {
+    draw_tap $net [expr {$stub_x - $tap_width / 2}] [lindex $stub_y 0] [expr {$stub_x + $tap_width / 2}] \
+      [lindex $stub_y 1]
+    set centre_y [expr {([lindex $stub_y 0] + [lindex $stub_y 1]) / 2}]
+    puts $taps [format "%s,TopMetal2,%.2f,%.2f" $net $stub_x $centre_y]
+    puts [format "Supply tap %s on TopMetal2 at (%.2f, %.2f) um, %s edge" $net $stub_x $centre_y $edge]
   }
 }
 close $taps
