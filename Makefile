@@ -175,16 +175,31 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(2) \
 
 check-floorplan: build/imb_lane/place.odb build/imb/place.odb
 	$(call check_floorplan,imb_lane,build/imb_lane/place.def,,--pending signoff/pending)
-	$(call check_floorplan,imb,build/imb/place.def,build/imb_lane/imb_lane.lef,--pending signoff/pending)
+	$(call check_floorplan,imb,build/imb/place.def,build/imb_lane/imb_lane.lef,--pending signoff/pending \
+	  --floorplan build/imb/floorplan.def)
 
-# Show the check failing on a partition with a turned SRAM, a north pin and a flop without scan
+# Show the check failing on a partition with a turned SRAM, a north pin, a flop without scan and
+# unbalanced chains, and on a top off 1.6:1 and 66% with a short VSS tap and a VDD tap across VSS
+FLOORPLAN_FAULTS := tests/cases/top_floorplan_faults.def
 check-floorplan-faults:
 	mkdir -p build/pd
 	if $(call check_floorplan,imb_lane,tests/cases/lane_floorplan_faults.def) > build/pd/floorplan_faults.log; \
-	  then cat build/pd/floorplan_faults.log; echo "The faults passed the check"; exit 1; fi
+	  then cat build/pd/floorplan_faults.log; echo "The partition's faults passed the check"; exit 1; fi
 	cat build/pd/floorplan_faults.log
-	for check in "macro orientation" "keep-outs" "pin sides" "scan flops"; do \
-	  grep -q "^FAIL $$check:" build/pd/floorplan_faults.log; done
+	for check in "macro orientation" "keep-outs" "pin sides" "scan flops" "chain balance"; do \
+	  grep -q "^FAIL $$check:" build/pd/floorplan_faults.log || { echo "No FAIL line for $$check"; exit 1; }; \
+	done
+	if $(call check_floorplan,imb,$(FLOORPLAN_FAULTS),,--floorplan $(FLOORPLAN_FAULTS)) \
+	  > build/pd/top_floorplan_faults.log; \
+	  then cat build/pd/top_floorplan_faults.log; echo "The top's faults passed the check"; exit 1; fi
+	cat build/pd/top_floorplan_faults.log
+	for check in "aspect" "floorplan utilization"; do \
+	  grep -q "^FAIL $$check:" build/pd/top_floorplan_faults.log || { echo "No FAIL line for $$check"; exit 1; }; \
+	done
+	grep "^FAIL supply taps:" build/pd/top_floorplan_faults.log \
+	  | grep "VSS.extra1 tap at (1500.00, 1756.60) stops 10.00 um short of the north edge" \
+	  | grep -q "VDD tap at (2129.52, 40.00) meets VSS TopMetal2" \
+	  || { echo "The supply taps line does not name both faulty taps"; exit 1; }
 
 check-tm2: build/imb/place.odb
 	$(PYTHON) scripts/tm2_spacing.py build/imb/place.def

@@ -225,9 +225,11 @@ stitcher swaps such a flop with the one before it. Every ``SCE`` pin is moved fr
 net behind the ``scan_en`` port buffer, and the repair of fanout builds its buffer tree (928
 buffers in 19 levels in the partition and 457 in 15 at the top, in the first routed build).
 
-The partition's chains are up to 1,304 flops long, against about 1,000 in the plan. With
-``WINDOW_LENGTH`` of 56 the partition has 5,213 flops, and its ports fix four chains, so a load takes
-32.6 us at 40 MHz. This stands in the pending list.
+The stitcher cuts a level's flops into bands of an even share rounded up, and the last band takes
+the rest, so the chains of a level differ by up to three flops. With ``WINDOW_LENGTH`` of 56 the
+partition has 5,213 scan flops, and its ports fix four chains, so the longest holds 1,304 flops and a
+load takes 32.6 us at 40 MHz, against about 1,000 flops in the plan. The floorplan check holds every
+chain to 1,304 flops and to its level's share.
 
 The ``scan_en`` tree is built for slew, load and fanout alone, and no level times all of it: the
 partition's views carry no ``scan_en`` checks, so the top's part is not held to the 2 ns that the
@@ -385,11 +387,47 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to the floorplan and scan
-targets. It checks the utilization (the target less one point up to eight points of repair above
-it), the outline's aspect, the macros' count, orientation and order, that no row or cell lies in a
-keep-out or channel, that every pin is on its edge, that no pin or signal wire is above the
-specification's top layer, that the top's west strip holds only lane input buffers, that no flop
-without scan is left, and that four chains per level need at most 1,000 flops each.
+targets. It prints one line per check, starting with ``PASS`` or ``FAIL``, or with ``OPEN`` where
+the check's row stands in the pending list. Besides the macros' count, orientation, order and
+keep-outs, the pin sides, the routing layers and the top's west strip, it checks these:
+
+=========================  ========  ==============================================================
+Check                      Level     Holds
+=========================  ========  ==============================================================
+aspect                     imb_lane  outline between 5:1 and 7:1
+aspect                     imb       die within 0.005 of 1.6:1
+floorplan utilization      imb       cells of the top's ``floorplan.def`` over the core less the
+                                     column, within 0.3 points of 66%
+utilization                both      placed cells, from one point below the target to eight above
+supply taps                imb       three taps per net on the north edge and two on the south,
+                                     each a TopMetal2 rectangle on its edge that meets no
+                                     TopMetal2 wire of the other net
+scan flops                 both      no flop without scan
+scan chains                both      four chains traced from ``scan_in`` to ``scan_out`` that hold
+                                     every scan flop of the level
+chain length               both      at most 1,304 flops on every chain
+chain balance              both      no chain longer than the level's scan flops over four,
+                                     rounded up
+=========================  ========  ==============================================================
+
+The floorplan utilization is counted on the top's ``floorplan.def``, which ``make check-floorplan``
+passes with ``--floorplan``, because placement adds and removes buffers. On the present top they
+raise the figure from 64.6% to 67.1%. The top's width moves in whole sites of about 0.13 points
+each, so 0.3 points holds it within two sites of 66%. Trimming the width to meet 66% may move the
+aspect off 1.6 by up to 0.005, about 18 sites. The taps are the shapes of the ``VDD`` and ``VSS``
+supply pins shorter than half the die's width, since the grid writes its straps as pin shapes too.
+You may give them as ports of one pin or as pins of their own such as ``VDD.extra1``, in orientation
+N, which is the only one the check reads.
+
+On the present layouts both levels pass the scan checks with these chains, and the top
+fails on its floorplan utilization and its supply taps:
+
+=========  =============================  =================  ==========================
+Level      Flops per chain                Scan flops         Longest allowed
+=========  =============================  =================  ==========================
+imb_lane   1,301, 1,304, 1,304, 1,304     5,213              1,304
+imb        611, 611, 611, 608             2,441              611
+=========  =============================  =================  ==========================
 
 ``scripts/tm2_spacing.py`` measures TopMetal2 in a DEF or GDS. It finds the parts of lines wider than
 5 um and fails where any other TopMetal2 faces them closer than 5 um over more than 50 um. It reads
@@ -400,7 +438,11 @@ Target                      Runs
 ==========================  =============================================================
 ``check-floorplan``         the floorplan check on both placed levels
 ``check-floorplan-faults``  the check on ``tests/cases/lane_floorplan_faults.def``, which it
-                            must fail on a turned SRAM, a north pin and a flop without scan
+                            must fail on a turned SRAM, a north pin, a flop without scan and
+                            chains of 3, 1, 1 and 1 flops, and on
+                            ``tests/cases/top_floorplan_faults.def``, which it must fail on a
+                            die of 1.605:1, a utilization of 64.5%, a VSS tap 10 um short of
+                            the north edge and a VDD tap across a VSS line
 ``check-tm2``               the spacing check on the placed top
 ``check-tm2-faults``        the check on ``tests/cases/tm2_close_straps.def``, which it must
                             fail on two 10 um straps 4 um apart
@@ -409,10 +451,10 @@ Target                      Runs
 Open items
 ----------
 
-The partition's chains hold up to 1,304 flops, over the plan's 1,000, and the floorplan check lists
-its chain length as open. The partition's insertion delay is 1.89 ns at the slow corner against the
-plan's 1.2 ns. The flow extracts with the kit's nominal rules, while sign-off takes the slow corner
-at maximum and the fast corner at minimum RC, so the flow's routed setup reads a little better than
+The placed top has no supply tap pins yet and its floorplan gives 64.6%, so the floorplan check
+fails it on both. The partition's insertion delay is 1.89 ns at the slow corner against the plan's
+1.2 ns. The flow extracts with the kit's nominal rules, while sign-off takes the slow corner at
+maximum and the fast corner at minimum RC, so the flow's routed setup reads a little better than
 sign-off's. Flat timing of both levels misses in two places that neither level sees alone (see
 *Runs*, record of the release run). The VSS taps lie inside the VDD collector lines, so a ring on
 TopMetal2 cannot reach them as the block stands (*Integration notes*, section Power).

@@ -429,11 +429,13 @@ Scan and test
 -------------
 
 In ``test_mode`` with ``scan_en`` high, the clock mux drives every register from ``test_clk`` and
-the 20 chains shift, four in each partition and four in the top. In ``test_mode`` the SRAMs are
-disabled (memory enables held low), so shifting flops cause no accesses and no unknown read data.
-The SRAMs' functional inputs are observed in scan by four observation flops in each SRAM wrapper,
-which are on the chains like every other register and which nothing in the design reads. The clock
-gates pass the clock while ``scan_en`` is high.
+the 20 chains shift, four in each partition and four in the top. A partition's chains hold 1,301 to
+1,304 flops and the top's 608 to 611, so the chains of one level differ by at most three flops and a
+load of 1,304 bits takes 32.6 us at 40 MHz. In ``test_mode`` the SRAMs are disabled (memory enables
+held low), so shifting flops cause no accesses and no unknown read data. The SRAMs' functional
+inputs are observed in scan by four observation flops in each SRAM wrapper, which are on the chains
+like every other register and which nothing in the design reads. The clock gates pass the clock
+while ``scan_en`` is high.
 
 Each observation flop takes, at every ``clk`` edge outside reset, the parity of a group of the
 macro's functional input nets. All four reset to 0.

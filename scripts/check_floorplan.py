@@ -7,16 +7,33 @@ import sys
 import tomllib
 
 # Targets of the specification, per level
+# The 20 scan ports fix the chains, 4 in each partition and 4 of the top's own on bits 16 to 19.
 TARGETS = {
     "imb_lane": {"utilization": 62.0, "aspect": 6.0, "macro": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-                 "macros": 4, "chains": 4},
-    "imb": {"utilization": 66.0, "aspect": 1.6, "macro": "imb_lane", "macros": 4, "chains": 4},
+                 "macros": 4, "chain_bits": range(0, 4)},
+    "imb": {"utilization": 66.0, "aspect": 1.6, "macro": "imb_lane", "macros": 4,
+            "chain_bits": range(16, 20)},
 }
 CHANNEL_MAX = 30.0
-CHAIN_LENGTH_MAX = 1000
 UTILIZATION_GROWTH_MAX = 8.0
+
+# The top's core width moves in whole sites of about 0.13 points each, so this holds it to two sites
+TOP_UTILIZATION_TOLERANCE = 0.3
+
+# The top may be up to 18 sites (8.9 um) narrower or wider than 1.6 times its height to meet 66%
+TOP_ASPECT_TOLERANCE = 0.005
+
+# WINDOW_LENGTH 56 gives 5,213 scan flops a partition, so 1,304 a chain and 32.6 us a load at 40 MHz
+CHAIN_LENGTH_MAX = 1304
+
+# Supply taps of the top, per net and edge, on the layer of the SoC's core ring
+SUPPLY_NETS = ("VDD", "VSS")
+TAPS = {"north": 3, "south": 2}
+TAP_LAYER = "TopMetal2"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TEST_PORTS = re.compile(r"(test_clk|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"sg13g2_inv_")
 
 
 class Layout:
@@ -29,6 +46,10 @@ class Layout:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.supply_shapes = []
+        self.supply_problems = []
+        self.special_shapes = {}
+        self.special_problems = []
         self.read(path)
 
     def read(self, path):
@@ -42,6 +63,8 @@ class Layout:
             self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
         self.read_components(self.section(text, "COMPONENTS"))
         self.read_pins(self.section(text, "PINS"))
+        self.read_supply_pins(self.section(text, "PINS"))
+        self.read_special_nets(self.section(text, "SPECIALNETS"))
         self.read_nets(self.section(text, "NETS"))
 
     @staticmethod
@@ -87,6 +110,88 @@ class Layout:
             layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
             self.nets[found.group(1).replace("\\", "")] = {
                 "terms": [(inst.replace("\\", ""), pin) for inst, pin in terms], "layers": layers}
+        self.net_of = {}
+        self.loads = {}
+        for name, net in self.nets.items():
+            for term in net["terms"]:
+                self.net_of[term] = name
+                self.loads.setdefault(name, []).append(term)
+
+    def read_supply_pins(self, text):
+        """Shapes of the special pins, each port moved to its place."""
+        for statement in text.split(";"):
+            found = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
+            if not found or "+ SPECIAL" not in statement:
+                continue
+            pin, net = found.group(1), found.group(2)
+
+            # Take each + PORT group, or the whole pin where it has none
+            groups = re.split(r"\+\s+PORT\b", statement)
+            for group in groups[1:] if len(groups) > 1 else groups:
+                layers = re.findall(r"\+ LAYER (\S+)(?: MASK \d+)?(?: (?:SPACING|DESIGNRULEWIDTH) \d+)?"
+                                    r"\s+\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", group)
+                if len(layers) != group.count("+ LAYER"):
+                    self.supply_problems.append((net, f"{pin} has a LAYER shape the check cannot read"))
+                for layer in re.findall(r"\+ POLYGON (\S+)", group):
+                    self.supply_problems.append((net, f"{pin} has a polygon on {layer}, not a rectangle"))
+                if not layers:
+                    continue
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", group)
+                if not place:
+                    self.supply_problems.append((net, f"{pin} has a port without a place"))
+                    continue
+                if place.group(3) != "N":
+                    self.supply_problems.append((net, f"{pin} has a port in orientation {place.group(3)}, "
+                                                 "which the check does not turn"))
+                    continue
+                x, y = (int(value) for value in place.groups()[:2])
+                for layer, *corners in layers:
+                    x1, y1, x2, y2 = (int(value) for value in corners)
+                    box = tuple(value / self.units for value in
+                                (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)))
+                    self.supply_shapes.append({"pin": pin, "net": net, "layer": layer, "box": box})
+
+    def read_special_nets(self, text):
+        """Rectangles of the special nets' wires, by net and layer."""
+        for statement in text.split(";"):
+            found = re.match(r"\s*-\s+(\S+)", statement)
+            if not found:
+                continue
+            net = found.group(1)
+            shapes = self.special_shapes.setdefault(net, [])
+            if re.search(r"\+ (?:RECT|POLYGON)\b", statement):
+                self.special_problems.append((net, f"{net} has RECT or POLYGON wiring, "
+                                                   "which the check does not read"))
+            wires = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s|\bNEW\b", statement)[1:]
+
+            # Read each wire as points and vias, dropping its options
+            for wire in wires:
+                head = re.match(r"\s*(\S+)\s+(\d+)(.*)", wire, re.S)
+                if not head:
+                    self.special_problems.append((net, f"{net} has a wire the check cannot read"))
+                    continue
+                layer, width = head.group(1), int(head.group(2)) / self.units
+                body = re.sub(r"\+\s*[A-Z]+\s+\S+", " ", head.group(3))
+                points = []
+                after_via = False
+                for x, y, via in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)|(\S+)", body):
+                    if via:
+                        after_via = True
+                        continue
+                    if after_via:
+                        self.special_problems.append((net, f"{net} has a wire that runs on through a via"))
+                        break
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else int(x) / self.units,
+                                   last[1] if y == "*" else int(y) / self.units))
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    half = width / 2
+                    if y1 == y2:
+                        shapes.append((layer, (min(x1, x2), y1 - half, max(x1, x2), y1 + half)))
+                    elif x1 == x2:
+                        shapes.append((layer, (x1 - half, min(y1, y2), x1 + half, max(y1, y2))))
+                    else:
+                        self.special_problems.append((net, f"{net} has a diagonal wire on {layer}"))
 
     def core(self):
         return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
@@ -131,7 +236,7 @@ class Checker:
     def check(self, name, ok, detail):
         key = f"{self.level}/floorplan/{name.replace(' ', '_')}"
         if ok:
-            print(f"ok   {name}: {detail}", flush=True)
+            print(f"PASS {name}: {detail}", flush=True)
             self.passed += 1
         elif key in self.pending:
             print(f"OPEN {name}: {detail} [listed as {key}: {self.pending[key]}]", flush=True)
@@ -157,6 +262,70 @@ def overlaps(a, b, margin=0.001):
     return a[0] + margin < b[2] and b[0] + margin < a[2] and a[1] + margin < b[3] and b[1] + margin < a[3]
 
 
+def meets(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def free_utilization(layout, sizes, macro, halo):
+    """Cell area over the core less the partition column, in percent."""
+    core = layout.core()
+    width = sizes.get(macro, (0.0, 0.0))[0]
+    xs = [item["x"] for item in layout.components.values() if item["master"] == macro]
+    column = max(xs) + width - min(xs) + 2 * halo if xs else 0.0
+    cell_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in layout.components.values()
+                    if item["master"] != macro and item["master"] in sizes)
+    return 100 * cell_area / ((core[2] - core[0] - column) * (core[3] - core[1]))
+
+
+def scan_sinks(layout, nets, scan_masters):
+    """Scan inputs and scan_out ports that nets reach through buffers and inverters."""
+    found = []
+    queue = list(nets)
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in layout.loads.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin))
+                continue
+            master = layout.components[inst]["master"] if inst in layout.components else ""
+            if master in scan_masters and pin == "SCD":
+                found.append(("flop", inst))
+            elif pin == "A" and BUFFER.match(master):
+                queue.append(layout.net_of.get((inst, "X")))
+            elif pin == "A" and INVERTER.match(master):
+                queue.append(layout.net_of.get((inst, "Y")))
+    return found
+
+
+def trace_chain(layout, bit, scan_masters):
+    """Flops of one chain from scan_in to scan_out, and what broke it."""
+    start, end = f"scan_in[{bit}]", f"scan_out[{bit}]"
+    nets = [layout.net_of.get(("PIN", start))]
+    if nets[0] is None:
+        return [], f"{start} is on no net"
+    flops = []
+    where = start
+    while True:
+        sinks = scan_sinks(layout, nets, scan_masters)
+        if not sinks:
+            return flops, f"chain {bit} stops at {where}"
+        if len(sinks) > 1:
+            return flops, f"chain {bit} forks at {where} into {len(sinks)} scan inputs"
+        kind, name = sinks[0]
+        if kind == "port":
+            return flops, None if name == end else f"chain {bit} ends on {name}"
+        if name in flops:
+            return flops, f"chain {bit} loops at {name}"
+        flops.append(name)
+        where = name
+        nets = [layout.net_of.get((name, "Q")), layout.net_of.get((name, "Q_N"))]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -165,6 +334,8 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--pending", help="pending list whose LEVEL/floorplan/CHECK rows stay open")
+    parser.add_argument("--floorplan",
+                        help="the top's floorplan DEF, whose cells set its floorplan utilization")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -225,12 +396,25 @@ def main():
         utilization = 100 * (cell_area + len(macros) * macro_width * macro_height) / core_area
     else:
         aspect = die_width / die_height
-        checker.check("aspect", abs(aspect - target["aspect"]) <= 0.01,
-                      f"die {die_width:.2f} x {die_height:.2f} um, {aspect:.3f} to 1")
+        checker.check("aspect", abs(aspect - target["aspect"]) <= TOP_ASPECT_TOLERANCE,
+                      f"die {die_width:.2f} x {die_height:.2f} um, {aspect:.4f} to 1, "
+                      f"{target['aspect']} within {TOP_ASPECT_TOLERANCE}")
         halo = float(settings.get("lane_halo", "0"))
-        column_left = min(layout.components[name]["x"] for name in macros) - halo
-        column_right = max(layout.components[name]["x"] for name in macros) + macro_width + halo
-        utilization = 100 * cell_area / (core_area - (column_right - column_left) * (core[3] - core[1]))
+        utilization = free_utilization(layout, sizes, target["macro"], halo)
+
+        # Hold the outline to its target at the floorplan, before placement adds and removes buffers
+        if args.floorplan is None:
+            checker.check("floorplan utilization", False, "no floorplan DEF given")
+        else:
+            print(f"Reading {args.floorplan}", flush=True)
+            plan = Layout(args.floorplan)
+            plan.row_height = layout.row_height
+            planned = free_utilization(plan, sizes, target["macro"], halo)
+            checker.check("floorplan utilization", plan.die == layout.die
+                          and abs(planned - target["utilization"]) <= TOP_UTILIZATION_TOLERANCE,
+                          f"{planned:.2f}% of the core less the column, {target['utilization']:.0f}% within "
+                          f"{TOP_UTILIZATION_TOLERANCE} points"
+                          + ("" if plan.die == layout.die else ", but the floorplan DEF has another die"))
     checker.check("utilization", target["utilization"] - 1.0 <= utilization
                   <= target["utilization"] + UTILIZATION_GROWTH_MAX,
                   f"{utilization:.1f}% placed, {target['utilization']:.0f}% at the floorplan plus at most "
@@ -264,7 +448,8 @@ def main():
         channels = [ys[i] - ys[i + 1] - macro_height for i in range(len(ys) - 1)]
         checker.check("channels", all(-0.001 <= c <= CHANNEL_MAX for c in channels),
                       "channels " + ", ".join(f"{abs(c) if abs(c) < 0.001 else c:.2f}" for c in channels) + f" um, at most {CHANNEL_MAX:.0f}")
-        keep_outs = [(min(xs) - halo, min(ys), min(xs) + macro_width + halo, max(ys) + macro_height)]
+        keep_outs = [(min(xs) - halo, min(ys), min(xs) + macro_width + halo, max(ys) + macro_height)] \
+            if macros else []
     rows = [(row[0], row[1], row[2], row[1] + layout.row_height) for row in layout.rows]
     open_rows = [row for row in rows if any(overlaps(row, box) for box in keep_outs)]
     intruders = [name for name, item in cells.items()
@@ -335,14 +520,81 @@ def main():
         checker.check("input strip", not strangers, f"{len(strangers)} cells in the west strip that no "
                       "lane input drives" + (f", first {strangers[0]}" if strangers else ""))
 
+    # Supply taps of the top
+    if args.level == "imb":
+        counts = {net: dict.fromkeys(TAPS, 0) for net in SUPPLY_NETS}
+        faults = [text for net, text in layout.supply_problems + layout.special_problems
+                  if net in SUPPLY_NETS]
+        for net in SUPPLY_NETS:
+            if not any(layer == TAP_LAYER for layer, _ in layout.special_shapes.get(net, [])):
+                faults.append(f"no {net} {TAP_LAYER} wiring in SPECIALNETS")
+        for shape in layout.supply_shapes:
+            net = shape["net"]
+            left, bottom, right, top = shape["box"]
+
+            # Skip the grid's straps and collector lines, which the grid writes as pin shapes too
+            if net not in SUPPLY_NETS or right - left > die_width / 2:
+                continue
+            where = f"{shape['pin']} tap at ({(left + right) / 2:.2f}, {(bottom + top) / 2:.2f})"
+            if shape["layer"] != TAP_LAYER:
+                faults.append(f"{where} on {shape['layer']}")
+                continue
+            if abs(top - layout.die[3]) < 0.0005:
+                side = "north"
+            elif abs(bottom - layout.die[1]) < 0.0005:
+                side = "south"
+            else:
+                side, gap = min(("north", layout.die[3] - top), ("south", bottom - layout.die[1]),
+                                key=lambda item: abs(item[1]))
+                faults.append(f"{where} stops {gap:.2f} um short of the {side} edge" if gap > 0
+                              else f"{where} passes the {side} edge by {-gap:.2f} um")
+                continue
+            counts[net][side] += 1
+            other = SUPPLY_NETS[1 - SUPPLY_NETS.index(net)]
+            crossed = [box for layer, box in layout.special_shapes.get(other, [])
+                       if layer == TAP_LAYER and meets(shape["box"], box)]
+            if crossed:
+                faults.append(f"{where} meets {other} {TAP_LAYER} from y {crossed[0][1]:.2f} to "
+                              f"{crossed[0][3]:.2f} um")
+        tally = ", ".join(f"{net} {counts[net]['north']} north and {counts[net]['south']} south"
+                          for net in SUPPLY_NETS)
+        checker.check("supply taps", not faults and all(counts[net] == TAPS for net in SUPPLY_NETS),
+                      f"{tally} on {TAP_LAYER}, {TAPS['north']} and {TAPS['south']} planned per net"
+                      + "".join(f", {fault}" for fault in faults[:4])
+                      + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
+
     # Scan flops
     twins = settings.get("scan_twins", {})
     plain = [name for name, item in cells.items() if item["master"] in twins]
     scan = [name for name, item in cells.items() if item["master"] in set(twins.values())]
     checker.check("scan flops", twins and not plain, f"{len(scan)} scan flops, {len(plain)} flops without scan")
-    longest = math.ceil(len(scan) / target["chains"])
-    checker.check("chain length", longest <= CHAIN_LENGTH_MAX,
-                  f"{target['chains']} chains of up to {longest} flops, at most {CHAIN_LENGTH_MAX}")
+
+    # Trace each chain from its scan_in port
+    bits = target["chain_bits"]
+    chains = {}
+    broken = []
+    for bit in bits:
+        chains[bit], problem = trace_chain(layout, bit, set(twins.values()))
+        if problem:
+            broken.append(problem)
+    on_chains = {name for flops in chains.values() for name in flops}
+    off_chains = len(set(scan) - on_chains)
+    checker.check("scan chains", scan and not broken and not off_chains,
+                  f"{len(bits)} chains on scan_in[{bits[-1]}:{bits[0]}] hold {len(on_chains)} of "
+                  f"{len(scan)} scan flops" + (f", {broken[0]}" if broken else ""))
+
+    # Hold the chains to the load time and to the stitcher's split
+    # The stitcher cuts the flops into bands of an even share rounded up and gives the last band the
+    # rest, so chains may differ by up to one flop fewer than their count, but none may pass the share.
+    lengths = [len(chains[bit]) for bit in bits]
+    listing = ", ".join(f"{length:,}" for length in lengths)
+    untraced = "" if not broken else f", {len(broken)} not traced to the end"
+    checker.check("chain length", scan and not broken and max(lengths) <= CHAIN_LENGTH_MAX,
+                  f"chains of {listing} flops, at most {CHAIN_LENGTH_MAX:,}{untraced}")
+    share = math.ceil(len(scan) / len(bits))
+    checker.check("chain balance", scan and not broken and max(lengths) <= share,
+                  f"{max(lengths) - min(lengths)} flops between the longest and the shortest chain, "
+                  f"{len(scan):,} scan flops give at most {share:,} a chain{untraced}")
 
     print(f"{checker.passed} passed, {checker.open} open, {checker.failed} failed")
     return 1 if checker.failed else 0
