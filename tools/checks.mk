@@ -16,9 +16,9 @@ simulate_cells = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) -f t
   -f tb/kit.f --top $(2) --seed 1 $(3)
 
 # Run of the bench on netlists under the power wrapper, which dumps the nets of both levels in the
-# run's window and writes the window: $(call simulate_power,SOURCES,RUN,DUMP,WINDOW)
+# run's window and writes the window: $(call simulate_power,SOURCES,RUN,DUMP,WINDOW,PLUSARGS)
 simulate_power = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) -f tb/bench.f -f tb/kit.f \
-  tb/power_dump.sv --top power_dump +test=$(2) +period_ns=6.25 +power_dump=$(3) +power_window=$(4)
+  tb/power_dump.sv --top power_dump +test=$(2) +period_ns=6.25 +power_dump=$(3) +power_window=$(4) $(5)
 
 # One session of the router that writes views of a routed level: $(call write_views,LEVEL,VARIABLES)
 write_views = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) LANE_VIEWS=build/imb_lane/imb_lane $(2) \
