@@ -567,6 +567,10 @@ POWER_BENCH := tb/power_dump.sv $(filter tb/%,$(shell cat tb/bench.f tb/kit.f))
 # The specification's limit on idle standard-cell power, in percent of the sustained workload's
 IDLE_POWER_LIMIT := 15
 
+# Highest share of the idle window's edges that a partition's root clock may pass, in percent
+# A sleeping partition passes none, and the margin only takes up the timer's rounding of the dump.
+IDLE_LANE_LIMIT := 1
+
 .PHONY: power-idle power-idle-faults
 
 # Extract each level's wires with the flow's rules
@@ -580,10 +584,10 @@ $(POWER)/%.spef: $(POWER)/%.spef.sum
 	  || { tail -20 $(POWER)/extract_$*.log; echo "power: extraction of $* failed"; exit 1; }; \
 	  echo "power: extracted $* in $$((SECONDS - start)) s"
 
-# Simulate a run on the netlists and dump its window: $(call power_dump,RUN,LANE_NETLIST,STEM)
+# Simulate a run on the netlists and dump its window: $(call power_dump,RUN,LANE_NETLIST,STEM,PLUSARGS)
 power_dump = rm -f $(3).vcd $(3).window; \
-  echo "power: $(1) run on the final netlists, dumping its window"; start=$$SECONDS; \
-  $(call simulate_power,$(POWER_SOURCES) $(2),$(1),$(3).vcd,$(3).window) > $(3).sim.log 2>&1 \
+  echo "power: $(1) run on the final netlists$(if $(4), with $(4)), dumping its window"; start=$$SECONDS; \
+  $(call simulate_power,$(POWER_SOURCES) $(2),$(1),$(3).vcd,$(3).window,$(4)) > $(3).sim.log 2>&1 \
     || { tail -20 $(3).sim.log; echo "power: the $(1) run failed"; exit 1; }; \
   tail -1 $(3).sim.log | grep -qx "BENCH PASS" \
     || { tail -20 $(3).sim.log; echo "power: the $(1) run did not end in BENCH PASS"; exit 1; }; \
@@ -603,7 +607,7 @@ power_analysis = echo "power: $(1) power from $(2).vcd"; start=$$SECONDS; \
 
 # Compare idle with the workload: $(call power_compare,IDLE_FIGURES)
 power_compare = $(PYTHON) scripts/idle_power.py --workload $(POWER)/workload.power --idle $(1) \
-  --limit $(IDLE_POWER_LIMIT)
+  --limit $(IDLE_POWER_LIMIT) --lane-limit $(IDLE_LANE_LIMIT)
 
 # Dump each run's window, which the wrapper writes beside the dump
 $(POWER)/%.sim.sum: $(FINAL_NETLISTS) FORCE
@@ -620,8 +624,9 @@ $(POWER)/%.power: $(POWER)/%.vcd $(POWER)/imb.spef $(POWER)/imb_lane.spef flow/p
 power-idle: $(POWER)/workload.power $(POWER)/idle.power
 	$(call power_compare,$(POWER)/idle.power) | tee $(POWER)/idle_power.txt
 
-# Show the check failing on the workload's activity taken as idle, and on a partition netlist whose root
-# clock gate enable is tied high, which keeps all four partitions' trees running while they sleep
+# Show the check failing on the workload's activity taken as idle, on a partition netlist whose root
+# clock gate enable is tied high, which keeps all four partitions' trees running while they sleep,
+# and on an idle run in which the bench holds only u_lane2's root gate open.
 # The enable goes to the net of the partition's first tie-high cell rather than to a literal, which the
 # timer would take for an undriven input without activity.
 power-idle-faults: $(POWER)/workload.power $(POWER)/imb.spef $(POWER)/imb_lane.spef
@@ -641,10 +646,23 @@ power-idle-faults: $(POWER)/workload.power $(POWER)/imb.spef $(POWER)/imb_lane.s
 	@$(call power_analysis,idle,$(POWER_FAULTS)/idle_awake,$(POWER_FAULTS)/lane_awake.v,$(POWER_FAULTS)/idle_awake)
 	if $(call power_compare,$(POWER_FAULTS)/idle_awake.power) > $(POWER_FAULTS)/idle_awake.txt; \
 	  then cat $(POWER_FAULTS)/idle_awake.txt; echo "the partitions' open root gates passed"; exit 1; fi
-	grep "^idle power:\|^FAIL\|^partition root" $(POWER_FAULTS)/idle_awake.txt
+	grep "^idle power:\|^FAIL\|^partition" $(POWER_FAULTS)/idle_awake.txt
 	grep -Eq "^FAIL idle standard-cell power [0-9.]+% of the workload's, over the specification's" \
 	  $(POWER_FAULTS)/idle_awake.txt
-	echo "power: both faults failed the idle power check"
+	test $$(grep -c "^FAIL partition u_lane[0-3] root clock" $(POWER_FAULTS)/idle_awake.txt) -eq 4
+
+# Keep one partition awake through the idle run
+# Its share of the idle power stays under the ratio's limit, so only its root clock's edges fail it.
+	@$(call power_dump,idle,build/imb_lane/final.v,$(POWER_FAULTS)/idle_lane2,+awake_partition=2)
+	@$(call power_analysis,idle,$(POWER_FAULTS)/idle_lane2,build/imb_lane/final.v,$(POWER_FAULTS)/idle_lane2)
+	if $(call power_compare,$(POWER_FAULTS)/idle_lane2.power) > $(POWER_FAULTS)/idle_lane2.txt; \
+	  then cat $(POWER_FAULTS)/idle_lane2.txt; echo "one partition's open root gate passed"; exit 1; fi
+	grep "^idle power:\|^FAIL\|^partition" $(POWER_FAULTS)/idle_lane2.txt
+	grep -q "^idle power: .*: FAIL$$" $(POWER_FAULTS)/idle_lane2.txt
+	grep -Eq "^FAIL partition u_lane2 root clock ran [0-9]+ of the idle window's [0-9]+ edges" \
+	  $(POWER_FAULTS)/idle_lane2.txt
+	test $$(grep -c "^FAIL" $(POWER_FAULTS)/idle_lane2.txt) -eq 1
+	echo "power: all three faults failed the idle power check"
 
 # Combined IR drop of the top and its partitions
 # The top's routed layout is merged with four copies of the routed partition, each placed where its

@@ -174,9 +174,12 @@ input given in the last column.
        (``make ir-combined-faults``)
    * - Idle power (``make power-idle``)
      - Standard-cell power over the idle run's sleep window, from a simulation of the final
-       netlists, stays within 15% of that over the workload run's steady part.
-     - the workload's activity taken as idle, and a partition netlist whose root gate enable is
-       tied high (``make power-idle-faults``)
+       netlists, stays within 15% of that over the workload run's steady part. The top's root gate
+       stays closed through the window, and no partition's root clock passes more than 1% of the
+       window's edges.
+     - the workload's activity taken as idle, a partition netlist whose root gate enable is tied
+       high, and an idle run in which the bench holds only ``u_lane2``'s root gate open
+       (``make power-idle-faults``)
    * - Floorplan and scan targets
      - The placed design keeps the planned utilizations, keep-outs, pin sides, macro orientation,
        chains and routing layers, and TopMetal2 lines wider than 5 um keep 5 um apart where they run

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--idle", required=True, help="figures of the idle run")
     parser.add_argument("--limit", type=float, required=True,
                         help="highest idle standard-cell power, in percent of the workload's")
+    parser.add_argument("--lane-limit", type=float, required=True,
+                        help="highest share of the idle window's edges on a partition's root clock, in percent")
     args = parser.parse_args()
 
     # Read both runs
@@ -69,8 +71,6 @@ def main():
         print(f"{name} window: edges {figures['begin_edge']} to {figures['end_edge']} "
               f"({figures['window_edges']} cycles) of the {figures['activity']} run, "
               f"{figures['srams']} SRAMs in the macro group")
-    edges = ", ".join(f"{lane} {count}" for lane, count in idle["lane_root_edges"].items())
-    print(f"partition root clock edges in the idle window: {edges}")
 
     # Judge the ratio and the top's sleep
     failures = []
@@ -81,9 +81,28 @@ def main():
     if idle["top_gate_duty"] > 0 or idle["top_gate_toggles"] > 0:
         failures.append(f"the top's root clock gate enable was high for {100 * idle['top_gate_duty']:.1f}% of the "
                         f"idle window and changed {idle['top_gate_toggles']} times")
+
+    # Judge each partition's sleep
+    lanes = sorted(idle["lane_root_edges"])
+    if lanes != [f"u_lane{number}" for number in range(4)]:
+        stop(f"{args.idle} gives root clock edges for {' '.join(lanes) or 'no partition'}, "
+             f"expected u_lane0 to u_lane3")
+    if idle["window_edges"] <= 0:
+        stop(f"the idle window holds {idle['window_edges']} edges")
+    for lane, count in idle["lane_root_edges"].items():
+        share = 100.0 * count / idle["window_edges"]
+        verdict = "FAIL" if share > args.lane_limit else "PASS"
+        print(f"partition {lane}: root clock ran {count} of the idle window's {idle['window_edges']} edges, "
+              f"{share:.1f}% against {args.lane_limit:g}%: {verdict}")
+        if verdict == "FAIL":
+            failures.append(f"partition {lane} root clock ran {count} of the idle window's "
+                            f"{idle['window_edges']} edges, {share:.1f}% over {args.lane_limit:g}%")
+
+    # Give the verdict
     verdict = "FAIL" if failures else "PASS"
     print(f"idle power: standard cells {idle['stdcell_mw']:.3f} mW idle, {workload['stdcell_mw']:.3f} mW "
-          f"in the workload, {ratio:.1f}% against the specification's {args.limit:g}%: {verdict}")
+          f"in the workload, {ratio:.1f}% against the specification's {args.limit:g}%, "
+          f"{len(failures)} of {2 + len(lanes)} checks failed: {verdict}")
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0

@@ -22,6 +22,7 @@ module power_dump;
 
   string   run_name;
   string   dump_file;
+  int      awake_partition;
   string   window_file;
   state_t  state;
   logic    dump_started;
@@ -47,7 +48,27 @@ module power_dump;
       $fatal(1, "unknown run");
     end
     $dumpfile(dump_file);
+    if ($value$plusargs("awake_partition=%d", awake_partition)) begin
+      hold_root_gate_open(awake_partition);
+    end
   end
+
+  // Keep one partition's root clock running for the whole run
+  // The force goes to the gate cell's own copy of GATE. A force on the GATE pin reaches the enable
+  // net through the port, which holds the partition's active output high, so no window would open.
+  task automatic hold_root_gate_open(int partition);
+    case (partition)
+      0: force u_bench.dut.u_lane0.\u_root_gate.u_cell .delayed_GATE = 1'b1;
+      1: force u_bench.dut.u_lane1.\u_root_gate.u_cell .delayed_GATE = 1'b1;
+      2: force u_bench.dut.u_lane2.\u_root_gate.u_cell .delayed_GATE = 1'b1;
+      3: force u_bench.dut.u_lane3.\u_root_gate.u_cell .delayed_GATE = 1'b1;
+      default: begin
+        $display("POWER FAIL +awake_partition=%0d names no partition", partition);
+        $fatal(1, "unknown partition");
+      end
+    endcase
+    $display("power window: root clock gate of u_lane%0d held open", partition);
+  endtask
 
   // Look at the lanes once per cycle, after the outputs of the edge have settled
   always @(negedge u_bench.clk) begin
