@@ -221,6 +221,43 @@ sim-4state:
 	done < build/sim/runs.txt
 	echo "four-state runs: all $$(wc -l < build/sim/runs.txt) passed"
 
+# The virus run on the RTL in the four-state simulator, with the lines of the power-virus monitor
+# (tb/imb_virus_monitor.sv and the probes that tb/inside.f binds into the RTL)
+.PHONY: sim-virus sim-virus-faults
+sim-virus:
+	mkdir -p build/sim
+	$(call simulate_4state,$(RTL),virus,build/sim) > build/sim/virus.log 2>&1 \
+	  || { tail -20 build/sim/virus.log; echo "virus run failed"; exit 1; }
+	grep "^virus:" build/sim/virus.log
+	tail -1 build/sim/virus.log | grep -qx "BENCH PASS" \
+	  || { tail -20 build/sim/virus.log; echo "virus run did not end in BENCH PASS"; exit 1; }
+	for line in "channel 15 window reorders" "all channels: window reorders" "window arrays toggle" \
+	  "gain of [0-9]* sample instants" "run length [0-9]* cycles, bound 50000"; do \
+	  grep -q "^virus: $$line" build/sim/virus.log || { echo "virus run: no line 'virus: $$line'"; exit 1; }; \
+	done
+
+# Show the monitor telling the workload from the virus run, with the monitor forced on in the
+# workload, and failing the virus run on a bound lowered to 1,000 cycles for this alone
+# $(call virus_blanked,LOG) gives the blanked share of the sample instants in a log, in percent
+virus_blanked = sed -n 's/^virus: gain of [0-9]* sample instants: blanked \([0-9.]*\)%.*/\1/p' $(1)
+
+sim-virus-faults: sim-virus
+	$(call simulate_4state,$(RTL),workload +virus_monitor,build/sim) > build/sim/virus_workload.log 2>&1 \
+	  || { tail -20 build/sim/virus_workload.log; echo "workload run with the monitor failed"; exit 1; }
+	tail -1 build/sim/virus_workload.log | grep -qx "BENCH PASS" \
+	  || { tail -20 build/sim/virus_workload.log; echo "the monitor turned the workload run into a failure"; exit 1; }
+	grep -E "^virus: (all channels|window arrays|gain of)" build/sim/virus_workload.log
+	virus=$$($(call virus_blanked,build/sim/virus.log)); workload=$$($(call virus_blanked,build/sim/virus_workload.log)); \
+	  echo "blanked sample instants: virus $$virus%, workload $$workload%"; \
+	  awk -v v="$$virus" -v w="$$workload" 'BEGIN { exit !(v != "" && w != "" && 2 * w < v) }' \
+	    || { echo "the monitor does not show the workload blanking far less than the virus run"; exit 1; }
+	if $(call simulate_4state,$(RTL),virus +virus_max_cycles=1000,build/sim) > build/sim/virus_bound.log 2>&1; then \
+	  tail -5 build/sim/virus_bound.log; echo "the virus run passed a bound of 1000 cycles"; exit 1; fi
+	grep -E "^virus: (run length|FAIL)|^BENCH" build/sim/virus_bound.log
+	grep -qx "virus: FAIL run length [0-9]* cycles exceeds the bound of 1000" build/sim/virus_bound.log
+	grep -qx "BENCH FAIL 1 errors" build/sim/virus_bound.log
+	echo "virus monitor: the workload blanks far less, and the lowered bound failed the run"
+
 # Sign-off
 # Each partial run gets its own folder, since a run empties the folder it writes.
 signoff_run = signoff run signoff/$(1).toml $(2) --out build/signoff/$(1)-$(3)

@@ -61,31 +61,48 @@ def to_word(i, q):
     return (i & 0xFFFF) << 16 | (q & 0xFFFF)
 
 
-# Samples drawn by the testbench itself (mirror of generated_sample in tb/imb_tb.sv)
+# Power-virus samples drawn by the testbench itself (mirror of generated_sample in tb/imb_tb.sv)
 class Generator:
 
     SEED = 0x2545F491
+    LEVELS = 176
+    PERIOD = 2 * LEVELS
+    PHASE = 22
+    BURST_PERIOD = 48
+    BURSTS = (0, 8, 20)
+    MAGNITUDE_FULL = 11264
+    COMPONENT_FULL = 32768
 
     def __init__(self):
         self.state = self.SEED
+        self.count = [0] * (LANES * CHANNELS)
 
-    def next(self):
+    def next(self, channel):
         state = self.state
         state ^= (state << 13) & FULL
         state ^= state >> 17
         state ^= (state << 5) & FULL
         self.state = state
-        if (state >> 24 & 0xF) < 6:
-            major = 24576 + (state & 0x1FFF)
-            minor = (state >> 13) & 0x7FFF
-        else:
-            major = state & 0x3FF
-            minor = (state >> 13) & 0x3FF
-        if state >> 28 & 1:
-            major = -major
-        if state >> 29 & 1:
-            minor = -minor
-        first, second = (minor, major) if state >> 30 & 1 else (major, minor)
+
+        # level of the sweep, or the far end of the scale on a burst sample
+        count = self.count[channel]
+        self.count[channel] = count + 1
+        position = (count + self.PHASE * channel) % self.PERIOD
+        level = position if position < self.LEVELS else self.PERIOD - 1 - position
+        magnitude = 128 * (level // 2) + 63 + level % 2
+        if count % self.BURST_PERIOD in self.BURSTS:
+            magnitude = self.MAGNITUDE_FULL if magnitude < self.MAGNITUDE_FULL // 2 else 0
+
+        # larger and smaller component, then signs and order
+        high = min(4 * magnitude, self.COMPONENT_FULL)
+        low = min((32 * magnitude + 26) // 11, high)
+        larger = low + (state & 0xFFFFFF) % (high - low + 1)
+        smaller = 8 * ((4 * magnitude - larger + 2) // 3)
+        if state >> 24 & 1:
+            larger = -larger
+        if state >> 25 & 1:
+            smaller = -smaller
+        first, second = (smaller, larger) if state >> 26 & 1 else (larger, smaller)
         return (first & 0xFFFF) << 16 | (second & 0xFFFF)
 
 
@@ -154,7 +171,7 @@ class Case:
                 record = (1, 1, slot, word[1])
             else:
                 token = "g"
-                record = (1, 0, slot, self.generator.next())
+                record = (1, 0, slot, self.generator.next(CHANNELS * lane + slot))
             if slot != self.slot[lane]:
                 token += "@%d" % slot
             self.slot[lane] = (slot + 1) & 3
@@ -370,15 +387,22 @@ def workload():
     return case
 
 
+VIRUS_DIFF_SCALE = 0x08
+
+
 def virus():
     case = Case("virus")
     case.reset()
     case.idle(4)
     table = taper_table(8)
-    setup = [write(model.TOP_VOTE, 12, 1), write(model.TOP_PRE_GUARD, 1, 1),
-             write(model.TOP_POST_GUARD, 1, 1), write(model.TOP_TAPER_LENGTH, len(table), 1)]
+    setup = [write(model.TOP_VOTE, 12, 1), write(model.TOP_PRE_GUARD, 2, 1),
+             write(model.TOP_POST_GUARD, 2, 1), write(model.TOP_TAPER_LENGTH, len(table), 1)]
     setup += [write(model.TOP_TAPER_TABLE + index, value, 1) for index, value in enumerate(table)]
-    case.packets([setup, [], [], []])
+
+    # Lower the difference scale to 0.5 on every channel, so that the jumps of the burst samples
+    # flag while the steps of the sweep stay far below the threshold
+    scales = [write(model.LANE_DIFF_SCALE + slot, VIRUS_DIFF_SCALE) for slot in range(CHANNELS)]
+    case.packets([setup + scales, scales, scales, scales])
     case.idle(16)
     case.align()
     for _ in range(5600):
