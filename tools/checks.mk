@@ -23,3 +23,13 @@ simulate_power = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) -f t
 # One session of the router that writes views of a routed level: $(call write_views,LEVEL,VARIABLES)
 write_views = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) LANE_VIEWS=build/imb_lane/imb_lane $(2) \
   $(PNR_RUN) flow/views.tcl
+
+# Commands that the build calls, found on the path before anything runs
+INSTALLED_COMMANDS := signoff openroad $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+.PHONY: tools-installed
+tools-installed:
+	@for command in $(INSTALLED_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(INSTALLED_COMMANDS) found"
