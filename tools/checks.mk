@@ -25,7 +25,7 @@ write_views = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) LANE_VIEWS=build/im
   $(PNR_RUN) flow/views.tcl
 
 # Commands that the build calls, found on the path before anything runs
-INSTALLED_COMMANDS := signoff openroad $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+INSTALLED_COMMANDS := signoff openroad verilator $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
 .PHONY: tools-installed
 tools-installed:
