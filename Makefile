@@ -26,7 +26,7 @@ inputs = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi; }
 
 # Synthesis
-.PHONY: synth synth-imb_lane synth-imb cells
+.PHONY: synth synth-imb_lane synth-imb cells cells-placed
 synth: synth-imb_lane synth-imb
 synth-imb_lane: build/imb_lane/synth.v
 synth-imb: build/imb/synth.v
@@ -43,6 +43,12 @@ cells: build/imb_lane/synth.v build/imb/synth.v
 	mkdir -p build/synth
 	$(PYTHON) scripts/count_cells.py --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) \
 	  --level imb_lane=build/imb_lane/synth.v --level imb=build/imb/synth.v | tee build/synth/cells.txt
+
+# Placed cells of the routed layouts, fill, decap, tap and antenna cells apart
+cells-placed: build/imb_lane/final.odb build/imb/final.odb
+	mkdir -p build/synth
+	$(PYTHON) scripts/count_placed.py --level imb_lane=build/imb_lane/final.def --level imb=build/imb/final.def \
+	  --partition imb_lane --copies 4 | tee build/synth/cells_placed.txt
 
 # Layout
 # Each stage writes its database to build/LEVEL and starts from the stage before it. The partition
