@@ -65,10 +65,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
 
-# The supply enters at five taps per net on the net's outer TopMetal2 collector line, three north and
-# two south, where the floorplan places them and writes them to build/imb/taps.csv (Layout, section
-# Power grids)
+# The supply enters at five tap pins per net, TopMetal2 stubs at the die edge, three north and two
+# south, fed 1 um inside the edge where the floorplan writes them to build/imb/taps.csv
 [power]
 workload = "test=virus"
-sources.VDD = [["TopMetal2", 476.96, 1762.82], ["TopMetal2", 1421.28, 1762.82], ["TopMetal2", 2365.60, 1762.82], ["TopMetal2", 713.04, 13.78], ["TopMetal2", 2129.52, 13.78]]
-sources.VSS = [["TopMetal2", 476.96, 1710.82], ["TopMetal2", 1421.28, 1710.82], ["TopMetal2", 2365.60, 1710.82], ["TopMetal2", 713.04, 65.78], ["TopMetal2", 2129.52, 65.78]]
+sources.VDD = [["TopMetal2", 451.08, 1775.60], ["TopMetal2", 1393.64, 1775.60], ["TopMetal2", 2336.20, 1775.60], ["TopMetal2", 686.72, 1.00], ["TopMetal2", 2100.56, 1.00]]
+sources.VSS = [["TopMetal2", 501.08, 1775.60], ["TopMetal2", 1443.64, 1775.60], ["TopMetal2", 2386.20, 1775.60], ["TopMetal2", 736.72, 1.00], ["TopMetal2", 2150.56, 1.00]]
