@@ -54,9 +54,9 @@ Top level
      - none
      - asynchronous, at most 6.25 ns to the synchronizer, no hold check
 
-The tester drives and strobes the scan pins within 10 ns of each 25 ns test clock cycle. That
-leaves 15 ns for the route between the south edge and the farthest partition, far more than it
-needs. Outside shift, scan_in is held by case analysis and scan_out is bounded by one test clock
+The tester drives and strobes the scan pins within 10 ns of each 25 ns test clock cycle. The other
+15 ns are split between the top's route from the south edge to a partition's pins and the partition's
+own scan enable tree (see *Scan enable and reset trees*). Outside shift, scan_in is held by case analysis and scan_out is bounded by one test clock
 period, since the tester reads it only while the chains shift.
 
 Partition
@@ -119,14 +119,14 @@ for both, which leaves it about 1 ns of margin for repeaters and detours.
      - clock-to-output and route from the top's registers and reset synchronizer
    * - scan_in, scan_en
      - in
-     - 12 ns
+     - 14 ns
      - 0
-     - top input delay 10 ns and 2 ns of route from the south edge, in shift
+     - top input delay 10 ns and 4 ns of route from the south edge, in shift
    * - scan_out
      - out
-     - 12 ns
+     - 14 ns
      - 0
-     - top output delay 10 ns and 2 ns of route to the south edge, in shift
+     - top output delay 10 ns and 4 ns of route to the south edge, in shift
 
 ``cfg_req_valid`` also opens the top's root clock gate directly, because the top answers a request
 in the next cycle. That gate sits right after the clock mux, about 1.2 ns ahead of the registers'
@@ -146,3 +146,59 @@ gate's enable.
 through the synchronizer's bypass straight from the top's pin, where the top bounds it as an
 asynchronous input. Timing it as synchronous in the partition asks more of the partition and is
 still met by the same reset tree. In shift the reset is held released.
+
+Scan enable and reset trees
+---------------------------
+
+``scan_en`` and the synchronized reset each reach about 5,200 register pins in a partition and 2,500
+at the top. Each level builds both as planned buffer trees after its clock tree and holds them from
+timing repair. The loads are cut by place into groups of at most eight, the kit's fanout limit, each
+group gets a buffer at its centre, and the buffers of one level are grouped again until one buffer
+beside the driver takes the rest. Five levels cover 8^4 = 4,096 < 5,200 <= 8^5 loads, so each tree
+is five buffers deep below its port buffer. A buffer drives a ``sg13g2_buf_4`` below 200 um of span,
+a ``sg13g2_buf_8`` below 800 um and a ``sg13g2_buf_16`` above. At the top each partition pin gets a
+trunk buffer of its own beside the pin, on the tree's last buffer.
+
+At the slow corner a leaf stage takes about 0.25 ns, a middle stage 0.3 ns, and the stage that spans
+half the strip about 0.8 ns, about 2.1 ns from the pin to the farthest register. Repair had strung
+the partition's scan enable through 19 levels, about 11 ns.
+
+The 25 ns test clock cycle is then shared as follows, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate
+   * - tester, input delay at the top's south pins
+     - 10 ns
+     - the tester's
+   * - top, port buffer and trunk to a partition's pin
+     - 4 ns
+     - about 1 ns for 1.8 mm to ``u_lane0``
+   * - partition, from its pin to a register's scan enable
+     - 10.5 ns
+     - about 2.1 ns through five levels
+   * - clock uncertainty and the scan flop's setup
+     - 0.5 ns
+     - 0.19 ns and about 0.3 ns
+
+The partition's scan ports therefore carry 14 ns of input and output delay, and the tree's margin
+lies in the partition's half, where a deeper tree would go. The reset tree has the same shape and
+meets the partition's 2.0 ns input budget of ``rst_n`` with recovery to spare at 6.25 ns.
+
+Clock balance between the levels
+--------------------------------
+
+The port budgets of both levels count from the mean clock arrival at the registers. Flat, that mean
+is mostly the partitions' registers (20,868 of 23,300), so a top register clocked ahead of them by
+``s`` reaches its output port ``s`` earlier against the same reference and loses ``s`` of hold, and
+one clocked behind loses ``s`` of setup. The top repairs hold with a margin of 0.1 ns at its own
+ports, so the skew between the top's output port registers and the partitions' registers may be at
+most 0.1 ns in either direction, at each corner, for the early and the late arrival alike. The flat
+timing measures it in every session and fails above that limit.
+
+The partitions' tree scales by 2.1 between the fast and slow corners and the top's by 2.3, so a
+balance by buffers can only split the difference: the top's branch gets buffers at global route while
+the worst skew of the four figures falls.

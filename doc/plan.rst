@@ -35,6 +35,12 @@ planned 117,000 cells: the window costs about 288 cells for each entry of its fo
 the block has 103,070 cells (run record *First synthesis*). At 16 the cell count drops by about 40%
 (estimate) and the throughput is unchanged.
 
+As placed and routed, the frozen design holds 126,104 standard cells, 27,105 in each partition and
+17,684 at the top, without fill and antenna cells (``make cells-placed``, run record *Closure*). The
+planned 117,000 counted synthesized cells. The tree, the planned reset and scan enable trees, the
+hold buffers and timing repair add about 22% in a partition and 13% at the top, so the block as
+placed is about 126,000 cells, 8% over the plan at the same window length.
+
 Three events restart a partition: a reset, the end of an MBIST run and a slot-rotation error. A
 restart empties the windows and fill counts, sets the ring pointers back, and makes the replay treat
 every earlier instant as idle, so no stale or unwritten SRAM word reaches the output. Waking from
@@ -375,15 +381,23 @@ Metal4) and over the logic, and TopMetal1 straps, which are its supply pins. The
 TopMetal2 across the whole die, joined to the partitions' TopMetal1, and TopMetal1 in the east and
 west strips. The supply enters at five taps per net on TopMetal2 from the SoC core ring, three on the
 north edge and two on the south. TopMetal2 collectors of 40 um per net, each two lines of 20 um
-since the kit wants a slit in wider TopMetal2, run along the north and south edges, and TopMetal2 covers about a third of the die for each net. North-south current
+since the kit wants a slit in wider TopMetal2, run along the north and south edges, VDD outermost,
+and TopMetal2 covers about a third of the die for each net. Each tap is a 20 um TopMetal2 stub from
+its net's outer line to the die edge and a supply pin of the same shape, so the SoC ring reaches
+every tap without crossing the other net. A tap's VDD and VSS stubs stand 50 um apart, and each VSS
+stub passes through a 32 um gap cut in both VDD lines. North-south current
 at the top flows only in the strips and through the partitions' TopMetal1, so that is where the drop
 builds up. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 
-Clock tree. The root gates lengthen the insertion path, so the partitions' registers lie about 1.2 ns
-behind each partition's ``clk`` pin (estimate). The top's tree balances its own registers to that
-arrival, so the mean arrival at the top's registers equals the arrival in the partitions and the port
-budgets below hold at both levels. Where the balance falls short, the hold of paths from the top into
-the partitions is padded.
+Clock tree. The partitions' registers lie about 1.9 ns behind each partition's ``clk`` pin at the slow
+corner and 0.9 ns at the fast corner (mean arrival, from the partition's abstract stage). The plan's
+first figure of 1.2 ns left out the tree's own depth. From the pin the clock passes the root gate, a
+second gate for each sorted array, SRAM or register bank, and a tree of 8 to 12 buffers that spans
+the 2.5 mm strip with 5,200 registers at eight loads a leaf (path depth 8 to 12 in the tree
+builder's report). These set the figure, so the plan takes the measured insertion rather than a
+shorter tree. The top's tree balances its own output port registers to that arrival at
+both corners, with buffers put ahead of its own branch at global route, and the flat timing holds the
+skew between them to 0.1 ns.
 
 Budgets
 -------
@@ -391,7 +405,7 @@ Budgets
 ============================  ==========================  ======================================
 Item                          Partition                   Top
 ============================  ==========================  ======================================
-planned cells                 24,000                      21,000 of its own
+planned cells                 24,000, placed 27,105       21,000 of its own, placed 17,684
 SRAMs                         4 (0.198 mm2)               none of its own
 utilization                   62% of the core,            66% of the core less the partitions
                               SRAMs included              and channels
@@ -421,17 +435,20 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f5111ee, whose change to ``rtl/`` added the SRAM wrappers' scan
-observation flops. Later changes to the design go in as ECOs on the routed database, with the RTL
-and scripts left as they are. The outline that the stated utilizations give for the frozen RTL is
-fixed with it:
+observation flops. A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and then the model, bench, mutants, equivalence and both layouts are redone. Constraints,
+floorplan, grid, scan stitching, clock tree, placement and routing scripts keep changing during
+closure, each change with its reason in its commit and, where it decides something, in a run record.
+The outline that the stated utilizations give for the frozen RTL is fixed with it:
 
 ========  ======================  ========  ======================  ==========================
 Level     Die (um)                Area      Core (um)               Utilization at floorplan
 ========  ======================  ========  ======================  ==========================
 imb_lane  2,573.28 x 438.48       1.13 mm2  2,563.68 x 430.92       62.0%, SRAMs included
-imb       2,842.56 x 1,776.60     5.05 mm2  2,832.96 x 1,769.04     64.6% of the core less the
+imb       2,837.28 x 1,776.60     5.04 mm2  2,827.68 x 1,769.04     66.0% of the core less the
                                                                     partitions and channels
 ========  ======================  ========  ======================  ==========================
 
-The die keeps its aspect of 1.6:1, and the partitions stand 3.78 um apart.
+The partition column fixes the top's height, so the top's core width is solved for 66%, and the die
+lands at an aspect of 1.597, within 0.2% of 1.6:1. The partitions stand 3.78 um apart.
 
