@@ -152,13 +152,13 @@ foreach {fraction edge} {0.1666667 north 0.5 north 0.8333333 north 0.25 south 0.
   cut_window VDD [expr {$vss_x - $tap_width / 2 - $tm2_gap}] [lindex $band 0] \
     [expr {$vss_x + $tap_width / 2 + $tm2_gap}] [lindex $band 1]
 
-  # Draw both stubs and record each at its centre
+  # Draw both stubs and record each 1 um inside the die edge, where the ring meets it
   foreach net {VDD VSS} stub_x [list $vdd_x $vss_x] stub_y [list $vdd_y $vss_y] {
     draw_tap $net [expr {$stub_x - $tap_width / 2}] [lindex $stub_y 0] [expr {$stub_x + $tap_width / 2}] \
       [lindex $stub_y 1]
-    set centre_y [expr {([lindex $stub_y 0] + [lindex $stub_y 1]) / 2}]
-    puts $taps [format "%s,TopMetal2,%.2f,%.2f" $net $stub_x $centre_y]
-    puts [format "Supply tap %s on TopMetal2 at (%.2f, %.2f) um, %s edge" $net $stub_x $centre_y $edge]
+    set feed_y [expr {$edge eq "north" ? [lindex $stub_y 1] - 1.0 : [lindex $stub_y 0] + 1.0}]
+    puts $taps [format "%s,TopMetal2,%.2f,%.2f" $net $stub_x $feed_y]
+    puts [format "Supply tap %s on TopMetal2 at (%.2f, %.2f) um, %s edge" $net $stub_x $feed_y $edge]
   }
 }
 close $taps
