@@ -846,7 +846,7 @@ view_run = mkdir -p $(VIEW_LOGS) && start=$$SECONDS && \
 
 # Layout files of each level by content, so that a view is rewritten when its layout changes
 view_layout_imb_lane := build/imb_lane/final.odb build/imb_lane/final.gds $(LANE_VIEWS)
-view_layout_imb := build/imb/final.odb build/imb/final.gds build/imb/taps.csv $(LANE_VIEWS)
+view_layout_imb := build/imb/final.odb build/imb/final.gds $(LANE_VIEWS)
 $(VIEWS)/inputs/%.sum: build/%/final.gds FORCE
 	@$(call inputs,$@,$(view_layout_$*)) || { echo "views: the routed layout of $* is incomplete"; exit 1; }
 
@@ -893,7 +893,7 @@ $(VIEWS)/imb_lane/imb_lane.lef: $(VIEWS)/inputs/imb_lane.sum
 $(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/imb_lane/imb_lane_$(view_corner_$(corner)).lib: \
   $(VIEWS)/inputs/imb_lane.sum ; mkdir -p $$(@D) && cp build/imb_lane/imb_lane_$(corner).lib $$@))
 
-# Top abstract with the supply pins on the taps, and the top's timing view of each corner, each
+# Top abstract with its tap pins, and the top's timing view of each corner, each
 # written in a session of its own with the partition's view of that corner
 TOP_VIEW_INPUTS := $(VIEWS)/inputs/imb.sum constraints/imb.sdc $(VIEW_SCRIPTS)
 top_timing = $(call write_views,imb,VIEW=timing CORNER=$(1) SDC=constraints/imb.sdc \
@@ -902,7 +902,7 @@ top_timing = $(call write_views,imb,VIEW=timing CORNER=$(1) SDC=constraints/imb.
 $(VIEWS)/imb/imb.lef $(VIEWS)/imb/imb_$(view_corner_slow).lib &: $(TOP_VIEW_INPUTS)
 	mkdir -p $(@D)
 	@$(call view_run,$(VIEW_LOGS)/imb_slow_timing.log,abstract and slow timing view of imb,\
-	  $(call top_timing,slow,LEF=$(VIEWS)/imb/imb.lef TAPS=build/imb/taps.csv))
+	  $(call top_timing,slow,LEF=$(VIEWS)/imb/imb.lef))
 
 $(VIEWS)/imb/imb_$(view_corner_typ).lib: $(TOP_VIEW_INPUTS)
 	mkdir -p $(@D)

@@ -25,47 +25,9 @@ if {$view eq "timing"} {
 read_db $build/final.odb
 set_layer_use
 
-# Write the outline, pins and blockages, with the supply pins on the taps alone
-# The grid makes every TopMetal2 strap a supply pin, and only the taps were analysed for IR drop. Each
-# tap becomes a square pin as wide as the rail under it, and the straps stay blocked.
+# Write the outline, pins and blockages
+# The top's supply pins are its tap stubs at the die edge, which the floorplan draws.
 if {[info exists ::env(LEF)]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  if {[info exists ::env(TAPS)]} {
-    set tap_file [open $::env(TAPS)]
-    set tap_lines [lrange [split [string trim [read $tap_file]] \n] 1 end]
-    close $tap_file
-    foreach net {VDD VSS} {
-      foreach pin [[$block findBTerm $net] getBPins] {
-        odb::dbBPin_destroy $pin
-      }
-    }
-    foreach line $tap_lines {
-      lassign [split $line ,] net layer x y
-      set x [expr {round($x * $dbu)}]
-      set y [expr {round($y * $dbu)}]
-      set width 0
-      foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-          if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer \
-            && [$wire xMin] <= $x && $x <= [$wire xMax] && [$wire yMin] <= $y && $y <= [$wire yMax]} {
-            set width [expr {max($width, min([$wire getDX], [$wire getDY]))}]
-          }
-        }
-      }
-      if {$width == 0} {
-        error [format "no %s rail on %s under the tap at (%.2f, %.2f) um" $net $layer \
-          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      }
-      set half [expr {$width / 2}]
-      set pin [odb::dbBPin_create [$block findBTerm $net]]
-      odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
-        [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-      $pin setPlacementStatus FIRM
-      puts [format "Supply pin %s on %s, %.2f um square at (%.2f, %.2f) um" $net $layer \
-        [expr {double($width) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-  }
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
   puts "Wrote the abstract of $level to $::env(LEF)"
 }
