@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Thimbleweed-IMB is a hard block of about 3,080 x 1,925 um (estimate) that you place between the four
+Thimbleweed-IMB is a hard block of 2,837.28 x 1,776.60 um that you place between the four
 lanes of the decimation filters and the range FFT. It takes the lanes on its west edge, blanks
 interference bursts on the 16 channels they carry, and hands the lanes to the FFT on its east edge,
 each word exactly 800 cycles of ``clk`` after it entered. The SoC supplies the core clock, the test
@@ -148,12 +148,23 @@ Power
 -----
 
 Connect VDD and VSS at all five taps per net on TopMetal2 from the SoC core ring, three on the north
-edge and two on the south. The taps are pins in the LEF, on each net's outer TopMetal2 collector
-line along those edges. Each net has two 20 um lines there, VDD outermost. The VSS lines lie inside
-the VDD lines, and the abstract blocks TopMetal1 over the whole block, so a ring on TopMetal2 cannot
-reach the VSS taps without crossing a VDD line. This is open: the VSS taps need a way out through
-the VDD lines, or the nets must change places at each tap, before the block can be connected as it
-stands.
+edge and two on the south. Each tap is a supply pin in the LEF, a 20 um wide TopMetal2 stub that
+reaches the die edge, so the ring meets every tap from outside without crossing the other net. A
+tap's VDD and VSS stubs stand 50 um apart, VDD to the west:
+
+=====  ======================  ======================
+Edge   VDD stub centre x (um)  VSS stub centre x (um)
+=====  ======================  ======================
+north  451.08                  501.08
+north  1,393.64                1,443.64
+north  2,336.20                2,386.20
+south  686.72                  736.72
+south  2,100.56                2,150.56
+=====  ======================  ======================
+
+Inside, each net has a collector of two 20 um TopMetal2 lines along both edges, VDD outermost, and
+each VSS stub passes through a gap cut in both VDD lines. Keep your ring's TopMetal2 5 um from the
+block's where a line wider than 5 um runs beside it for more than 50 um.
 
 The block's static IR drop stays within 2% (24 mV) of 1.2 V at 1.25 times power-virus power,
 counted from the taps (11.9 mV at most in the release run). The drop in your core ring comes on top
@@ -185,9 +196,9 @@ File                                           Contents
                                                lie on the edges, on Metal3 at the west and east and
                                                on Metal4 at the top's south edge. The top's ``VDD``
                                                and ``VSS`` pins are its ten supply taps, each a
-                                               40 um square of TopMetal2 centred on its collector
-                                               rail, because the IR drop is counted from these
-                                               points. The partition's supply pins are its
+                                               20 um TopMetal2 stub at the die edge, where the IR
+                                               drop is counted from.
+                                               The partition's supply pins are its
                                                TopMetal1 straps.
 ``LEVEL_slow_1p08V_125C.lib``,                 Timing view of the functional mode at that corner,
 ``LEVEL_typ_1p20V_25C.lib``,                   with the clock tree's latency in its arcs. Each is
