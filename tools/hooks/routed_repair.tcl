@@ -3,8 +3,9 @@
 # Repair setup and hold on the extracted wires, route the changes and extract again
 # Detailed routing took up to 0.25 ns from paths through long wires that global routing had met. The
 # setup margin covers sign-off's slow-corner wires, which are about 11% over the nominal ones read
-# here and took a further 0.08 ns from the partition's worst path.
-repair_routed_timing -setup_margin 0.1 -hold_margin $hold_margin \
+# here. On the partition's window update they took 0.18 ns where a weak gate drives a long wire with
+# a slew of 1 ns, so the margin is 0.2 ns.
+repair_routed_timing -setup_margin 0.2 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $extraction_rules]
 
 # Count what the router's checker finds after the repair
