@@ -105,6 +105,8 @@ proc tree_buffer {group x y} {
 }
 
 # Build a balanced tree under a root net, level by level from the loads up
+# A buffer's output net takes its name with _out, since a netlist cannot hold a net and an instance of
+# one name.
 # The loads are grouped by place, each group gets a buffer at its centre, and the buffers of one level
 # are the loads of the next, until one buffer beside the driver takes the rest. A partition's pin gets
 # a buffer of its own beside it, on that last buffer, so that the pin sees a short trunk rather than a
@@ -156,7 +158,7 @@ proc build_fanout_tree {root name} {
     set inst_name ${name}_trunk_[[$iterm getInst] getName]
     set master [$db findMaster [lindex $::tree_buffers end]]
     set inst [odb::dbInst_create $block $master $inst_name]
-    set net [odb::dbNet_create $block $inst_name]
+    set net [odb::dbNet_create $block ${inst_name}_out]
     $iterm disconnect
     $iterm connect $net
     [$inst findITerm X] connect $net
@@ -189,7 +191,7 @@ proc build_fanout_tree {root name} {
       }
       set master [$db findMaster [tree_buffer $group $x $y]]
       set inst [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
-      set net [odb::dbNet_create $block ${name}_tree_${level}_$index]
+      set net [odb::dbNet_create $block ${name}_tree_${level}_${index}_out]
       foreach point $group {
         set iterm [lindex $point 2]
         $iterm disconnect
