@@ -12,7 +12,9 @@ synthesize = $(SYNTH) tools/synth_$(1).tcl $(2) $(3) $(4)
 
 # Hooks the layout stages source for the router's own commands
 PNR_HOOK_FILES := tools/hooks/congestion.tcl tools/hooks/clock_tree.tcl tools/hooks/routed_repair.tcl
+ESTIMATE_HOOK_FILE := tools/hooks/estimate.tcl
 PNR_HOOKS := CONGESTION_HOOK=tools/hooks/congestion.tcl CLOCK_TREE_HOOK=tools/hooks/clock_tree.tcl \
+  ESTIMATE_HOOK=$(ESTIMATE_HOOK_FILE) \
   ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl
 
 # Four-state run of the bench with the checks bound inside: $(call simulate_4state,SOURCES,RUN,FOLDER)
