@@ -54,7 +54,7 @@ cells-placed: build/imb_lane/final.odb build/imb/final.odb
 # Each stage writes its database to build/LEVEL and starts from the stage before it. The partition
 # goes to GDS first, and its abstract and timing views, written from the routed partition, stand in
 # for the four copies at the top.
-THREADS ?= 4
+THREADS ?= 8
 LANE_VIEWS := build/imb_lane/imb_lane.lef build/imb_lane/imb_lane_slow.lib build/imb_lane/imb_lane_typ.lib \
   build/imb_lane/imb_lane_fast.lib build/imb_lane/imb_lane_slow.insertion build/imb_lane/imb_lane_fast.insertion \
   build/imb_lane/imb_lane_typ.insertion
@@ -117,8 +117,9 @@ build/%/cts.odb: build/%/cts.sum
 
 # Global route, its repair and antenna diodes
 build/%/grt.sum: build/%/cts.odb FORCE
-	@$(call inputs,$@,$< flow/settings.tcl flow/grt.tcl $(wildcard flow/$*/grt.tcl flow/$*/clock_balance.tcl) \
-	  $(PNR_HOOK_FILES))
+	@$(call inputs,$@,$< flow/settings.tcl flow/grt.tcl \
+	  $(wildcard flow/$*/grt.tcl flow/$*/clock_balance.tcl flow/$*/port_hold.tcl) \
+	  $(if $(wildcard flow/$*/clock_balance.tcl),$(ESTIMATE_HOOK_FILE)) $(PNR_HOOK_FILES))
 
 build/%/grt.odb: build/%/grt.sum
 	$(call run_stage,$*,grt,grt)

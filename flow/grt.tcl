@@ -35,6 +35,9 @@ if {[file exists flow/$level/clock_balance.tcl]} {
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[file exists flow/$level/port_hold.tcl]} {
+  source flow/$level/port_hold.tcl
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

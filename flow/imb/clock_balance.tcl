@@ -93,9 +93,20 @@ proc top_branch_pins {} {
   return $branches
 }
 
+# Estimate the wires from the extraction rules while balancing
+# The layer values read the top's registers 0.11 ns later at the slow corner than the extracted
+# layout did, more than a buffer's step, and the rules came within 0.03 ns.
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+  source $::env(ESTIMATE_HOOK)
+}
+estimate_parasitics -global_routing
+
 # Delay the top's registers by one buffer at a time while the worst skew falls
-set balance_buffer sg13g2_buf_4
-set balance_steps 12
+# A strong buffer takes the smallest step at the slow corner for its step at the fast one.
+set balance_buffer sg13g2_buf_16
+if {![info exists balance_steps]} {
+  set balance_steps 12
+}
 set best [balance_skew "after the tree"]
 set inserted {}
 for {set step 1} {$step <= $balance_steps} {incr step} {
@@ -121,3 +132,7 @@ for {set step 1} {$step <= $balance_steps} {incr step} {
 }
 puts [format "Clock balance: %d buffers ahead of the top's registers, worst skew %.3f ns" \
   [llength $inserted] $best]
+
+# Go back to the layer values for the repairs that follow
+set_layer_use
+estimate_parasitics -global_routing
