@@ -1,6 +1,6 @@
 # Output port hold margin
 
-# Keep the skew limit of hold on the output ports beyond the repair's margin
+# Keep the skew limit of hold on every output port beyond the repair's margin
 # The flat mean arrival that the port budgets count from may lie up to the 0.1 ns skew limit behind
 # the top's own registers. The partitions' tree scales less between the corners than the top's, so no
 # buffer ahead of the top's branch closes that at the fast corner without breaking the limit at the
@@ -10,7 +10,7 @@ set port_hold_cell sg13g2_dlygate4sd1_1
 set delayed 0
 foreach round {1 2} {
   set short {}
-  foreach port [get_ports out_*] {
+  foreach port [all_outputs] {
     set path [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0]
     if {$path ne "" && [get_property $path slack] < $port_hold_margin} {
       lappend short $port
