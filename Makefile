@@ -662,7 +662,7 @@ power_analysis = echo "power: $(1) power from $(2).vcd"; start=$$SECONDS; \
   LEVEL=imb BUILD=build/imb THREADS=$(THREADS) LANE_VIEWS=build/imb_lane/imb_lane RUN=$(1) \
   VCD=$(2).vcd WINDOW=$(2).window TOP_NETLIST=build/imb/final.v LANE_NETLIST=$(3) \
   TOP_SPEF=$(POWER)/imb.spef LANE_SPEF=$(POWER)/imb_lane.spef SDC=constraints/imb.sdc \
-  FIGURES=$(4).power REPORT=$(4).rpt $(PNR_RUN) flow/power.tcl > $(4).power.log 2>&1 \
+  FIGURES=$(4).power REPORT=$(4).rpt INSTANCES=$(4).instances.tsv $(PNR_RUN) flow/power.tcl > $(4).power.log 2>&1 \
     || { tail -20 $(4).power.log; echo "power: the $(1) power analysis failed"; exit 1; }; \
   grep "^POWER \|^Root clock" $(4).power.log; \
   echo "power: $(1) power took $$((SECONDS - start)) s"
@@ -730,31 +730,37 @@ power-idle-faults: $(POWER)/workload.power $(POWER)/imb.spef $(POWER)/imb_lane.s
 # The top's routed layout is merged with four copies of the routed partition, each placed where its
 # instance stands, and the supply network of the whole block is solved at once, one net per session.
 # Each instance takes its sign-off power-virus power times IR_POWER_SCALE, and each net is fed at the
-# floorplan's taps. The power tables come from the whole sign-off runs of both levels.
+# floorplan's taps. The power tables come from the whole sign-off runs of both levels. Beside the map
+# of the die, each net gets a map of its worst partition on a fine grid, with the sorted arrays.
 IR := build/ir
 IR_SIGNOFF_TOP := build/signoff/imb-full
 IR_SIGNOFF_LANE := build/signoff/imb_lane-full
 IR_SUPPLY_VOLTS := 1.2
 IR_POWER_SCALE := 1.25
 IR_LIMIT_PCT := 2.0
-IR_PICTURE := doc/images/ir_combined.png
-IR_INPUTS := build/imb/final.def build/imb_lane/final.def build/imb_lane/imb_lane.lef build/imb/taps.csv \
+IR_TAPS := build/imb/taps.csv
+IR_INPUTS := build/imb/final.def build/imb_lane/final.def build/imb_lane/imb_lane.lef $(IR_TAPS) \
   $(IR_SIGNOFF_TOP)/power/instances.tsv $(IR_SIGNOFF_TOP)/report.json \
   $(IR_SIGNOFF_LANE)/power/instances.tsv $(IR_SIGNOFF_LANE)/report.json
 
-.PHONY: ir-combined ir-combined-faults
+.PHONY: ir-combined ir-combined-faults ir-idle ir-levels ir-pictures
 
-# Stop unless every input is there
-ir_inputs = for file in $(IR_INPUTS); do \
-    test -f $$file || { echo "IR-FAIL missing $$file"; exit 1; }; \
+# Stop unless every input is there: $(call ir_require,FILES,HINT)
+ir_require = for file in $(1); do \
+    test -f $$file || { echo "IR-FAIL missing $$file$(2)"; exit 1; }; \
   done
+ir_inputs = $(call ir_require,$(IR_INPUTS))
 
-# Merge the layouts and the power tables: $(call ir_merge,FOLDER,OPTIONS)
-ir_merge = $(PYTHON) flow/ir_merge.py --top-def build/imb/final.def --partition-def build/imb_lane/final.def \
-  --master imb_lane $(addprefix --lef ,$(LAYOUT_LEFS) build/imb_lane/imb_lane.lef) \
-  --top-power $(IR_SIGNOFF_TOP)/power/instances.tsv --partition-power $(IR_SIGNOFF_LANE)/power/instances.tsv \
-  --top-report $(IR_SIGNOFF_TOP)/report.json --partition-report $(IR_SIGNOFF_LANE)/report.json \
+# Merge the layouts with given power tables: $(call ir_merge_layouts,FOLDER,OPTIONS)
+ir_merge_layouts = $(PYTHON) flow/ir_merge.py --top-def build/imb/final.def \
+  --partition-def build/imb_lane/final.def --master imb_lane \
+  $(addprefix --lef ,$(LAYOUT_LEFS) build/imb_lane/imb_lane.lef) \
   --out $(1)/merged.def --power-out $(1)/power.tsv --outlines-out $(1)/outlines.csv $(2)
+
+# Merge the layouts and sign-off's power tables: $(call ir_merge,FOLDER,OPTIONS)
+ir_merge = $(call ir_merge_layouts,$(1),--top-power $(IR_SIGNOFF_TOP)/power/instances.tsv \
+  --partition-power $(IR_SIGNOFF_LANE)/power/instances.tsv --top-report $(IR_SIGNOFF_TOP)/report.json \
+  --partition-report $(IR_SIGNOFF_LANE)/report.json $(2))
 
 # Solve one net on one thread, with the run time and peak memory at the end of the log:
 # $(call ir_solve,FOLDER,NET,TAPS)
@@ -762,25 +768,79 @@ ir_solve = IR_BUILD=$(1) NET=$(2) TAPS=$(3) MERGED_DEF=$(1)/merged.def POWER_TAB
   SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) POWER_SCALE=$(IR_POWER_SCALE) THREADS=1 \
   /usr/bin/time -f "$(2) session: %e s, %M kB at most" $(PNR_RUN) flow/ir_combined.tcl
 
+# Solve both nets side by side and report them with their maps: $(call ir_analysis,FOLDER,OPTIONS)
+ir_analysis = echo "ir: solving VDD and VSS side by side, logs in $(1)/VDD.log and $(1)/VSS.log"; \
+  $(call ir_solve,$(1),VDD,$(IR_TAPS)) 2>&1 | tee $(1)/VDD.log | sed -u "s/^/VDD: /" & vdd=$$!; \
+  $(call ir_solve,$(1),VSS,$(IR_TAPS)) 2>&1 | tee $(1)/VSS.log | sed -u "s/^/VSS: /" & vss=$$!; \
+  status=0; \
+  wait $$vdd || status=1; \
+  wait $$vss || status=1; \
+  if [ $$status -ne 0 ]; then echo "IR-FAIL the solver stopped, see $(1)/VDD.log and $(1)/VSS.log"; exit 1; fi; \
+  $(PYTHON_EXE) flow/ir_report.py --folder $(1) --power-table $(1)/power.tsv --scale $(IR_POWER_SCALE) \
+    --supply $(IR_SUPPLY_VOLTS) --outlines $(1)/outlines.csv --taps $(IR_TAPS) --merged-def $(1)/merged.def \
+    $(addprefix --lef ,$(LAYOUT_LEFS)) $(2) | tee $(1)/report.log
+
 ir-combined:
 	@$(ir_inputs)
 	rm -rf $(IR)
-	mkdir -p $(IR) $(dir $(IR_PICTURE))
+	mkdir -p $(IR)
 	@start=$$SECONDS; \
 	  echo "ir: merging the top and its partitions into $(IR)/merged.def"; \
 	  $(call ir_merge,$(IR)) | tee $(IR)/merge.log; \
-	  echo "ir: solving VDD and VSS side by side, logs in $(IR)/VDD.log and $(IR)/VSS.log"; \
-	  $(call ir_solve,$(IR),VDD,build/imb/taps.csv) 2>&1 | tee $(IR)/VDD.log | sed -u "s/^/VDD: /" & vdd=$$!; \
-	  $(call ir_solve,$(IR),VSS,build/imb/taps.csv) 2>&1 | tee $(IR)/VSS.log | sed -u "s/^/VSS: /" & vss=$$!; \
-	  status=0; \
-	  wait $$vdd || status=1; \
-	  wait $$vss || status=1; \
-	  if [ $$status -ne 0 ]; then echo "IR-FAIL the solver stopped, see $(IR)/VDD.log and $(IR)/VSS.log"; exit 1; fi; \
-	  $(PYTHON_EXE) flow/ir_report.py --folder $(IR) --power-table $(IR)/power.tsv \
-	    --signoff-report $(IR_SIGNOFF_TOP)/report.json --scale $(IR_POWER_SCALE) --supply $(IR_SUPPLY_VOLTS) \
-	    --limit-pct $(IR_LIMIT_PCT) --outlines $(IR)/outlines.csv --taps build/imb/taps.csv \
-	    --picture $(IR_PICTURE) | tee $(IR)/report.log; \
+	  $(call ir_analysis,$(IR),--signoff-report $(IR_SIGNOFF_TOP)/report.json --limit-pct $(IR_LIMIT_PCT) \
+	    --picture $(IR)/ir_combined.png --zoom-picture $(IR)/ir_combined_zoom); \
 	  echo "ir: took $$((SECONDS - start)) s"
+
+# Idle IR drop
+# The same network is solved with each cell's power from the flow's analysis of the idle run, which
+# make power-idle writes, scaled by IR_POWER_SCALE like the virus so that the two maps compare. Its
+# drop is given and not judged.
+IR_IDLE := build/ir_idle
+IR_IDLE_RUN := $(POWER)/idle
+IR_IDLE_INPUTS := $(IR_IDLE_RUN).instances.tsv $(IR_IDLE_RUN).power
+
+ir-idle:
+	@$(ir_inputs)
+	@$(call ir_require,$(IR_IDLE_INPUTS),$(comma) which make power-idle writes)
+	rm -rf $(IR_IDLE)
+	mkdir -p $(IR_IDLE)
+	@start=$$SECONDS; \
+	  echo "ir: merging the top and its partitions with the idle run's power into $(IR_IDLE)/merged.def"; \
+	  $(call ir_merge_layouts,$(IR_IDLE),--block-power $(IR_IDLE_RUN).instances.tsv \
+	    --block-figures $(IR_IDLE_RUN).power) | tee $(IR_IDLE)/merge.log; \
+	  $(call ir_analysis,$(IR_IDLE),--figures $(IR_IDLE_RUN).power --load idle --picture $(IR_IDLE)/ir_idle.png \
+	    --zoom-picture $(IR_IDLE)/ir_idle_zoom); \
+	  echo "ir: took $$((SECONDS - start)) s"
+
+# Drop of each level alone
+# Each level's map is drawn from the voltage at every cell pin that its sign-off run's IR check
+# wrote, at power-virus power as sign-off ran it. The figures are sign-off's, and nothing is judged.
+IR_LEVELS := build/ir_levels
+IR_LEVEL_INPUTS := $(foreach run,$(IR_SIGNOFF_LANE) $(IR_SIGNOFF_TOP),$(run)/power/instances.tsv \
+  $(foreach net,VDD VSS,$(run)/ir/$(net).log $(run)/ir/$(net).voltage.csv))
+
+# Map one level: $(call ir_level,LEVEL,SIGNOFF_RUN,OPTIONS)
+ir_level = $(PYTHON_EXE) flow/ir_levels.py --level $(1) --ir-folder $(2)/ir --power-table $(2)/power/instances.tsv \
+  --supply $(IR_SUPPLY_VOLTS) --def build/$(1)/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+  --picture $(IR_LEVELS)/ir_$(1).png $(3) | tee $(IR_LEVELS)/$(1).log
+
+ir-levels:
+	@$(call ir_require,$(IR_LEVEL_INPUTS) build/imb/final.def build/imb_lane/final.def build/imb_lane/imb_lane.lef $(IR_TAPS))
+	rm -rf $(IR_LEVELS)
+	mkdir -p $(IR_LEVELS)
+	@start=$$SECONDS; \
+	  $(call ir_level,imb_lane,$(IR_SIGNOFF_LANE)); \
+	  $(call ir_level,imb,$(IR_SIGNOFF_TOP),--lef build/imb_lane/imb_lane.lef --master imb_lane --taps $(IR_TAPS)); \
+	  echo "ir: took $$((SECONDS - start)) s"
+
+# Copy the maps that the documents show
+IR_PICTURES := $(IR)/ir_combined.png $(IR)/ir_combined_zoom_VDD.png $(IR)/ir_combined_zoom_VSS.png \
+  $(IR_IDLE)/ir_idle.png $(IR_LEVELS)/ir_imb_lane.png $(IR_LEVELS)/ir_imb.png
+
+ir-pictures:
+	@$(call ir_require,$(IR_PICTURES),$(comma) which make ir-combined$(comma) ir-idle and ir-levels draw)
+	cp $(IR_PICTURES) doc/images/
+	@ls -l $(addprefix doc/images/,$(notdir $(IR_PICTURES))) | awk '{ print "ir: " $$NF ", " $$5 " bytes" }'
 
 # Show the analysis failing on two bad inputs: the first VDD tap moved 60 um north, off its collector
 # rail, and the merge with the TopMetal1 straps of u_lane1 left out, which cuts its rails off the top
@@ -790,8 +850,8 @@ ir-combined-faults:
 	rm -rf $(IR_FAULTS)
 	mkdir -p $(IR_FAULTS)/tap $(IR_FAULTS)/straps
 	awk -F, -v OFS=, '$$1 == "VDD" && !moved { $$4 = sprintf("%.2f", $$4 + 60); moved = 1 } { print }' \
-	  build/imb/taps.csv > $(IR_FAULTS)/tap/taps.csv
-	diff build/imb/taps.csv $(IR_FAULTS)/tap/taps.csv | tee $(IR_FAULTS)/tap/taps.diff || true
+	  $(IR_TAPS) > $(IR_FAULTS)/tap/taps.csv
+	diff $(IR_TAPS) $(IR_FAULTS)/tap/taps.csv | tee $(IR_FAULTS)/tap/taps.diff || true
 	test $$(grep -c '^>' $(IR_FAULTS)/tap/taps.diff) -eq 1
 	$(call ir_merge,$(IR_FAULTS)/tap) > $(IR_FAULTS)/tap/merge.log
 	@echo "ir faults: solving VDD with the moved tap"
@@ -802,7 +862,7 @@ ir-combined-faults:
 	@echo "ir faults: merging with the TopMetal1 straps of u_lane1 left out"
 	$(call ir_merge,$(IR_FAULTS)/straps,--leave-out u_lane1:TopMetal1) | tee $(IR_FAULTS)/straps/merge.log
 	@echo "ir faults: solving VDD without those straps"
-	if $(call ir_solve,$(IR_FAULTS)/straps,VDD,build/imb/taps.csv) > $(IR_FAULTS)/straps/VDD.log 2>&1; then \
+	if $(call ir_solve,$(IR_FAULTS)/straps,VDD,$(IR_TAPS)) > $(IR_FAULTS)/straps/VDD.log 2>&1; then \
 	  tail -n 12 $(IR_FAULTS)/straps/VDD.log; echo "ir faults: the partition without straps passed"; exit 1; fi
 	grep -m 3 "PSM-0038" $(IR_FAULTS)/straps/VDD.log
 	grep "^\[ERROR PSM-0069\] Check connectivity failed on VDD\.$$" $(IR_FAULTS)/straps/VDD.log

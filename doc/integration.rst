@@ -166,6 +166,98 @@ power virus                 229 mW                         about 191 mA
 idle, clock running         4.5 mW of cells                about 4 mA
 ==========================  =============================  ========================
 
+IR maps
+~~~~~~~
+
+The figures and maps below come from the build of the previous release layout. ``make ir-combined``
+solves the top's and the partitions' grids together at 1.25 times power-virus power. ``make ir-idle``
+solves the same grids with each cell's power from the idle run of ``make power-idle``, also scaled
+by 1.25, so that the two maps compare. ``make ir-levels`` draws each level alone from the voltage
+at every cell pin that its sign-off IR check wrote, at power-virus power as sign-off ran it. ``make
+ir-pictures`` copies the maps into this document. Each analysis writes its figures to
+``report.log`` or a level's log under ``build/ir``, ``build/ir_idle`` and ``build/ir_levels``.
+
+===================================  =====  ==================  ==================  ==================
+Analysis                             Scale  Worst on VDD        Worst on VSS        Where
+===================================  =====  ==================  ==================  ==================
+both levels, power virus, 286.2 mW   1.25   11.86 mV (0.99%)    10.91 mV (0.91%)    ``u_lane1`` on
+                                                                                    VDD, ``u_lane2``
+                                                                                    on VSS, x = 896 um
+both levels, idle, 5.6 mW            1.25   0.99 mV (0.08%)     0.78 mV (0.07%)     top's east strip,
+                                                                                    x = 2,614 um
+partition alone, 52.5 mW             1      0.26 mV (0.02%)     0.23 mV (0.02%)     east edge and
+                                                                                    x = 1,732 um
+top alone, 229.0 mW                  1      7.07 mV (0.59%)     6.40 mV (0.53%)     west strip,
+                                                                                    y = 741 um
+===================================  =====  ==================  ==================  ==================
+
+The top's own sign-off run sees each partition as one node, so only the combined analysis shows
+where the drop in a partition builds up. The worst partition is ``u_lane1`` on VDD and ``u_lane2`` on
+VSS, and the drop there is highest around x = 900 um, in the western half of the partition.
+
+Each partition holds four sorted arrays, one per channel, of 784 flops and a clock gate each. The
+placer spreads each array over the western three quarters of the partition, all of its logic, so the
+four arrays' boxes nearly coincide and no array makes a hot spot of its own. The worst drop inside
+each box is therefore the partition's worst, and the table also gives the drop at each array's own
+cells.
+
+==========  ====================================  ====================================
+Array       VDD in ``u_lane1``: box, own cells    VSS in ``u_lane2``: box, own cells
+            worst and mean                        worst and mean
+==========  ====================================  ====================================
+g_array[0]  11.86 mV, 11.65 mV, 11.27 mV          10.91 mV, 10.78 mV, 10.38 mV
+g_array[1]  11.86 mV, 11.65 mV, 11.27 mV          10.91 mV, 10.73 mV, 10.38 mV
+g_array[2]  11.86 mV, 11.71 mV, 11.27 mV          10.91 mV, 10.79 mV, 10.38 mV
+g_array[3]  11.86 mV, 11.70 mV, 11.27 mV          10.91 mV, 10.82 mV, 10.38 mV
+==========  ====================================  ====================================
+
+The five worst spots of each net at power-virus power are 7.56 um squares, one rail of the net high,
+of which no two touch. The group named is the one that draws the most power in the square.
+
+====  ========  ===================  ==============================  =================================
+Net   Drop      Square at (um)       Group                           Worst pin
+====  ========  ===================  ==============================  =================================
+VDD   11.86 mV  (892.1, 1,026.3)     ``u_lane1`` clock tree          ``clkbuf_4_0_0__562_``
+VDD   11.81 mV  (899.6, 1,185.0)     ``u_lane1`` clock tree          ``clkbuf_leaf_1__562_``
+VDD   11.80 mV  (778.7, 1,048.9)     ``u_lane1`` glue logic, 57%     ``u_detector.u_window._12399_``
+VDD   11.79 mV  (907.2, 1,026.3)     ``u_lane1`` window, 53%         ``FILLER_34_1814``
+VDD   11.77 mV  (816.5, 1,048.9)     ``u_lane1`` clock tree          ``clkbuf_0_u_detector_u_window__00003_``
+VSS   10.91 mV  (892.1, 584.0)       ``u_lane2`` clock tree          ``clkbuf_4_0_0__562_``
+VSS   10.90 mV  (1,118.9, 705.0)     ``u_lane2`` clock tree          ``clkbuf_leaf_0__562_``
+VSS   10.86 mV  (801.4, 621.8)       ``u_lane2`` window              ``leave_magnitude[17]`` of the window
+VSS   10.81 mV  (877.0, 584.0)       fill cells only                 ``FILLER_35_1761``
+VSS   10.81 mV  (786.2, 621.8)       ``u_lane2`` glue logic, 91%     ``rebuffer1229``
+====  ========  ===================  ==============================  =================================
+
+The window is ``u_detector.u_window`` outside its arrays, and glue logic is the partition's cells
+outside any module.
+
+.. figure:: images/ir_combined.png
+
+   VDD drop of both levels together at 1.25 times power-virus power. The taps are the black
+   squares.
+
+.. figure:: images/ir_combined_zoom_VDD.png
+
+   VDD drop in ``u_lane1``, with the neighbours' edges, the sorted arrays' boxes in magenta and the
+   VDD TopMetal2 outlined in white.
+
+.. figure:: images/ir_combined_zoom_VSS.png
+
+   VSS drop in ``u_lane2``, drawn in the same way.
+
+.. figure:: images/ir_idle.png
+
+   VDD drop of both levels together at 1.25 times idle power, on its own colour scale.
+
+.. figure:: images/ir_imb_lane.png
+
+   VDD drop of the partition alone in its sign-off IR check, fed on its TopMetal1 straps.
+
+.. figure:: images/ir_imb.png
+
+   VDD drop of the top alone in its sign-off IR check, which sees each partition as one node.
+
 Hand-off views
 --------------
 

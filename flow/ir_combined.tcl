@@ -44,6 +44,20 @@ if {$open_pins > 0} {
   exit 1
 }
 
+# Record the net's TopMetal wires for the maps
+set file [open $output/$net_name.top_metal.csv w]
+puts $file "layer,x1_um,y1_um,x2_um,y2_um"
+foreach swire [$net getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+      puts $file [format "%s,%.3f,%.3f,%.3f,%.3f" [[$box getTechLayer] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+}
+close $file
+
 # Feed the net at its taps, each over the width of the wire under it
 set sources {}
 set taps [open $::env(TAPS)]

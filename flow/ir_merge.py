@@ -211,7 +211,7 @@ def read_power(path, label):
             raise MergeError(f"{path}: no instance, cell and total_w columns")
         for number, row in enumerate(reader, start=2):
             try:
-                rows[row["instance"]] = (row["cell"], float(row["total_w"]))
+                rows[row["instance"].replace("\\", "")] = (row["cell"], float(row["total_w"]))
             except (TypeError, ValueError):
                 raise MergeError(f"{path}:{number}: unparsed {label} power row")
     return rows
@@ -361,11 +361,20 @@ def merge(args):
     print(f"merge: wrote {args.out} with {len(top_components)} top and "
           f"{len(placements) * len(part_components)} partition components", flush=True)
 
+    top_names = {s[1].replace("\\", "") for s in top_components}
+    part_names = {s[1].replace("\\", "") for s in part_components}
+    if args.block_power:
+        write_block_power(args, placements, top_names, part_names)
+    else:
+        write_signoff_power(args, placements, top_names, part_names)
+
+
+def write_signoff_power(args, placements, top_names, part_names):
+    """Each instance's power from sign-off's tables of the two levels."""
+
     # Give each instance its sign-off power
     top_power = read_power(args.top_power, "top")
     part_power = read_power(args.partition_power, "partition")
-    top_names = {s[1].replace("\\", "") for s in top_components}
-    part_names = {s[1].replace("\\", "") for s in part_components}
     missing = [n for n, (cell, _) in top_power.items() if cell != args.master and n not in top_names]
     missing += [n for n in part_power if n not in part_names]
     if missing:
@@ -396,6 +405,54 @@ def merge(args):
           flush=True)
 
 
+def write_block_power(args, placements, top_names, part_names):
+    """Each instance's power from one table of the whole block, as the flow's power analysis writes it."""
+
+    # Sort the rows by partition copy
+    rows = read_power(args.block_power, "block")
+    copies = {placement.name: 0.0 for placement in placements}
+    own, missing = 0.0, []
+    for name, (cell, watts) in rows.items():
+        if cell == args.master:
+            continue
+        copy, _, inner = name.partition("/")
+        if copy in copies and inner in part_names:
+            copies[copy] += watts
+        elif name in top_names:
+            own += watts
+        else:
+            missing.append(name)
+    if missing:
+        raise MergeError(f"{len(missing)} powered instances are not in the layouts, first {missing[0]}")
+    with open(args.power_out, "w") as out:
+        out.write("instance\twatts\n")
+        for name, (cell, watts) in rows.items():
+            if cell != args.master:
+                out.write(f"{name}\t{watts!r}\n")
+    total = own + sum(copies.values())
+    shares = ", ".join(f"{copy} {watts * 1e3:.3f} mW" for copy, watts in copies.items())
+    print(f"power: top's own cells {own * 1e3:.3f} mW, {shares}, sum {total * 1e3:.3f} mW", flush=True)
+
+    # Hold the table to the run's figure
+    figure = read_run_figure(args.block_figures)
+    if abs(total * 1e3 - figure) > 0.01 * figure:
+        raise MergeError(f"block power table sums to {total * 1e3:.3f} mW, the power analysis reports "
+                         f"{figure:.3f} mW")
+    print(f"power: the power analysis reports {figure:.3f} mW for the block", flush=True)
+
+
+def read_run_figure(path):
+    """Total power in mW from the figures of the flow's power analysis, one 'key {value}' a line."""
+    figures = {}
+    for line in open(path):
+        key, _, value = line.strip().partition(" ")
+        figures[key] = value.strip("{}")
+    try:
+        return float(figures["total_mw"])
+    except (KeyError, ValueError):
+        raise MergeError(f"{path}: no total_mw figure")
+
+
 def leave_out(group, layers):
     """A wiring group without its paths on the given layers (to show the check failing)."""
     paths, path = [], [group[0]]
@@ -419,16 +476,25 @@ def main():
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--master", required=True, help="the partition's cell name at the top")
     parser.add_argument("--lef", action="append", default=[], help="cell LEFs, for the cells' sizes")
-    parser.add_argument("--top-power", required=True, help="sign-off's instance power table of the top")
-    parser.add_argument("--partition-power", required=True, help="sign-off's instance power table of the partition")
-    parser.add_argument("--top-report", required=True, help="sign-off report of the top's power run")
-    parser.add_argument("--partition-report", required=True, help="sign-off report of the partition's power run")
+    parser.add_argument("--top-power", help="sign-off's instance power table of the top")
+    parser.add_argument("--partition-power", help="sign-off's instance power table of the partition")
+    parser.add_argument("--top-report", help="sign-off report of the top's power run")
+    parser.add_argument("--partition-report", help="sign-off report of the partition's power run")
+    parser.add_argument("--block-power", help="instance power table of the whole block from the flow's power "
+                        "analysis, in place of sign-off's tables")
+    parser.add_argument("--block-figures", help="figures of that power analysis")
     parser.add_argument("--leave-out", action="append", default=[], metavar="INSTANCE:LAYER",
                         help="leave one layer of one partition copy out")
     parser.add_argument("--out", required=True)
     parser.add_argument("--power-out", required=True)
     parser.add_argument("--outlines-out", required=True, help="die and partition outlines, for the picture")
     args = parser.parse_args()
+    signoff_tables = (args.top_power, args.partition_power, args.top_report, args.partition_report)
+    if args.block_power or args.block_figures:
+        if not (args.block_power and args.block_figures) or any(signoff_tables):
+            parser.error("give --block-power with --block-figures and without sign-off's tables")
+    elif not all(signoff_tables):
+        parser.error("give sign-off's two power tables and two reports, or --block-power and --block-figures")
     leave = {}
     for item in args.leave_out:
         instance, _, layer = item.partition(":")

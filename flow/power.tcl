@@ -106,6 +106,24 @@ set clock [expr {[lindex $power 15] * 1e3}]
 set macro [expr {[lindex $power 19] * 1e3}]
 set srams [llength [get_cells -hierarchical -filter "ref_name == $sram_master"]]
 
+# Write each cell's power for the IR analysis
+# The columns are those of sign-off's instance table, and the partitions' cells keep their copy's
+# path, so that each copy takes its own activity.
+set corner [sta::cmd_corner]
+set handle [open $::env(INSTANCES) w]
+puts $handle "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set cells 0
+set cell_sum 0.0
+foreach inst [sta::network_leaf_instances] {
+  lassign [sta::instance_power $inst $corner] internal switching leakage inst_total
+  puts $handle [join [list [get_full_name $inst] [get_property $inst ref_name] $internal $switching \
+    $leakage $inst_total] \t]
+  set cell_sum [expr {$cell_sum + $inst_total}]
+  incr cells
+}
+close $handle
+puts [format "Wrote the power of %d cells to %s, %.3f mW in all" $cells $::env(INSTANCES) [expr {$cell_sum * 1e3}]]
+
 # Record the root gates, whose clocks show the sleep
 set gate_pin [get_pins u_root_gate.u_cell/GATE]
 lassign [get_property $gate_pin activity] gate_density gate_duty gate_origin
