@@ -311,6 +311,7 @@ signoff: layout
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check $$check-faults || { status=1; echo "own check $$check failed"; }; \
 	  done; \
+	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed || status=1; \
 	  $(MAKE) views views-faults || status=1; \
 	  exit $$status
 
