@@ -407,9 +407,10 @@ flat-timing: $(FINAL_NETLISTS)
 	  fi; \
 	  echo "flat timing: all $(words $(FLAT_SESSIONS)) sessions passed" | tee -a $(FLAT)/summary.txt
 
-# Show the check failing on three bad inputs, at the slow corner in the functional mode:
+# Show the check failing on four bad inputs, at the slow corner in the functional mode:
 # one copy of the partition left without its parasitics, the core clock shortened to
-# FLAT_FAULT_PERIOD, and a top net renamed in the top's parasitics
+# FLAT_FAULT_PERIOD, a top net renamed in the top's parasitics, and a partition netlist whose clock
+# subtrees start with a buf_1 in place of a buf_16, which clocks its registers late against the top's
 FLAT_FAULTS := $(FLAT)/faults
 flat-timing-faults: $(FINAL_NETLISTS)
 	@$(flat_inputs)
@@ -423,19 +424,24 @@ flat-timing-faults: $(FINAL_NETLISTS)
 	sed '/^\*NAME_MAP/{n;s/^\(\*[0-9]* .*\)$$/\1_renamed/}' $(FLAT)/imb_slow.spef > $(FLAT_FAULTS)/imb_renamed_net.spef
 	diff $(FLAT)/imb_slow.spef $(FLAT_FAULTS)/imb_renamed_net.spef > $(FLAT_FAULTS)/imb_renamed_net.diff || true
 	test $$(grep -c '^>' $(FLAT_FAULTS)/imb_renamed_net.diff) -eq 1
-	@echo "flat timing: timing the three fault cases side by side"
+	sed 's/^ sg13g2_buf_16 clkbuf_0_/ sg13g2_buf_1 clkbuf_0_/' build/imb_lane/final.v > $(FLAT_FAULTS)/lane_weak_root.v
+	diff build/imb_lane/final.v $(FLAT_FAULTS)/lane_weak_root.v > $(FLAT_FAULTS)/lane_weak_root.diff || true
+	test $$(grep -c '^>' $(FLAT_FAULTS)/lane_weak_root.diff) -ge 1
+	@echo "flat timing: timing the four fault cases side by side"
 	@$(call flat_side_by_side, \
 	  $(call flat_session,func,slow,$(FLAT_FAULTS)/missing_copy.log,LANE_COPIES="$(filter-out u_lane3,$(FLAT_COPIES))") \
 	  $(call flat_session,func,slow,$(FLAT_FAULTS)/short_period.log,SDC=$(FLAT_FAULTS)/imb_short_period.sdc) \
-	  $(call flat_session,func,slow,$(FLAT_FAULTS)/renamed_net.log,TOP_SPEF=$(FLAT_FAULTS)/imb_renamed_net.spef)) \
+	  $(call flat_session,func,slow,$(FLAT_FAULTS)/renamed_net.log,TOP_SPEF=$(FLAT_FAULTS)/imb_renamed_net.spef) \
+	  $(call flat_session,func,slow,$(FLAT_FAULTS)/weak_root.log,LANE_NETLIST=$(FLAT_FAULTS)/lane_weak_root.v)) \
 	  && { echo "flat timing: a fault case passed"; exit 1; } || true
-	@for case in missing_copy short_period renamed_net; do \
+	@for case in missing_copy short_period renamed_net weak_root; do \
 	  grep -h "^flat timing:" $(FLAT_FAULTS)/$$case.log || { tail -n 5 $(FLAT_FAULTS)/$$case.log; }; \
 	done
 	grep -q "^flat timing: func slow .*: FAIL (.*[0-9][0-9]* loaded nets without parasitics" $(FLAT_FAULTS)/missing_copy.log
 	grep -q "^flat timing: func slow setup -[0-9.]* ns .*: FAIL (.*negative setup slack" $(FLAT_FAULTS)/short_period.log
 	grep -q "^flat timing: func slow .*: FAIL (could not read cleanly: .*_renamed" $(FLAT_FAULTS)/renamed_net.log
-	@echo "flat timing: all three fault cases failed as expected"
+	grep -q "^flat timing: func slow .*: FAIL (.*clock skew [+-][0-9.]* ns over 0.100 ns" $(FLAT_FAULTS)/weak_root.log
+	@echo "flat timing: all four fault cases failed as expected"
 
 # Scan chains on the final netlists
 SCAN := build/scan

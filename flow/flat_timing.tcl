@@ -26,7 +26,7 @@ read_step {
 
 # Link the top with the partition's cells
 read_step {
-  read_verilog $lane_build/final.v
+  read_verilog [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "$lane_build/final.v"}]
   read_verilog $build/final.v
   if {![link_design -no_black_boxes $level]} {
     error "$level has cells that no view of the $corner corner holds"
