@@ -163,9 +163,12 @@ input given in the last column.
    * - Flat timing (``make flat-timing``)
      - Both levels' final netlists with sign-off's parasitics, each partition copy by its path, meet
        setup, hold, recovery and removal in every mode at the slow and fast corners, with every
-       loaded net annotated and every endpoint constrained.
-     - one partition copy without parasitics, a clock 0.75 ns shorter, and a top net renamed in the
-       parasitics (``make flat-timing-faults``)
+       loaded net annotated and every endpoint constrained. The mean clock arrival at the top's
+       output port registers lies within 0.1 ns of that at the partitions' registers, early and
+       late, at both corners (*Port budgets*, section Clock balance between the levels).
+     - one partition copy without parasitics, a clock 0.75 ns shorter, a top net renamed in the
+       parasitics, and a partition netlist whose clock subtrees start with a ``sg13g2_buf_1``
+       (``make flat-timing-faults``)
    * - IR analysis (``make ir-combined``)
      - The top's and the partitions' supply networks merged into one and fed at the five taps per
        net, with each instance's power-virus power from sign-off times 1.25, drop at most 2.0%
@@ -182,9 +185,14 @@ input given in the last column.
        (``make power-idle-faults``)
    * - Floorplan and scan targets
      - The placed design keeps the planned utilizations, keep-outs, pin sides, macro orientation,
-       chains and routing layers, and TopMetal2 lines wider than 5 um keep 5 um apart where they run
-       side by side for over 50 um.
-     - a placement copy with one SRAM turned
+       chains and routing layers. The top's floorplan gives 66% within 0.3 points and 1.6:1 within
+       0.005, and each supply net has three TopMetal2 tap pins on the north die edge and two on the
+       south, each touching the edge and clear of the other net. TopMetal2 lines wider than 5 um
+       keep 5 um apart where they run side by side for over 50 um, and no TopMetal2 is wider than
+       30 um.
+     - a partition with one SRAM turned, a north pin, a flop without scan and unbalanced chains, a
+       top off 66% and 1.6:1 with a short VSS tap and a VDD tap across VSS, two wide straps 4 um
+       apart, and a 40 um line (``make check-floorplan-faults check-tm2-faults``)
 
 Review cases
 ------------
