@@ -312,6 +312,7 @@ signoff: layout
 	    $(MAKE) $$check $$check-faults || { status=1; echo "own check $$check failed"; }; \
 	  done; \
 	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed || status=1; \
+	  $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final || status=1; \
 	  $(MAKE) views views-faults || status=1; \
 	  exit $$status
 
@@ -1108,10 +1109,13 @@ sim-reset-faults: build/imb_lane/synth.v
 	grep -q "mbist_fail unknown at edge 0" $(NETCHECK)/faults/reset.log
 	grep -x "RESET FAIL [0-9]* errors" $(NETCHECK)/faults/reset.log
 
-# The bench's mbist run on the synthesized netlists of both levels
-MBIST_SOURCES := rtl/imb_pkg.sv build/imb/synth.v build/imb_lane/synth.v
+# The bench's mbist run on the synthesized netlists of both levels, or with MBIST_STAGE=final on
+# the routed ones
+MBIST_STAGE ?= synth
+MBIST_NETLISTS := build/imb/$(MBIST_STAGE).v build/imb_lane/$(MBIST_STAGE).v
+MBIST_SOURCES := rtl/imb_pkg.sv $(MBIST_NETLISTS)
 
-sim-mbist-netlist: build/imb_lane/synth.v build/imb/synth.v
+sim-mbist-netlist: $(MBIST_NETLISTS)
 	mkdir -p $(NETCHECK)/mbist
 	start=$$SECONDS; \
 	  $(call simulate_4state,$(MBIST_SOURCES),mbist,$(NETCHECK)/mbist) > $(NETCHECK)/mbist/mbist.log 2>&1 \
@@ -1119,10 +1123,10 @@ sim-mbist-netlist: build/imb_lane/synth.v build/imb/synth.v
 	  grep "^mbist:" $(NETCHECK)/mbist/mbist.log; \
 	  tail -1 $(NETCHECK)/mbist/mbist.log | grep -qx "BENCH PASS" \
 	    || { tail -20 $(NETCHECK)/mbist/mbist.log; echo "mbist on the netlists: no BENCH PASS"; exit 1; }; \
-	  echo "mbist on the synthesized netlists passed in $$((SECONDS - start)) s"
+	  echo "mbist on the $(MBIST_STAGE) netlists passed in $$((SECONDS - start)) s"
 
 # Show the mbist run failing with one SRAM bit stuck, and reporting that SRAM alone
-sim-mbist-netlist-faults: build/imb_lane/synth.v build/imb/synth.v
+sim-mbist-netlist-faults: $(MBIST_NETLISTS)
 	mkdir -p $(NETCHECK)/faults
 	if $(call simulate_4state,$(MBIST_SOURCES) tb/mbist_stuck_bit.sv,mbist,$(NETCHECK)/faults) \
 	  > $(NETCHECK)/faults/mbist.log 2>&1; then \
