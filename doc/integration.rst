@@ -14,13 +14,16 @@ Connections
 =====================================  =====  =====================================================
 Ports                                  Edge   Connect to
 =====================================  =====  =====================================================
-in_data, in_slot, in_valid, in_type    west   decimation filters, lane L's bits beside ``u_laneL``
-out_data, out_slot, out_valid,         east   range FFT, lane L's bits beside ``u_laneL``
+in_data, in_slot, in_valid, in_type    west   decimation filters, lane L's bits beside ``u_laneL``,
+                                              on Metal3
+out_data, out_slot, out_valid,         east   range FFT, lane L's bits beside ``u_laneL``, on Metal3
 out_type
-clk, rst_n                             east   core clock and reset, at mid-height
-test_clk, test_mode, scan_en           south  test clock and test controls
-scan_in, scan_out                      south  scan channels, 20 chains
-VDD, VSS                               top    SoC core ring, five taps per net on TopMetal2
+clk, rst_n                             east   core clock and reset, at mid-height, on Metal3
+test_clk, test_mode, scan_en           south  test clock and test controls, on Metal4
+scan_in, scan_out                      south  scan channels, 20 chains, on Metal4
+VDD, VSS                               north  SoC core ring, five taps per net on TopMetal2, three
+                                       and    north and two south
+                                       south
 =====================================  =====  =====================================================
 
 The lane ports are timed for an input delay of 2.8 ns and an output delay of 2.5 ns at 160 MHz,
@@ -333,3 +336,19 @@ File                                           Contents
 =============================================  =====================================================
 
 The test modes behind the four constraint files are described in *Test modes* above.
+
+Known limitations
+-----------------
+
+- The SRAMs' read data registers capture unknown values in scan capture, since the macros are
+  disabled in ``test_mode``. Mask them in your patterns.
+- The block has no glitch-free clock switch. Hold both clocks low while ``scan_en`` or
+  ``test_mode`` changes.
+- A packet that finds its lane's response queue full is dropped and counted. Keep at most four
+  packets unanswered on a lane.
+- Samples that arrive during an MBIST run are dropped and counted, and the outputs carry no sample
+  for 800 cycles after the run.
+- The block's IR drop figures are static. Dynamic drop was not analysed.
+- The partitions' clock tree scales by 2.1 between the fast and slow corners and the top's by 2.3, so
+  the top's output port registers lie up to about 0.09 ns from the partitions' registers. The
+  output ports carry 0.1 ns of extra hold margin for it.
