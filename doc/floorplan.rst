@@ -92,10 +92,12 @@ inputs, and the top's logic fills the strip east of it. Half a row above and bel
 every partition edge between two rails. Metal1 and TopMetal1 are closed over the channels, so that
 the strips' rails and straps stop at the column and the channels stay plain.
 
-The core height solves the utilization for a die of 1.6:1. With the core less the column as the free
-area, (1.6 (H + 2 m) - 2 m' - C) H = A / 0.66, where H is the core height, C the column width, m and
-m' the vertical and horizontal die margins and A the top's cell area. The channels take the height
-that the column leaves, rounded to whole rows and held to 30 um. For the present netlist:
+The core height first solves the utilization for a die of 1.6:1. With the core less the column as
+the free area, (1.6 (H + 2 m) - 2 m' - C) H = A / 0.66, where H is the core height, C the column
+width, m and m' the vertical and horizontal die margins and A the top's cell area. The channels take
+the height that the column leaves, rounded to whole rows and held to 30 um, which fixes the height.
+The core width is then solved for 66%, W = A / (0.66 H) + C, in whole sites, and the aspect lands
+near 1.6. For the present netlist:
 
 ==================================  ================================================================
 Size                                Derivation
@@ -104,15 +106,15 @@ top cell area                       285,822 um2, flops counted as scan flops
 column width                        2,573.28 + 2 x 4.8 = 2,582.88 um
 core height                         the utilization asks 1,766.0 um, so the channels take one row
                                     of 3.78 um each, 4 x 438.48 + 3 x 3.78 + 3.78 = 1,769.04 um
-die                                 1,769.04 + 2 x 3.78 = 1,776.60 um high, 1.6 x 1,776.60 =
-                                    2,842.56 um wide
-east strip                          2,832.96 - 20.16 - 2,582.88 = 229.92 um
-utilization                         285,822 / (250.08 x 1,769.04) = 64.6%
+core width                          285,822 / (0.66 x 1,769.04) + 2,582.88 = 2,827.68 um, 5,891 sites
+die                                 2,837.28 x 1,776.60 um, 5,040,691 um2, aspect 1.597
+east strip                          2,827.68 - 20.16 - 2,582.88 = 224.64 um
+utilization                         285,822 / (244.80 x 1,769.04) = 66.0%
 ==================================  ================================================================
 
-Because the channels move in whole rows, the top lands within about 1.5 points of 66%. Here the
-channels are one row, 3.78 um, which the pins allow, since no partition has a pin on its north or
-south edge.
+Rounding the width from the aspect instead would land on 64.6% or 67.7%, one row of channel apart.
+Here the channels are one row, 3.78 um, which the pins allow, since no partition has a pin on its
+north or south edge.
 
 Each lane input port faces its partition pin, so the port, its buffer in the west strip and the pin
 line up. Each lane's outputs are spread along the east edge beside its partition. ``clk`` and
@@ -156,27 +158,32 @@ TopMetal2 lines are 6 um apart, so every pair keeps the kit's 5 um for lines wid
 run side by side for over 50 um. Each net's 40 um of collector is two lines of 20 um, because the
 kit wants a slit in TopMetal2 wider than 30 um (Slt.c.TM2), which single 40 um rails broke.
 
-The supply enters at five taps per net on the collector rails, which sign-off takes as the power
-sources. The floorplan writes them to ``build/imb/taps.csv``. For the present netlist they are:
+The supply enters at five tap pins per net, three on the north edge and two on the south. Each tap
+is a 20 um TopMetal2 stub from its net's outer collector line to the die edge, drawn as a wire and as
+a supply pin of the same shape, so a ring outside the die meets every tap without crossing the other
+net. The VSS lines lie inside the VDD lines, so each VSS stub passes through a gap of 32 um cut in
+both VDD lines, 6 um clear of their ends on each side, and the TopVia2 cuts under the gap go with
+it. Sign-off and the combined IR analysis feed each tap 1 um inside the die edge, where the ring
+meets it. The floorplan writes the points to ``build/imb/taps.csv``. For the present netlist they
+are:
 
 ====  ===========  =================  =================
 Net   Edge         x (um)             y (um)
 ====  ===========  =================  =================
-VDD   north        476.96             1,762.82
-VDD   north        1,421.28           1,762.82
-VDD   north        2,365.60           1,762.82
-VDD   south        713.04             13.78
-VDD   south        2,129.52           13.78
-VSS   north        476.96             1,710.82
-VSS   north        1,421.28           1,710.82
-VSS   north        2,365.60           1,710.82
-VSS   south        713.04             65.78
-VSS   south        2,129.52           65.78
+VDD   north        451.08             1,775.60
+VDD   north        1,393.64           1,775.60
+VDD   north        2,336.20           1,775.60
+VDD   south        686.72             1.00
+VDD   south        2,100.56           1.00
+VSS   north        501.08             1,775.60
+VSS   north        1,443.64           1,775.60
+VSS   north        2,386.20           1,775.60
+VSS   south        736.72             1.00
+VSS   south        2,150.56           1.00
 ====  ===========  =================  =================
 
-The taps on the north edge stand at a sixth, a half and five sixths of the core width, and those on
-the south edge at a quarter and three quarters, on the centre line of each net's outer collector
-line.
+A tap's two stubs stand 25 um either side of a sixth, a half and five sixths of the core width on the
+north edge, and of a quarter and three quarters on the south edge, VDD to the west.
 
 Placement
 ---------
@@ -332,21 +339,20 @@ from the routed and extracted partition, with the constraints read without the d
 Results
 -------
 
-The figures below come from the release run of commit 68e1b49, the flow's own in the merged mode of
-both clocks, with the slow and fast corners loaded together for repair. The routed figures come from
-the flow's extraction with the kit's nominal rules. The top is timed with the partition's views.
+The figures below come from the release 1.0 run of commit c8371ef, the flow's own in the merged
+mode of both clocks, with the slow and fast corners loaded together for repair. The routed figures
+come from the flow's extraction with the kit's nominal rules. The top is timed with the partition's
+views.
 
 ==============================  ====================  ====================
 Figure                          imb_lane              imb
 ==============================  ====================  ====================
-utilization at the floorplan    62.0%                 64.6%
-setup WNS, routed, slow         +0.148 ns             +0.914 ns
-hold WNS, routed, fast          +0.100 ns             +0.065 ns
-SRAM read paths, routed, slow   +0.269 ns             none
-global route, edges over the    23                    363
-reserve (none over its tracks)
+utilization at the floorplan    62.0%                 66.0%
+setup WNS, routed, slow         +0.227 ns             +0.300 ns
+hold WNS, routed, fast          +0.091 ns             +0.104 ns
+SRAM read paths, routed, slow   +0.227 ns             none
 router DRC markers              0                     0
-antenna diodes                  5                     612
+antenna diodes                  12                    644
 ==============================  ====================  ====================
 
 The routed utilization at the top counts its own cells over the core less the column.
@@ -356,11 +362,11 @@ Sign-off's whole runs of both levels on the same layouts pass every check, with 
 ==============================  ====================  ====================
 Sign-off figure                 imb_lane              imb
 ==============================  ====================  ====================
-setup slack                     +0.146 ns             +0.784 ns
-hold slack                      +0.071 ns             +0.043 ns
-clock insertion, slow           1.89 ns               2.59 ns
-clock skew                      0.21 ns               0.20 ns
-utilization, routed             66.7%                 96.2% with the partitions
+setup slack                     +0.068 ns             +0.129 ns
+hold slack                      +0.070 ns             +0.093 ns
+clock insertion, slow           1.81 ns               2.71 ns
+clock skew                      0.20 ns               0.15 ns
+utilization, routed             67.2%                 96.5% with the partitions
 ==============================  ====================  ====================
 
 Run times
@@ -411,16 +417,14 @@ chain balance              both      no chain longer than the level's scan flops
 =========================  ========  ==============================================================
 
 The floorplan utilization is counted on the top's ``floorplan.def``, which ``make check-floorplan``
-passes with ``--floorplan``, because placement adds and removes buffers. On the present top they
-raise the figure from 64.6% to 67.1%. The top's width moves in whole sites of about 0.13 points
+passes with ``--floorplan``, because placement adds and removes buffers. The top's width moves in whole sites of about 0.13 points
 each, so 0.3 points holds it within two sites of 66%. Trimming the width to meet 66% may move the
 aspect off 1.6 by up to 0.005, about 18 sites. The taps are the shapes of the ``VDD`` and ``VSS``
 supply pins shorter than half the die's width, since the grid writes its straps as pin shapes too.
 You may give them as ports of one pin or as pins of their own such as ``VDD.extra1``, in orientation
 N, which is the only one the check reads.
 
-On the present layouts both levels pass the scan checks with these chains, and the top
-fails on its floorplan utilization and its supply taps:
+On the present layouts both levels pass every rule, with these chains:
 
 =========  =============================  =================  ==========================
 Level      Flops per chain                Scan flops         Longest allowed
@@ -430,8 +434,9 @@ imb        611, 611, 611, 608             2,441              611
 =========  =============================  =================  ==========================
 
 ``scripts/tm2_spacing.py`` measures TopMetal2 in a DEF or GDS. It finds the parts of lines wider than
-5 um and fails where any other TopMetal2 faces them closer than 5 um over more than 50 um. It reads
-the special nets' wires and pins, and takes via pads to lie within the wires they join.
+5 um and fails where any other TopMetal2 faces them closer than 5 um over more than 50 um, and where
+any TopMetal2 is wider than 30 um, above which the kit wants slits (Slt.c.TM2). It reads the special
+nets' wires and pins, and takes via pads to lie within the wires they join.
 
 ==========================  =============================================================
 Target                      Runs
@@ -445,16 +450,14 @@ Target                      Runs
                             the north edge and a VDD tap across a VSS line
 ``check-tm2``               the spacing check on the placed top
 ``check-tm2-faults``        the check on ``tests/cases/tm2_close_straps.def``, which it must
-                            fail on two 10 um straps 4 um apart
+                            fail on two 10 um straps 4 um apart, and on
+                            ``tests/cases/tm2_wide_line.def``, a 40 um line
 ==========================  =============================================================
 
 Open items
 ----------
 
-The placed top has no supply tap pins yet and its floorplan gives 64.6%, so the floorplan check
-fails it on both. The partition's insertion delay is 1.89 ns at the slow corner against the plan's
-1.2 ns. The flow extracts with the kit's nominal rules, while sign-off takes the slow corner at
-maximum and the fast corner at minimum RC, so the flow's routed setup reads a little better than
-sign-off's. Flat timing of both levels misses in two places that neither level sees alone (see
-*Runs*, record of the release run). The VSS taps lie inside the VDD collector lines, so a ring on
-TopMetal2 cannot reach them as the block stands (*Integration notes*, section Power).
+The partition's clock insertion is about 1.8 ns at the slow corner against the plan's first 1.2 ns
+(*Design plan*, section Clock tree). The flow extracts with the kit's nominal rules, while sign-off
+takes the slow corner at maximum and the fast corner at minimum RC, so the flow's routed setup reads
+a little better than sign-off's, which the routed repair's 0.2 ns setup margin covers.

@@ -170,44 +170,46 @@ each VSS stub passes through a gap cut in both VDD lines. Keep your ring's TopMe
 block's where a line wider than 5 um runs beside it for more than 50 um.
 
 The block's static IR drop stays within 2% (24 mV) of 1.2 V at 1.25 times power-virus power,
-counted from the taps (11.9 mV at most in the release run). The drop in your core ring comes on top
+counted from the taps (14.5 mV at most in the release run). The drop in your core ring comes on top
 of it.
 
 ==========================  =============================  ========================
 Load                        Power                          Current per rail
 ==========================  =============================  ========================
-power virus                 229 mW                         about 191 mA
-idle, clock running         4.5 mW of cells                about 4 mA
+power virus                 235 mW                         about 196 mA
+idle, clock running         4.4 mW of cells                about 4 mA
 ==========================  =============================  ========================
 
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the build of the previous release layout. ``make ir-combined``
-solves the top's and the partitions' grids together at 1.25 times power-virus power. ``make ir-idle``
-solves the same grids with each cell's power from the idle run of ``make power-idle``, also scaled
-by 1.25, so that the two maps compare. ``make ir-levels`` draws each level alone from the voltage
-at every cell pin that its sign-off IR check wrote, at power-virus power as sign-off ran it. ``make
-ir-pictures`` copies the maps into this document. Each analysis writes its figures to
-``report.log`` or a level's log under ``build/ir``, ``build/ir_idle`` and ``build/ir_levels``.
+The figures and maps below come from the release 1.0 run (commit c8371ef, record *Release 1.0*).
+``make ir-combined`` solves the top's and the partitions' grids together at 1.25 times power-virus
+power. ``make ir-idle`` solves the same grids with each cell's power from the idle run of ``make
+power-idle``, also scaled by 1.25, so that the two maps compare. ``make ir-levels`` draws each level
+alone from the voltage at every cell pin that its sign-off IR check wrote, at power-virus power as
+sign-off ran it. ``make ir-pictures`` copies the maps into this document. Each analysis writes its
+figures to ``report.log`` or a level's log under ``build/ir``, ``build/ir_idle`` and
+``build/ir_levels``. Every figure counts from the tap pins, fed 1 um inside the die edge.
 
 ===================================  =====  ==================  ==================  ==================
 Analysis                             Scale  Worst on VDD        Worst on VSS        Where
 ===================================  =====  ==================  ==================  ==================
-both levels, power virus, 286.2 mW   1.25   11.86 mV (0.99%)    10.91 mV (0.91%)    ``u_lane1`` on
+both levels, power virus, 293.6 mW   1.25   14.52 mV (1.21%)    13.60 mV (1.13%)    ``u_lane1`` on
                                                                                     VDD, ``u_lane2``
-                                                                                    on VSS, x = 896 um
-both levels, idle, 5.6 mW            1.25   0.99 mV (0.08%)     0.78 mV (0.07%)     top's east strip,
+                                                                                    on VSS, x = 810 um
+both levels, idle, 5.5 mW            1.25   1.03 mV (0.09%)     0.82 mV (0.07%)     top's east strip,
                                                                                     x = 2,614 um
-partition alone, 52.5 mW             1      0.26 mV (0.02%)     0.23 mV (0.02%)     east edge and
-                                                                                    x = 1,732 um
-top alone, 229.0 mW                  1      7.07 mV (0.59%)     6.40 mV (0.53%)     west strip,
-                                                                                    y = 741 um
+partition alone, 54.0 mW             1      0.24 mV (0.02%)     0.20 mV (0.02%)     partition's grid
+top alone, 235.0 mW                  1      8.58 mV (0.71%)     8.13 mV (0.68%)     west strip,
+                                                                                    y = 839 um
 ===================================  =====  ==================  ==================  ==================
 
 The top's own sign-off run sees each partition as one node, so only the combined analysis shows
 where the drop in a partition builds up. The worst partition is ``u_lane1`` on VDD and ``u_lane2`` on
-VSS, and the drop there is highest around x = 900 um, in the western half of the partition.
+VSS, the two middle ones, where the current from the north and south taps meets, and the drop there
+is highest around x = 800 um, in the western half of the partition. Your SoC ring's own drop comes
+on top of these figures, within what is left of the 2% that the specification allows for the block.
 
 Each partition holds four sorted arrays, one per channel, of 784 flops and a clock gate each. The
 placer spreads each array over the western three quarters of the partition, all of its logic, so the
@@ -219,32 +221,34 @@ cells.
 Array       VDD in ``u_lane1``: box, own cells    VSS in ``u_lane2``: box, own cells
             worst and mean                        worst and mean
 ==========  ====================================  ====================================
-g_array[0]  11.86 mV, 11.65 mV, 11.27 mV          10.91 mV, 10.78 mV, 10.38 mV
-g_array[1]  11.86 mV, 11.65 mV, 11.27 mV          10.91 mV, 10.73 mV, 10.38 mV
-g_array[2]  11.86 mV, 11.71 mV, 11.27 mV          10.91 mV, 10.79 mV, 10.38 mV
-g_array[3]  11.86 mV, 11.70 mV, 11.27 mV          10.91 mV, 10.82 mV, 10.38 mV
+g_array[0]  14.52 mV, 14.44 mV, 13.98 mV          13.60 mV, 13.47 mV, 13.05 mV
+g_array[1]  14.52 mV, 14.42 mV, 13.98 mV          13.60 mV, 13.52 mV, 13.05 mV
+g_array[2]  14.52 mV, 14.46 mV, 13.98 mV          13.60 mV, 13.45 mV, 13.05 mV
+g_array[3]  14.52 mV, 14.48 mV, 13.98 mV          13.60 mV, 13.51 mV, 13.05 mV
 ==========  ====================================  ====================================
 
 The five worst spots of each net at power-virus power are 7.56 um squares, one rail of the net high,
 of which no two touch. The group named is the one that draws the most power in the square.
 
-====  ========  ===================  ==============================  =================================
+====  ========  ===================  ==============================  ==========================================
 Net   Drop      Square at (um)       Group                           Worst pin
-====  ========  ===================  ==============================  =================================
-VDD   11.86 mV  (892.1, 1,026.3)     ``u_lane1`` clock tree          ``clkbuf_4_0_0__562_``
-VDD   11.81 mV  (899.6, 1,185.0)     ``u_lane1`` clock tree          ``clkbuf_leaf_1__562_``
-VDD   11.80 mV  (778.7, 1,048.9)     ``u_lane1`` glue logic, 57%     ``u_detector.u_window._12399_``
-VDD   11.79 mV  (907.2, 1,026.3)     ``u_lane1`` window, 53%         ``FILLER_34_1814``
-VDD   11.77 mV  (816.5, 1,048.9)     ``u_lane1`` clock tree          ``clkbuf_0_u_detector_u_window__00003_``
-VSS   10.91 mV  (892.1, 584.0)       ``u_lane2`` clock tree          ``clkbuf_4_0_0__562_``
-VSS   10.90 mV  (1,118.9, 705.0)     ``u_lane2`` clock tree          ``clkbuf_leaf_0__562_``
-VSS   10.86 mV  (801.4, 621.8)       ``u_lane2`` window              ``leave_magnitude[17]`` of the window
-VSS   10.81 mV  (877.0, 584.0)       fill cells only                 ``FILLER_35_1761``
-VSS   10.81 mV  (786.2, 621.8)       ``u_lane2`` glue logic, 91%     ``rebuffer1229``
-====  ========  ===================  ==============================  =================================
+====  ========  ===================  ==============================  ==========================================
+VDD   14.52 mV  (816.5, 1,056.5)     ``u_lane1`` window, 55%         ``rebuffer4129``
+VDD   14.50 mV  (1,066.0, 1,177.5)   ``u_lane1`` glue logic          ``rebuffer4156``
+VDD   14.49 mV  (778.7, 1,056.5)     ``u_lane1`` clock tree          ``clkbuf_0_u_detector_u_window__00004_``
+VDD   14.49 mV  (831.6, 1,056.5)     ``u_lane1`` clock tree, 81%     ``FILLER_42_1662``
+VDD   14.48 mV  (793.8, 1,048.9)     ``u_lane1`` g_array[3], 86%     ``g_array[3].u_gate.u_cell`` of the window
+VSS   13.60 mV  (801.4, 614.2)       ``u_lane2`` clock tree, 68%     ``clkbuf_leaf_26__562_``
+VSS   13.56 mV  (831.6, 614.2)       ``u_lane2`` clock tree, 81%     ``FILLER_44_1668``
+VSS   13.55 mV  (816.5, 614.2)       ``u_lane2`` window, 55%         ``_11862_`` of the window
+VSS   13.53 mV  (1,202.0, 735.2)     ``u_lane2`` glue logic          ``rebuffer4169``
+VSS   13.52 mV  (846.7, 614.2)       ``u_lane2`` window              ``FILLER_43_1690``
+====  ========  ===================  ==============================  ==========================================
 
 The window is ``u_detector.u_window`` outside its arrays, and glue logic is the partition's cells
-outside any module.
+outside any module. The drop is spread evenly over the middle partitions rather than held in one
+group of cells, so it is set by the north-south path through the column, not by a local hot spot.
+No grid change has been made for it: at 61% of the limit it leaves the SoC 9.5 mV.
 
 .. figure:: images/ir_combined.png
 

@@ -84,3 +84,17 @@ Commit a499e42 solves the top's core width for 66% once the partition column has
 TopMetal2 stub from its net's outer collector line to the die edge and a supply pin; each VSS stub
 passes a 32 um gap cut in both VDD lines. The floorplan check passes its tap rule, and the
 TopMetal2 check finds no place closer than 5 um beside wide lines and no part wider than 30 um.
+
+Sign-off on these layouts
+-------------------------
+
+The release run of commit c8371ef (record *Release 1.0*) took the same layouts byte for byte. With
+sign-off's parasitics the flat timing passed in all eight sessions, shift setup +10.542 ns and hold
+at the fast corner +0.036 ns, and the skew read -0.086 ns fast and -0.037 ns slow.
+
+Tried and not finished
+----------------------
+
+A change that joins each partition's TopMetal1 straps to the next partition's across the channels,
+meant to let north-south current through the column, was laid out on the top (384 bridges) but its
+DRC run was stopped and its IR drop not solved before the release, so it is not part of the design.

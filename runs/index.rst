@@ -25,6 +25,10 @@ partition-grown      f5111ee  imb_lane  final        +0.018    0.00       +0.069
 release-first        e72a8aa  imb_lane  final        +0.146    0.00       +0.071    0 edges   0      736,880
 release-first        e72a8aa  imb       final        +0.784    0.00       +0.043    0 edges   4      4,822,514
 release-first        68e1b49  imb       final        +0.784    0.00       +0.043    0 edges   0      4,822,514
+closure              057912e  imb_lane  final        -0.059    -0.098     +0.070    --        --     not recorded
+closure              0880f2e  imb_lane  final        +0.068    0.00       +0.070    --        0      742,301
+release-1            c8371ef  imb_lane  final        +0.068    0.00       +0.070    --        0      742,301
+release-1            c8371ef  imb       final        +0.129    0.00       +0.093    --        0      4,829,657
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
@@ -44,3 +48,5 @@ reached. The own checks' results stand in the records. The records:
    own-checks-first
    partition-grown
    release-first
+   closure
+   release-1

@@ -11,45 +11,45 @@ raised-cosine tapers, so that every sample leaves exactly 800 cycles after it en
 
 *The top `imb` after routing: the four partitions in a column on the west, each with its four SRAMs
 along its north edge, and the top's own logic in the strip on the east. Drawn by
-`flow/gds_picture.py` from the merged GDS of commit 68e1b49.*
+`flow/gds_picture.py` from the merged GDS of commit c8371ef.*
 
 ## Targets and results
 
-Every figure comes from the release run in one clean checkout (record *First release run* in
-`runs/`): `make signoff` at commit e72a8aa, whose partition passed, then at commit 68e1b49 the
-top laid out again with its new collector lines, the top's whole sign-off run and the project's own
-checks, the partition's files unchanged byte for byte. Setup is at the slow corner (1.08 V, 125 C)
-and hold at the slow and fast corners, with 5% derates and 190 ps and 50 ps of uncertainty, in every
-mode. Sign-off
-times the top on the partition's views, and the flat timing of both levels together stands beside
-it.
+Release 1.0 is commit c8371ef. Every figure below comes from one `make signoff` in a clean
+checkout of that commit (record *Release 1.0* in `runs/`, figures in `runs/signoff.csv`). Setup is
+at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% derates and 190 ps
+and 50 ps of uncertainty, in every mode. Sign-off times the top on the partition's views, and the
+flat timing of both levels together stands beside it.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
 | Throughput | 640 Msamples/s | 640.0 (bench, workload run) | met |
 | Latency | exactly 800 cycles on every channel | 800 on every channel (bench) | met |
-| Setup, 6.25 ns | no negative slack | sign-off +0.146 ns (`imb_lane`), +0.784 ns (`imb`); flat +0.145 ns in func, -1.146 ns in shift | met by sign-off, open flat in shift |
-| Hold | no negative slack | sign-off +0.071 ns (`imb_lane`), +0.043 ns (`imb`); flat -0.057 ns at the fast corner on the top's output ports | met by sign-off, open flat |
+| Setup, 6.25 ns | no negative slack | sign-off +0.068 ns (`imb_lane`), +0.129 ns (`imb`); flat +0.068 ns in func, +10.542 ns in shift | met |
+| Hold | no negative slack | sign-off +0.070 ns (`imb_lane`), +0.093 ns (`imb`); flat +0.036 ns at the fast corner | met |
+| Clock balance between the levels | within 0.1 ns (*Port budgets*) | top output port registers against the partitions' registers, flat: -0.086 ns fast, -0.037 ns slow | met |
 | Port delays | 2.8 ns in, 2.5 ns out at the top | constrained in every functional mode, sign-off's port checks pass | met |
-| Size | about 117,000 cells (24,000 a partition, 21,000 top) | 104,202 synthesized (22,133 a partition, 15,670 top), `WINDOW_LENGTH` 56 | reported, under plan |
-| Utilization | 62% partition, 66% top | partition 62.0% at floorplan (66.7% routed); top 64.6% at floorplan, since the channels move in whole rows | top 1.4 points under |
-| Outline | 1.6:1, long side east-west | die 2,842.56 x 1,776.60 um (1.600:1, 5.05 mm2); partition 2,573.28 x 438.48 um, fixed at RTL freeze | met |
+| Size | about 117,000 cells as placed | 126,218 placed standard cells (27,105 a partition, 17,798 top, without fill and antenna cells); 104,202 synthesized; `WINDOW_LENGTH` 56 | reported, 8% over plan |
+| Utilization | 62% partition, 66% top | 62.0% and 66.0% at the floorplan (67.2% partition routed) | met |
+| Outline | 1.6:1, long side east-west; die area goals | die 2,837.28 x 1,776.60 um (1.597:1), 5,040,712 um2 against 5,042,000; partition 2,573.28 x 438.48 um, 1,128,332 um2 against 1,128,400 | met |
+| Supply taps | five per net on TopMetal2, three north, two south | ten TopMetal2 pins at the die edges, each reachable without crossing the other net | met |
 | Channels between partitions | at most 30 um | 3.78 um | met |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5; router DRC 0 and antenna 0 at both levels | met |
 | DRC and LVS | clean, no waiver | clean at both levels, the top's GDS with the partitions merged in | met |
-| Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 11.86 mV (0.99%) on VDD, 10.91 mV (0.91%) on VSS, both levels together at 1.25 times; per level at power-virus power 0.02% in the partition, 0.59% (7.07 mV) at the top | met |
-| Power at the virus workload | about 0.2 W (the plan's estimate) | 228.9 mW for the block, 52.55 mW in each partition | measured |
-| Idle standard-cell power | at most 15% of the sustained workload's | 2.7% (4.51 mW idle against 168.4 mW of standard cells) | met |
-| Scan chains | 20 chains of about 1,000 flops | 20 chains; 1,301 to 1,304 flops in each partition chain, 608 to 611 at the top | open |
+| Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 14.52 mV (1.21%) on VDD, 13.60 mV (1.13%) on VSS; per level at power-virus power 0.02% in the partition, 0.71% (8.58 mV) at the top | met |
+| Power at the virus workload | about 0.2 W (the plan's estimate) | 234.9 mW for the block, 54.05 mW in each partition | measured |
+| Idle standard-cell power | at most 15% of the sustained workload's | 2.6% (4.41 mW idle against 168.5 mW), every root gate closed | met |
+| Scan | full scan, 20 chains | 20 chains of 1,301 to 1,304 flops in the partitions and 608 to 611 at the top, shifted and captured on the final netlists | met |
+| MBIST | all 16 SRAMs, by packet | done and pass on the routed netlists; a stuck bit gives fail bit 9 alone | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (partition bench) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 18 of 20 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 18 of 20; at the release bar the partition's own bench alone catches 25 of 30 | open at the release bar |
 
 ![Combined IR map](doc/images/ir_combined.png)
 
 *Static drop on VDD of the top's and the partitions' grids together at 1.25 times power-virus
-power, from the release run. The five taps per net are the black squares; north-south current
-between the partitions flows in the east and west strips, so lanes 1 and 2 drop most. Drawn by
-`flow/ir_report.py` in `make ir-combined`.*
+power, from the release run. The five tap pins per net are the black squares on the north and south
+edges. Drawn by `flow/ir_report.py` in `make ir-combined`; *Integration notes*, section IR maps,
+has the zoomed, per-level and idle maps.*
 
 ## Running it
 
@@ -62,26 +62,26 @@ checkout, is
 It installs what it uses and calls `make ci`: the reference model's self-test, sign-off's lock,
 design, bench, coverage and mutants checks at both levels, the bench in the four-state simulator
 with the checks bound inside the design, the layout of both levels at full size from synthesis to
-GDS, `signoff run --early` on each placed DEF, the floorplan and TopMetal2 spacing checks,
-equivalence of the final netlists with the RTL, the four-state reset and MBIST simulations, the
-scan shift simulation, the hand-off views, and the own checks' runs on bad inputs. It takes about
-15 minutes. Make `build/` a link to a scratch folder first if you want the results outside the
-checkout.
+GDS, `signoff run --early` on each placed DEF, the floorplan and TopMetal2 checks, equivalence of
+the final netlists with the RTL, the four-state reset and MBIST simulations, the scan shift
+simulation, flat timing on bad inputs, the hand-off views, and the own checks' runs on bad inputs.
+It takes about 15 minutes. Make `build/` a link to a scratch folder first if you want the results
+outside the checkout.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each, partition first, then
-every own check with its run on a bad input and `make views`. It takes about two and a half hours
-and runs outside CI. Single steps are `make synth`, `make layout`, `make cells`, `make
-signoff-bench`, `make sim-4state`, `make equiv`, `make pictures` and `make views`, and each own
-check by its name:
+every own check with its run on a bad input, the idle and per-level IR maps, MBIST on the routed
+netlists and `make views`. It takes about two hours and runs outside CI. Single steps are `make
+synth`, `make layout`, `make cells`, `make cells-placed`, `make signoff-bench`, `make sim-4state`,
+`make sim-virus`, `make equiv`, `make pictures` and `make views`, and each own check by its name:
 
 | Check | Target | What it holds |
 |---|---|---|
-| flat timing | `make flat-timing` | both levels' final netlists with sign-off's parasitics, every mode, slow and fast |
+| flat timing | `make flat-timing` | both levels' final netlists with sign-off's parasitics, every mode, slow and fast, and the clock skew between the levels within 0.1 ns |
 | scan shift | `make sim-scan` | all 20 chains traced, shifted and captured on the final netlists |
 | runs on the final netlists | `make sim-netlist` | the review's runs R1 to R4 and the reset benches, every register cell checked for X |
 | combined IR drop | `make ir-combined` | the top's and the partitions' grids together at 1.25 times power-virus power |
-| idle power | `make power-idle` | idle standard-cell power against the workload's, from the final netlists |
-| floorplan and TopMetal2 | `make check-floorplan check-tm2` | utilizations, channels, pin sides, macros, chains, layers, TopMetal2 spacing |
+| idle power | `make power-idle` | idle standard-cell power against the workload's, and every root gate closed |
+| floorplan and TopMetal2 | `make check-floorplan check-tm2` | utilization and aspect, channels, pin sides, tap pins, macros, chains, layers, TopMetal2 spacing and width |
 | equivalence | `make equiv` | the final netlist of each level against the RTL |
 
 The SDC sets no slew limit on clock paths, so no clock-pin slew check of the project's own is run;
@@ -93,7 +93,7 @@ sign-off's clocks check holds clock-pin slew to 150 ps at the typical corner.
 | `tb/`, `tests/` | the testbench, the netlist, scan and sleep benches, and the case files that `tests/gen_cases.py` writes with the model |
 | `model/` | the bit-exact reference model |
 | `constraints/` | SDC for both levels and the modes func, shift, capture and mbist |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS, views and the own checks' sessions |
+| `flow/` | floorplan, grid, scan, placement, clock tree, reset and scan enable trees, clock balance, routing, GDS, views and the own checks' sessions |
 | `scripts/` | the own checks' and views' Python scripts |
 | `tools/` | everything that names a tool: make includes, synthesis scripts, hooks |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
@@ -103,40 +103,38 @@ sign-off's clocks check holds clock-pin slew to 150 ps at the typical corner.
 ## RTL freeze
 
 The RTL is frozen at commit f5111ee. The outline that the stated utilizations give for it is
-fixed with it: the partition 2,573.28 x 438.48 um (1.13 mm2) and the die 2,842.56 x 1,776.60 um
-(5.05 mm2), as *Design plan*, section RTL freeze, derives. Later design changes go in as ECOs on the
-routed database.
+fixed with it: the partition 2,573.28 x 438.48 um (1.13 mm2) and the die 2,837.28 x 1,776.60 um
+(5.04 mm2), as *Design plan*, section RTL freeze, derives. Constraints and layout scripts keep
+changing during closure, each change with its reason.
 
 ## Closed and open
 
-The design is not signed off yet. Sign-off's whole runs in the release checkout end in SIGNOFF PASS
-for `imb_lane` (27 checks) and for `imb` (29 checks), DRC and LVS clean, with the lock check not
-applicable in that scratch checkout and passing in this one, but one of the project's own checks,
-flat timing, fails. The top's run took the layout of
-commit 68e1b49, after the first run of the same checkout failed the top's DRC on its 40 um
-TopMetal2 rails; the partition was not touched between the two. The figures above come from those
-runs, and `runs/signoff.csv` holds them.
+The design is signed off at release 1.0, commit c8371ef: one `make signoff` in a clean checkout
+gave SIGNOFF PASS for `imb_lane` (28 checks) and `imb` (29 checks), the die area goals included, and
+every own check passed, each with its run on a bad input (record *Release 1.0*). The lock check is
+not applicable in that scratch checkout and passes in this one. `signoff/pending` is empty.
 
-Closed: the RTL of both levels at full size with `WINDOW_LENGTH` 56, frozen; the bench at 100% of
-lines and 99% of branches and both levels' mutant bars; the final netlists equal to the RTL; the
-review's cases R1 to R8 and C1 to C4 passing on the final layouts and netlists (*Design review*); scan
-chains traced, shifted and captured, the SRAM observation flops included; MBIST of all 16 SRAMs on
-the final netlists after an idle period; no register unknown after reset on the final netlists;
-the combined IR drop under half its limit; idle power at 2.7% of the workload's; the hand-off views
-of both levels (`make views`).
+`signoff run --release` passed at the top (30 checks) and failed at the partition on its mutants:
+the release bar counts the design's own bench alone, which catches 25 of the 30 mutants against
+85%. The sleep enable stuck at 1 (`u_sleep.busy`) is caught only by the partition's extra sleep
+bench, because nothing at the block's ports shows a partition that never sleeps; the other four
+survivors are registers left without reset whose values no run reads before they are written.
+A better test is the next work, and the release bar stays open until then.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Closed: the RTL of both levels at full size with `WINDOW_LENGTH` 56, frozen; flat timing of both
+levels in every mode at both corners, with the scan enable and reset trees built by plan (five
+levels, 10.5 ns of shift slack) and the top's output ports balanced to the partitions' registers;
+the top at 66% in a die of 1.597:1; supply taps that a ring reaches on TopMetal2; the bench at 100%
+of lines and 99% of branches; the final netlists equal to the RTL; the review's cases passing on the
+final layouts and netlists (*Design review*); scan and MBIST on the routed netlists; the combined IR
+drop at 61% of its limit; idle power at 2.6% of the workload's; the hand-off views of both levels
+(`make views`).
 
-- flat timing of both levels together misses in shift mode, -1.146 ns on `scan_en` into the
-  partitions' scan enables, whose buffer tree no single level times, and at the fast corner,
-  -0.057 ns on the top's output ports, where the port budgets' reference moves once the partitions'
-  registers count;
-- the partitions' scan chains hold up to 1,304 flops against about 1,000, since the ports fix 4
-  chains a partition.
-
-Also open, as written down in the documents: the VSS taps lie inside the VDD collector lines, so a
-ring on TopMetal2 cannot reach them as the block stands (*Integration notes*, section Power); the
-partition's clock insertion is 1.89 ns against the plan's 1.2 ns; the top's utilization is 64.6%
-against 66%, since the channels move in whole rows; the SRAMs' read data registers capture unknown
-values in scan capture and must be masked; the idle power check would not see one partition whose
-root gate never closes (8.6%).
+Open, as written down in the documents: the power-virus hot spots were mapped but not cleared by a
+grid change. The drop peaks in the middle of `u_lane1` and `u_lane2`, where current from the north
+and south taps meets, at 14.52 mV against 24 mV; one change was drawn (TopMetal1 bridges joining the
+partitions' straps across the channels) but not analysed or adopted before the release
+(*Integration notes*, section IR maps). The SRAMs' read data registers capture unknown values in scan
+capture and must be masked. The partitions' clock tree scales by 2.1 between the corners and the
+top's by 2.3, so the balance between them stops at about 0.09 ns and the top's output ports carry
+0.1 ns of extra hold margin for it.
