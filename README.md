@@ -29,7 +29,7 @@ flat timing of both levels together stands beside it.
 | Hold | no negative slack | sign-off +0.070 ns (`imb_lane`), +0.093 ns (`imb`); flat +0.036 ns at the fast corner | met |
 | Clock balance between the levels | within 0.1 ns (*Port budgets*) | top output port registers against the partitions' registers, flat: -0.086 ns fast, -0.037 ns slow | met |
 | Port delays | 2.8 ns in, 2.5 ns out at the top | constrained in every functional mode, sign-off's port checks pass | met |
-| Size | about 117,000 cells as placed | 126,218 placed standard cells (27,105 a partition, 17,798 top, without fill and antenna cells); 104,202 synthesized; `WINDOW_LENGTH` 56 | reported, 8% over plan |
+| Size | about 117,000 cells as placed | 126,218 placed standard cells (27,105 a partition, 17,798 top), with 158,336 fill and 692 antenna cells apart and no decap or tap cells; 104,202 synthesized; `WINDOW_LENGTH` 56 | reported, 8% over plan |
 | Utilization | 62% partition, 66% top | 62.0% and 66.0% at the floorplan (67.2% partition routed) | met |
 | Outline | 1.6:1, long side east-west; die area goals | die 2,837.28 x 1,776.60 um (1.597:1), 5,040,712 um2 against 5,042,000; partition 2,573.28 x 438.48 um, 1,128,332 um2 against 1,128,400 | met |
 | Supply taps | five per net on TopMetal2, three north, two south | ten TopMetal2 pins at the die edges, each reachable without crossing the other net | met |
