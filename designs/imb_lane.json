@@ -31,30 +31,18 @@
     "sync": false
   },
   "bench": {
-    "top": "imb_tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/clock_mux.sv",
-      "rtl/imb.sv",
-      "rtl/imb_dilation.sv",
-      "rtl/imb_multiplier.sv",
-      "rtl/imb_registers.sv",
-      "rtl/imb_taper.sv",
-      "rtl/imb_vote.sv",
-      "rtl/reset_sync.sv",
       "tb/imb_bench_pkg.sv",
-      "tb/imb_x_checks.sv",
-      "tb/imb_slot_checker.sv",
-      "tb/imb_latency_checker.sv",
-      "tb/imb_response_checker.sv",
-      "tb/imb_virus_monitor.sv",
-      "tb/imb_tb.sv"
+      "tb/imb_lane_x_checks.sv",
+      "tb/lane_scoreboard.sv",
+      "tb/lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=virus",
@@ -63,11 +51,11 @@
       "+test=mbist",
       "+test=packets",
       "+test=slot_error",
-      "+test=guards",
-      "+test=taper16",
       "+test=corners",
       "+test=detector",
-      "+test=counters +sram_fault=9"
+      "+test=counters +sram_fault=9",
+      "+test=sleep",
+      "+test=requests"
     ],
     "timescale": "1ns/1ps"
   },

@@ -141,7 +141,7 @@ Difference
   restart, and 0 for the first.
 
 Window
-  Each channel keeps a sorted multiset of ``WINDOW_LENGTH`` magnitudes (48 in this design), which a
+  Each channel keeps a sorted multiset of ``WINDOW_LENGTH`` magnitudes (56 in this design), which a
   restart fills with zeros. Each sample removes one copy of its *leaving magnitude* ``v`` and adds
   its own ``m``. ``v`` is the magnitude of the channel's sample ``WINDOW_LENGTH`` samples earlier
   when the channel has had at least ``WINDOW_LENGTH`` samples since the last restart, and 0
@@ -371,6 +371,8 @@ partition wakes on the first valid word without losing a cycle. While it sleeps,
 stage, slot counter and ``out_slot``, ``out_valid`` and ``out_type`` registers are clocked. ``out_slot`` keeps rotating,
 ``out_valid`` is low, ``flag`` is 0 with ``flag_valid`` still pulsing, and ``active`` is low.
 ``active`` is high during reset and rises one edge after the word that wakes the partition enters.
+After a reset with no word or event to hold the gate open, ``active`` falls at edge r + 802, 800
+edges after the first accepted edge r + 2 (see Reset).
 
 The top has its own root gate for its datapath, open while any partition is active, a global
 request or MBIST is pending, and for 800 cycles after the last of these. Its ``out_slot``,

@@ -2,8 +2,9 @@ Verification plan
 =================
 
 Thimbleweed-IMB is verified by one self-checking testbench of the top level ``imb``, written from
-*Interface* by someone other than the RTL's author, and by a few scripts of the project's own for what
-a testbench cannot see. The testbench drives the four lanes and the test pins, checks every output
+*Interface* by someone other than the RTL's author, by a self-checking testbench of the partition
+``imb_lane`` alone (see Partition bench), and by a few scripts of the project's own for what a
+testbench cannot see. The top's testbench drives the four lanes and the test pins, checks every output
 cycle against the reference model in ``model/``, and carries X checks on every port and register
 output. The same runs check the RTL and the netlists of both levels, and two of them give the
 activity for power and IR drop. Each run reports its progress as it goes and ends with its verdict.
@@ -100,21 +101,59 @@ The block has one reset and no functional transfer between clocks, since ``test_
 shift. The resets run and the random start states of the gate-level runs therefore cover every reset
 case.
 
+Partition bench
+---------------
+
+``lane_tb`` is the bench of ``designs/imb_lane.json``, and sign-off judges the partition by its runs
+alone. It drives the partition's ports and stands in for the top, with the top's reset release,
+answers to global requests and ``mbist_start`` handshake. A scoreboard written from *Interface*
+computes every output port of every edge, and unknown-value checks cover every port. Ten of its
+twelve runs replay lane 0 of the case files, so the partition meets the stimulus it meets at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - workload, virus, idle, resets, mbist, packets, slot_error, corners, detector, counters
+     - Lane 0 of the case of the same name, with the top's ``rst_n``. The mbist run starts a memory
+       test from sleep first, and the counters run has a faulty SRAM.
+     - Every output word, placed 796 cycles after its sample or in the first free cycle after its
+       packet, the channel flags of every instant, ``out_slot`` and ``flag_valid`` in every cycle,
+       the global requests, ``mbist_done`` and ``mbist_fail``, and ``active`` in every cycle. The
+       workload run prints ``FIGURE throughput_msps`` and ``FIGURE latency_cycles``, and the virus
+       run gives the partition's power.
+   * - sleep
+     - Sleep after a last sample and after a last packet, wake in every slot, resets while asleep
+       and in traffic in each slot phase, a rotation error on an idle word while asleep, and a
+       memory test from sleep with ``mbist_start`` held past ``mbist_done``.
+     - ``active`` to the edge, as in every run, and its fall exactly 800 edges after the first
+       accepted edge of each reset in traffic.
+   * - requests
+     - Every partition register, global requests answered, refused and left unanswered, six packets
+       in a row on an idle and on a streaming lane, rotation errors in every kind of word, and a
+       memory test in unbroken traffic.
+     - Response fields, order and placement, the queue of four with the drops counted, the counters,
+       and the restart at the end of the memory test with samples arriving.
+
 Coverage and mutants
 --------------------
 
 All runs together must reach 90% of the RTL's lines and of its branches, counting both arms of each
 condition and each case item. Of the mutants drawn from the RTL, the runs must catch 26 of 30 over all
 modules and 14 of 20 in control logic (state machines, counters, enables, resets and one-bit
-outputs). A surviving mutant is answered with a better test. The runs
+outputs). Each level's bench meets these bars alone, ``lane_tb`` for the partition. A surviving
+mutant is answered with a better test. The runs of each bench
 together take less than 40 seconds in the two-state simulator, since the gate-level and mutant checks
 repeat them many times.
 
 Gate-level runs
 ---------------
 
-Every run passes on the synthesized netlist and on the final netlist of each level, from three random
-start states and from all ones, with the kit's cell models and no delays. The four-state simulator
+Every run of each level's bench passes on the synthesized netlist and on the final netlist of that
+level, from three random start states and from all ones, with the kit's cell models and no delays. The four-state simulator
 runs the mbist, idle, slot_error and workload runs on the final netlists from X as well, with the
 unknown-value checks bound into every register and latch cell.
 

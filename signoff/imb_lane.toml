@@ -8,12 +8,6 @@ synth = "build/imb_lane/synth.v"
 def = "build/imb_lane/final.def"
 gds = "build/imb_lane/final.gds"
 
-# The partition's sleep shows only at its active port, which the top keeps inside
-[[extra_bench]]
-top = "lane_sleep_tb"
-files = ["tb/imb_bench_pkg.sv", "tb/lane_sleep_tb.sv"]
-plusargs = ["+test=sleep"]
-
 # The SRAM's own simulation model adds a fault for the memory test and follows its March C- runs
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -24,7 +24,8 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   localparam int MARCH_ACCESSES = 10 * WORDS;
 
   // With +sram_fault=N, SRAM N % 4 of lane N / 4 reads this bit of this word as 1 through the
-  // BIST port, so that the memory test must report fail bit N and nothing else
+  // BIST port, so that the memory test must report fail bit N and nothing else. A partition
+  // tested alone has no lane in its path, and there SRAM N % 4 takes the fault.
   localparam logic [7:0] FAULT_WORD = 8'ha5;
   localparam int FAULT_BIT = 13;
 
@@ -80,7 +81,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     if ($value$plusargs("sram_fault=%d", number)) begin
       lane = digit_after(path, "u_lane");
       channel = digit_after(path, "channel[");
-      if (lane >= 0 && channel >= 0 && 4 * lane + channel == number) begin
+      if (channel >= 0 && (lane >= 0 ? 4 * lane + channel == number : channel == number % 4)) begin
         fault_on = 1'b1;
         $display("SRAM fault: bit %0d of word %02h reads 1 through the BIST port of %s", FAULT_BIT,
                  FAULT_WORD, path);

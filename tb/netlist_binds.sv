@@ -4,6 +4,7 @@
 bind imb_tb cell_check_control u_cell_checks (.clk(clk), .rst_n(rst_n));
 bind imb_reset_tb cell_check_control u_cell_checks (.clk(clk), .rst_n(rst_n));
 bind lane_reset_tb cell_check_control u_cell_checks (.clk(clk), .rst_n(rst_n));
+bind lane_tb cell_check_control u_cell_checks (.clk(clk), .rst_n(rst_n));
 
 // Bind every flip-flop of the kit, judged at the falling edge of its clock
 bind sg13g2_dfrbp_1 cell_x_check u_x_check (.clk(CLK), .q(Q));
