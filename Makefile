@@ -126,7 +126,8 @@ build/%/grt.odb: build/%/grt.sum
 
 # Fill and detailed route
 build/%/route.sum: build/%/grt.odb FORCE
-	@$(call inputs,$@,$< flow/settings.tcl flow/route.tcl flow/report.tcl $(PNR_HOOK_FILES))
+	@$(call inputs,$@,$< flow/settings.tcl flow/route.tcl flow/report.tcl $(wildcard flow/$*/route.tcl) \
+	  $(PNR_HOOK_FILES))
 
 build/%/final.odb: build/%/route.sum
 	$(call run_stage,$*,final,route)

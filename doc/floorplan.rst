@@ -90,7 +90,8 @@ The four partitions stand in a column on the west, ``u_lane0`` at the north, wit
 beside each. West of the column a 20.16 um strip (42 sites) holds the port buffers of the lane
 inputs, and the top's logic fills the strip east of it. Half a row above and below the column keeps
 every partition edge between two rails. Metal1 and TopMetal1 are closed over the channels, so that
-the strips' rails and straps stop at the column and the channels stay plain.
+the strips' rails and straps stop at the column and the channels stay plain. The only metal added
+over them after routing is the TopMetal1 bridges between the partitions' straps (see *Power grids*).
 
 The core height first solves the utilization for a die of 1.6:1. With the core less the column as
 the free area, (1.6 (H + 2 m) - 2 m' - C) H = A / 0.66, where H is the core height, C the column
@@ -141,6 +142,9 @@ imb        TopMetal2 collector lines                       two 20 um lines per n
 imb        TopMetal2 straps                                10 um, alternating every 16 um (31% per
                                                            net), joined to the partitions'
                                                            TopMetal1 by a macro grid
+imb        TopMetal1 bridges                               10 um, one for each partition strap
+                                                           across the channels under u_lane0 and
+                                                           u_lane1, drawn after routing
 =========  ==============================================  =========================================
 
 The Metal5 straps over the SRAMs reach from 7.6 um to 99.6 um above each macro's south edge, where

@@ -27,6 +27,11 @@ global_connect
 check_placement
 check_antennas -report_file $build/reports/route_antennas.rpt
 
+# Add the level's own metal on the routed layout
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
 # Write the routed layout before extraction
 write_db $build/final.odb
 write_def $build/final.def

@@ -50,3 +50,4 @@ reached. The own checks' results stand in the records. The records:
    release-first
    closure
    release-1
+   hotspots
