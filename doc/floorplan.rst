@@ -343,7 +343,7 @@ from the routed and extracted partition, with the constraints read without the d
 Results
 -------
 
-The figures below come from the release 1.0 run of commit c8371ef, the flow's own in the merged
+The figures below come from the release 1.1 run of commit 22b0732, the flow's own in the merged
 mode of both clocks, with the slow and fast corners loaded together for repair. The routed figures
 come from the flow's extraction with the kit's nominal rules. The top is timed with the partition's
 views.

@@ -183,7 +183,7 @@ idle, clock running         4.4 mW of cells                about 4 mA
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the release 1.0 run (commit c8371ef, record *Release 1.0*).
+The figures and maps below come from the release 1.1 run (commit 22b0732, record *Release 1.1*).
 ``make ir-combined`` solves the top's and the partitions' grids together at 1.25 times power-virus
 power. ``make ir-idle`` solves the same grids with each cell's power from the idle run of ``make
 power-idle``, also scaled by 1.25, so that the two maps compare. ``make ir-levels`` draws each level
@@ -195,20 +195,21 @@ figures to ``report.log`` or a level's log under ``build/ir``, ``build/ir_idle``
 ===================================  =====  ==================  ==================  ==================
 Analysis                             Scale  Worst on VDD        Worst on VSS        Where
 ===================================  =====  ==================  ==================  ==================
-both levels, power virus, 293.6 mW   1.25   14.52 mV (1.21%)    13.60 mV (1.13%)    ``u_lane1`` on
-                                                                                    VDD, ``u_lane2``
-                                                                                    on VSS, x = 810 um
-both levels, idle, 5.5 mW            1.25   1.03 mV (0.09%)     0.82 mV (0.07%)     top's east strip,
+both levels, power virus, 293.6 mW   1.25   6.99 mV (0.58%)     6.89 mV (0.57%)     ``u_lane2``
+both levels, idle, 5.5 mW            1.25   0.95 mV (0.08%)     0.77 mV (0.06%)     top's east strip,
                                                                                     x = 2,614 um
-partition alone, 54.0 mW             1      0.24 mV (0.02%)     0.20 mV (0.02%)     partition's grid
-top alone, 235.0 mW                  1      8.58 mV (0.71%)     8.13 mV (0.68%)     west strip,
-                                                                                    y = 839 um
+partition alone, 54.1 mW             1      0.24 mV (0.02%)     0.20 mV (0.02%)     partition's grid
+top alone, 235.0 mW                  1      5.22 mV (0.44%)     4.78 mV (0.40%)     east strip,
+                                                                                    y = 884 um
 ===================================  =====  ==================  ==================  ==================
 
 The top's own sign-off run sees each partition as one node, so only the combined analysis shows
-where the drop in a partition builds up. The worst partition is ``u_lane1`` on VDD and ``u_lane2`` on
-VSS, the two middle ones, where the current from the north and south taps meets, and the drop there
-is highest around x = 800 um, in the western half of the partition. Your SoC ring's own drop comes
+where the drop in a partition builds up. TopMetal1 bridges join the partitions' straps across the
+channels under ``u_lane0`` and ``u_lane1``, so the north taps feed the three northern partitions
+through the column, and ``u_lane3`` is fed from the south. The worst partition is ``u_lane2`` on both
+nets, the one furthest from the taps along these paths, and its drop varies by less than 0.2 mV over
+its sorted arrays. Without the bridges the drop was 14.52 mV in ``u_lane1`` (record *Power-virus hot
+spots*). Your SoC ring's own drop comes
 on top of these figures, within what is left of the 2% that the specification allows for the block.
 
 Each partition holds four sorted arrays, one per channel, of 784 flops and a clock gate each. The
@@ -218,13 +219,13 @@ each box is therefore the partition's worst, and the table also gives the drop a
 cells.
 
 ==========  ====================================  ====================================
-Array       VDD in ``u_lane1``: box, own cells    VSS in ``u_lane2``: box, own cells
+Array       VDD in ``u_lane2``: box, own cells    VSS in ``u_lane2``: box, own cells
             worst and mean                        worst and mean
 ==========  ====================================  ====================================
-g_array[0]  14.52 mV, 14.44 mV, 13.98 mV          13.60 mV, 13.47 mV, 13.05 mV
-g_array[1]  14.52 mV, 14.42 mV, 13.98 mV          13.60 mV, 13.52 mV, 13.05 mV
-g_array[2]  14.52 mV, 14.46 mV, 13.98 mV          13.60 mV, 13.45 mV, 13.05 mV
-g_array[3]  14.52 mV, 14.48 mV, 13.98 mV          13.60 mV, 13.51 mV, 13.05 mV
+g_array[0]  6.99 mV, 6.96 mV, 6.50 mV             6.89 mV, 6.76 mV, 6.55 mV
+g_array[1]  6.99 mV, 6.79 mV, 6.50 mV             6.89 mV, 6.82 mV, 6.55 mV
+g_array[2]  6.99 mV, 6.79 mV, 6.50 mV             6.89 mV, 6.76 mV, 6.55 mV
+g_array[3]  6.99 mV, 6.79 mV, 6.50 mV             6.89 mV, 6.80 mV, 6.55 mV
 ==========  ====================================  ====================================
 
 The five worst spots of each net at power-virus power are 7.56 um squares, one rail of the net high,
@@ -233,22 +234,22 @@ of which no two touch. The group named is the one that draws the most power in t
 ====  ========  ===================  ==============================  ==========================================
 Net   Drop      Square at (um)       Group                           Worst pin
 ====  ========  ===================  ==============================  ==========================================
-VDD   14.52 mV  (816.5, 1,056.5)     ``u_lane1`` window, 55%         ``rebuffer4129``
-VDD   14.50 mV  (1,066.0, 1,177.5)   ``u_lane1`` glue logic          ``rebuffer4156``
-VDD   14.49 mV  (778.7, 1,056.5)     ``u_lane1`` clock tree          ``clkbuf_0_u_detector_u_window__00004_``
-VDD   14.49 mV  (831.6, 1,056.5)     ``u_lane1`` clock tree, 81%     ``FILLER_42_1662``
-VDD   14.48 mV  (793.8, 1,048.9)     ``u_lane1`` g_array[3], 86%     ``g_array[3].u_gate.u_cell`` of the window
-VSS   13.60 mV  (801.4, 614.2)       ``u_lane2`` clock tree, 68%     ``clkbuf_leaf_26__562_``
-VSS   13.56 mV  (831.6, 614.2)       ``u_lane2`` clock tree, 81%     ``FILLER_44_1668``
-VSS   13.55 mV  (816.5, 614.2)       ``u_lane2`` window, 55%         ``_11862_`` of the window
-VSS   13.53 mV  (1,202.0, 735.2)     ``u_lane2`` glue logic          ``rebuffer4169``
-VSS   13.52 mV  (846.7, 614.2)       ``u_lane2`` window              ``FILLER_43_1690``
+VDD   6.99 mV   (1,459.1, 648.3)     ``u_lane2`` clock tree, 94%     ``clkbuf_leaf_0__562_``
+VDD   6.91 mV   (1,217.2, 633.1)     ``u_lane2`` clock tree, 87%     ``clkbuf_2_0__f__562_``
+VDD   6.87 mV   (2,608.2, 618.0)     top glue logic                  ``FILLER_163_5423``
+VDD   6.87 mV   (1,338.1, 580.2)     ``u_lane2`` glue logic, 85%     ``FILLER_35_2721``
+VDD   6.86 mV   (2,819.9, 882.6)     top clock tree                  ``clkbuf_0_clk``
+VSS   6.89 mV   (801.4, 614.2)       ``u_lane2`` clock tree, 68%     ``clkbuf_leaf_26__562_``
+VSS   6.87 mV   (0.0, 614.2)         top glue logic                  ``FILLER_162_0``
+VSS   6.84 mV   (831.6, 614.2)       ``u_lane2`` clock tree, 81%     ``clkbuf_0_u_detector_u_window__00002_``
+VSS   6.84 mV   (816.5, 614.2)       ``u_lane2`` window, 55%         ``_11862_`` of the window
+VSS   6.84 mV   (1,315.4, 576.5)     ``u_lane2`` glue logic          ``rebuffer2504``
 ====  ========  ===================  ==============================  ==========================================
 
 The window is ``u_detector.u_window`` outside its arrays, and glue logic is the partition's cells
-outside any module. The drop is spread evenly over the middle partitions rather than held in one
-group of cells, so it is set by the north-south path through the column, not by a local hot spot.
-No grid change has been made for it: at 61% of the limit it leaves the SoC 9.5 mV.
+outside any module. The worst squares lie within 0.2 mV of each other, across ``u_lane2`` and the
+strips beside it at the same height, so the drop is set by the distance from the taps and not by a
+local hot spot. At 29% of the limit it leaves the SoC 17 mV.
 
 .. figure:: images/ir_combined.png
 
@@ -257,7 +258,7 @@ No grid change has been made for it: at 61% of the limit it leaves the SoC 9.5 m
 
 .. figure:: images/ir_combined_zoom_VDD.png
 
-   VDD drop in ``u_lane1``, with the neighbours' edges, the sorted arrays' boxes in magenta and the
+   VDD drop in ``u_lane2``, with the neighbours' edges, the sorted arrays' boxes in magenta and the
    VDD TopMetal2 outlined in white.
 
 .. figure:: images/ir_combined_zoom_VSS.png

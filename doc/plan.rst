@@ -36,7 +36,7 @@ the block has 103,070 cells (run record *First synthesis*). At 16 the cell count
 (estimate) and the throughput is unchanged.
 
 As placed and routed, the frozen design holds 126,218 standard cells, 27,105 in each partition and
-17,798 at the top, without fill and antenna cells (``make cells-placed``, run record *Release 1.0*).
+17,798 at the top, without fill and antenna cells (``make cells-placed``, run record *Release 1.1*).
 The planned 117,000 counted synthesized cells. The clock tree, the planned reset and scan enable
 trees, the hold buffers and timing repair add about 22% in a partition and 14% at the top, so the
 block as placed is about 126,000 cells, 8% over the plan at the same window length.

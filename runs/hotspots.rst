@@ -42,7 +42,8 @@ channel under ``u_lane2`` is therefore left open, and ``u_lane3`` is fed from th
 The partition is not changed, so its slack stays +0.068 ns setup and +0.070 ns hold. Flat timing
 gives the same eight lines as at release 1.0 (func slow setup +0.068 ns, func fast hold +0.036 ns,
 shift slow setup +10.542 ns). The top's own sign-off IR check, which sees each partition as one
-node, reads 8.57 mV as before.
+node, fell from 8.57 to 5.22 mV on VDD and from 8.13 to 4.78 mV on VSS in the release 1.1 run,
+since the bridges join the partitions' supply pins to each other.
 
 ::
 

@@ -29,6 +29,9 @@ closure              057912e  imb_lane  final        -0.059    -0.098     +0.070
 closure              0880f2e  imb_lane  final        +0.068    0.00       +0.070    --        0      742,301
 release-1            c8371ef  imb_lane  final        +0.068    0.00       +0.070    --        0      742,301
 release-1            c8371ef  imb       final        +0.129    0.00       +0.093    --        0      4,829,657
+hotspots             22b0732  imb       final        +0.129    0.00       +0.093    --        --     4,829,657
+release-1-1          22b0732  imb_lane  final        +0.068    0.00       +0.070    --        0      742,301
+release-1-1          22b0732  imb       final        +0.129    0.00       +0.093    --        0      4,829,657
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
@@ -51,3 +54,4 @@ reached. The own checks' results stand in the records. The records:
    closure
    release-1
    hotspots
+   release-1-1

@@ -9,13 +9,13 @@ imb,exceptions,13
 imb,hold_slack_ns,0.093228
 imb,max_delays_ns,31.25
 imb,period_ns,6.25
-imb,power_mw,234.869
+imb,power_mw,234.911
 imb,setup_slack_ns,0.128684
 imb,synth_cells,15670
 imb,timed_endpoints,30968
 imb,wire_length_um,864843
-imb_lane,bench_latency_cycles,800
-imb_lane,bench_throughput_msps,640
+imb_lane,bench_latency_cycles,796
+imb_lane,bench_throughput_msps,160
 imb_lane,cell_area_um2,544347
 imb_lane,core_area_um2,1.10474e+06
 imb_lane,die_area_um2,1.12833e+06
@@ -24,7 +24,7 @@ imb_lane,exceptions,8
 imb_lane,hold_slack_ns,0.070069
 imb_lane,max_delays_ns,25
 imb_lane,period_ns,6.25
-imb_lane,power_mw,54.0475
+imb_lane,power_mw,54.0572
 imb_lane,setup_slack_ns,0.067873
 imb_lane,synth_cells,22133
 imb_lane,timed_endpoints,63667

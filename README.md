@@ -11,20 +11,20 @@ raised-cosine tapers, so that every sample leaves exactly 800 cycles after it en
 
 *The top `imb` after routing: the four partitions in a column on the west, each with its four SRAMs
 along its north edge, and the top's own logic in the strip on the east. Drawn by
-`flow/gds_picture.py` from the merged GDS of commit c8371ef.*
+`flow/gds_picture.py` from the merged GDS of commit 22b0732.*
 
 ## Targets and results
 
-Release 1.0 is commit c8371ef. Every figure below comes from one `make signoff` in a clean
-checkout of that commit (record *Release 1.0* in `runs/`, figures in `runs/signoff.csv`). Setup is
+Release 1.1 is commit 22b0732. Every figure below comes from one `make signoff` in a clean
+checkout of that commit (record *Release 1.1* in `runs/`, figures in `runs/signoff.csv`). Setup is
 at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% derates and 190 ps
 and 50 ps of uncertainty, in every mode. Sign-off times the top on the partition's views, and the
 flat timing of both levels together stands beside it.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
-| Throughput | 640 Msamples/s | 640.0 (bench, workload run) | met |
-| Latency | exactly 800 cycles on every channel | 800 on every channel (bench) | met |
+| Throughput | 640 Msamples/s | 640.0 (top bench, workload run); 160.0 a lane in the partition bench | met |
+| Latency | exactly 800 cycles on every channel | 800 on every channel (top bench); 796 in the partition | met |
 | Setup, 6.25 ns | no negative slack | sign-off +0.068 ns (`imb_lane`), +0.129 ns (`imb`); flat +0.068 ns in func, +10.542 ns in shift | met |
 | Hold | no negative slack | sign-off +0.070 ns (`imb_lane`), +0.093 ns (`imb`); flat +0.036 ns at the fast corner | met |
 | Clock balance between the levels | within 0.1 ns (*Port budgets*) | top output port registers against the partitions' registers, flat: -0.086 ns fast, -0.037 ns slow | met |
@@ -36,18 +36,18 @@ flat timing of both levels together stands beside it.
 | Channels between partitions | at most 30 um | 3.78 um | met |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5; router DRC 0 and antenna 0 at both levels | met |
 | DRC and LVS | clean, no waiver | clean at both levels, the top's GDS with the partitions merged in | met |
-| Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 14.52 mV (1.21%) on VDD, 13.60 mV (1.13%) on VSS; per level at power-virus power 0.02% in the partition, 0.71% (8.58 mV) at the top | met |
-| Power at the virus workload | about 0.2 W (the plan's estimate) | 234.9 mW for the block, 54.05 mW in each partition | measured |
+| Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 6.99 mV (0.58%) on VDD, 6.89 mV (0.57%) on VSS, in `u_lane2` (14.52 mV before the TopMetal1 bridges, record *Power-virus hot spots*); per level at power-virus power 0.02% in the partition, 0.44% (5.22 mV) at the top | met |
+| Power at the virus workload | about 0.2 W (the plan's estimate) | 234.9 mW for the block, 54.06 mW in each partition | measured |
 | Idle standard-cell power | at most 15% of the sustained workload's | 2.6% (4.41 mW idle against 168.5 mW), every root gate closed | met |
 | Scan | full scan, 20 chains | 20 chains of 1,301 to 1,304 flops in the partitions and 608 to 611 at the top, shifted and captured on the final netlists | met |
 | MBIST | all 16 SRAMs, by packet | done and pass on the routed netlists; a stuck bit gives fail bit 9 alone | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (partition bench) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 18 of 20; at the release bar the partition's own bench alone catches 25 of 30 | open at the release bar |
+| Coverage | 90% of lines and branches | partition 100% of lines and 99.2% of branches (`lane_tb`); top 100% and 99.0% (`imb_tb`) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20 (`lane_tb` alone); top 26 of 30 and 18 of 20; the release bars pass at both levels | met |
 
 ![Combined IR map](doc/images/ir_combined.png)
 
 *Static drop on VDD of the top's and the partitions' grids together at 1.25 times power-virus
-power, from the release run. The five tap pins per net are the black squares on the north and south
+power, from the release 1.1 run. The five tap pins per net are the black squares on the north and south
 edges. Drawn by `flow/ir_report.py` in `make ir-combined`; *Integration notes*, section IR maps,
 has the zoomed, per-level and idle maps.*
 
@@ -90,7 +90,7 @@ sign-off's clocks check holds clock-pin slew to 150 ps at the typical corner.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `imb_pkg.sv` holds `WINDOW_LENGTH` |
-| `tb/`, `tests/` | the testbench, the netlist, scan and sleep benches, and the case files that `tests/gen_cases.py` writes with the model |
+| `tb/`, `tests/` | the top's testbench `imb_tb`, the partition's `lane_tb`, the netlist, reset and scan benches, and the case files that `tests/gen_cases.py` writes with the model |
 | `model/` | the bit-exact reference model |
 | `constraints/` | SDC for both levels and the modes func, shift, capture and mbist |
 | `flow/` | floorplan, grid, scan, placement, clock tree, reset and scan enable trees, clock balance, routing, GDS, views and the own checks' sessions |
@@ -109,32 +109,35 @@ changing during closure, each change with its reason.
 
 ## Closed and open
 
-The design is signed off at release 1.0, commit c8371ef: one `make signoff` in a clean checkout
+The design is signed off at release 1.1, commit 22b0732: one `make signoff` in a clean checkout
 gave SIGNOFF PASS for `imb_lane` (28 checks) and `imb` (29 checks), the die area goals included, and
-every own check passed, each with its run on a bad input (record *Release 1.0*). The lock check is
-not applicable in that scratch checkout and passes in this one. `signoff/pending` is empty.
+every own check passed, each with its run on a bad input. `signoff run --release` then passed at
+both levels in the same checkout, `imb_lane` with 29 checks and `imb` with 30 (record *Release
+1.1*). The lock check is not applicable in that scratch checkout and passes in this one.
+`signoff/pending` is empty.
 
-`signoff run --release` passed at the top (30 checks) and failed at the partition on its mutants:
-the release bar counts the design's own bench alone, which catches 25 of the 30 mutants against
-85%. The sleep enable stuck at 1 (`u_sleep.busy`) is caught only by the partition's extra sleep
-bench, because nothing at the block's ports shows a partition that never sleeps; the other four
-survivors are registers left without reset whose values no run reads before they are written.
-A better test is the next work, and the release bar stays open until then.
+Release 1.1 differs from release 1.0 (commit c8371ef) in two ways. The partition is judged by its
+own bench, `lane_tb`, which checks the partition's ports, `active` among them, so a partition that
+never sleeps now fails a run and the release bar for mutants is met. The top bridges the
+partitions' TopMetal1 straps across the two northern channels, which took the combined IR drop from
+14.52 mV to 6.99 mV with every slack unchanged.
 
 Closed: the RTL of both levels at full size with `WINDOW_LENGTH` 56, frozen; flat timing of both
 levels in every mode at both corners, with the scan enable and reset trees built by plan (five
 levels, 10.5 ns of shift slack) and the top's output ports balanced to the partitions' registers;
-the top at 66% in a die of 1.597:1; supply taps that a ring reaches on TopMetal2; the bench at 100%
-of lines and 99% of branches; the final netlists equal to the RTL; the review's cases passing on the
-final layouts and netlists (*Design review*); scan and MBIST on the routed netlists; the combined IR
-drop at 61% of its limit; idle power at 2.6% of the workload's; the hand-off views of both levels
-(`make views`).
+the top at 66% in a die of 1.597:1; supply taps that a ring reaches on TopMetal2; both benches at
+100% of lines and 99% of branches; the final netlists equal to the RTL; the review's cases passing
+on the final layouts and netlists (*Design review*); scan and MBIST on the routed netlists; the
+combined IR drop at 29% of its limit; idle power at 2.6% of the workload's; the hand-off views of
+both levels (`make views`).
 
-Open, as written down in the documents: the power-virus hot spots were mapped but not cleared by a
-grid change. The drop peaks in the middle of `u_lane1` and `u_lane2`, where current from the north
-and south taps meets, at 14.52 mV against 24 mV; one change was drawn (TopMetal1 bridges joining the
-partitions' straps across the channels) but not analysed or adopted before the release
-(*Integration notes*, section IR maps). The SRAMs' read data registers capture unknown values in scan
-capture and must be masked. The partitions' clock tree scales by 2.1 between the corners and the
-top's by 2.3, so the balance between them stops at about 0.09 ns and the top's output ports carry
-0.1 ns of extra hold margin for it.
+Open, as written down in the documents: the channel under `u_lane2` carries no bridges, because
+lane 3's input nets run along it on Metal5 to hold buffers in the east strip and back, and bridges
+over them cost 59 ps of setup; those nets are the next thing to move. The SRAMs' read data
+registers capture unknown values in scan capture and must be masked. The partitions' clock tree
+scales by 2.1 between the corners and the top's by 2.3, so the balance between them stops at about
+0.09 ns and the top's output ports carry 0.1 ns of extra hold margin for it. Of the drawn
+mutants, 4 of 30 and 3 of 20 survive the partition's bench and 4 of 30 and 2 of 20 the top's:
+registers that are written before any read after reset, SRAM enables that act only in
+`test_mode`, and counter, state and address bits that the short runs do not expose (the lists are
+in each sign-off run's mutants report).
