@@ -21,6 +21,10 @@ PNR_HOOKS := CONGESTION_HOOK=tools/hooks/congestion.tcl CLOCK_TREE_HOOK=tools/ho
 simulate_4state = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) -f tb/bench.f -f tb/inside.f \
   -f tb/kit.f --top imb_tb +test=$(2) +period_ns=6.25
 
+# The same for the partition's bench: $(call simulate_4state_lane,SOURCES,RUN,FOLDER)
+simulate_4state_lane = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify $(1) -f tb/lane_bench.f \
+  -f tb/inside.f -f tb/kit.f --top lane_tb +test=$(2) +period_ns=6.25
+
 # Netlist of a layout database: $(call write_netlist,DATABASE,NETLIST)
 write_netlist = DATABASE=$(1) NETLIST=$(2) $(PNR_RUN) tools/write_netlist.tcl
 
