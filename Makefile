@@ -235,20 +235,24 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# Every run of the bench in designs/imb.json, with its plusargs, in the four-state simulator and
-# with the checks bound inside the design
+# Every run of each level's bench, with the plusargs of its design file, in the four-state
+# simulator and with the checks bound inside the design
+# $(call four_state_runs,DESIGN,SIMULATE,FOLDER)
+four_state_runs = mkdir -p $(3); \
+  $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(1)"))["bench"]["plusargs"]))' \
+    | sed 's/^+test=//' > $(3)/runs.txt; \
+  while read run plusargs; do \
+    echo "four-state run $$run $$plusargs ($(1))"; \
+    $(call $(2),$(RTL),$$run $$plusargs,$(3)) > $(3)/$$run.log 2>&1 \
+      || { tail -20 $(3)/$$run.log; echo "four-state run $$run failed"; exit 1; }; \
+    tail -1 $(3)/$$run.log | grep -qx "BENCH PASS" \
+      || { tail -20 $(3)/$$run.log; echo "four-state run $$run did not end in BENCH PASS"; exit 1; }; \
+  done < $(3)/runs.txt; \
+  echo "four-state runs of $(1): all $$(wc -l < $(3)/runs.txt) passed"
+
 sim-4state:
-	mkdir -p build/sim
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/imb.json"))["bench"]["plusargs"]))' \
-	  | sed 's/^+test=//' > build/sim/runs.txt
-	while read run plusargs; do \
-	  echo "four-state run $$run $$plusargs"; \
-	  $(call simulate_4state,$(RTL),$$run $$plusargs,build/sim) > build/sim/$$run.log 2>&1 \
-	    || { tail -20 build/sim/$$run.log; echo "four-state run $$run failed"; exit 1; }; \
-	  tail -1 build/sim/$$run.log | grep -qx "BENCH PASS" \
-	    || { tail -20 build/sim/$$run.log; echo "four-state run $$run did not end in BENCH PASS"; exit 1; }; \
-	done < build/sim/runs.txt
-	echo "four-state runs: all $$(wc -l < build/sim/runs.txt) passed"
+	@$(call four_state_runs,designs/imb.json,simulate_4state,build/sim)
+	@$(call four_state_runs,designs/imb_lane.json,simulate_4state_lane,build/sim/lane)
 
 # The virus run on the RTL in the four-state simulator, with the lines of the power-virus monitor
 # (tb/imb_virus_monitor.sv and the probes that tb/inside.f binds into the RTL)

@@ -60,7 +60,7 @@ checkout, is
     .ci/run
 
 It installs what it uses and calls `make ci`: the reference model's self-test, sign-off's lock,
-design, bench, coverage and mutants checks at both levels, the bench in the four-state simulator
+design, bench, coverage and mutants checks at both levels, both benches in the four-state simulator
 with the checks bound inside the design, the layout of both levels at full size from synthesis to
 GDS, `signoff run --early` on each placed DEF, the floorplan and TopMetal2 checks, equivalence of
 the final netlists with the RTL, the four-state reset and MBIST simulations, the scan shift
