@@ -118,7 +118,7 @@ build/%/cts.odb: build/%/cts.sum
 # Global route, its repair and antenna diodes
 build/%/grt.sum: build/%/cts.odb FORCE
 	@$(call inputs,$@,$< flow/settings.tcl flow/grt.tcl \
-	  $(wildcard flow/$*/grt.tcl flow/$*/clock_balance.tcl flow/$*/port_hold.tcl) \
+	  $(wildcard flow/$*/grt.tcl flow/$*/clock_balance.tcl flow/$*/port_hold.tcl flow/$*/input_strip.tcl) \
 	  $(if $(wildcard flow/$*/clock_balance.tcl),$(ESTIMATE_HOOK_FILE)) $(PNR_HOOK_FILES))
 
 build/%/grt.odb: build/%/grt.sum

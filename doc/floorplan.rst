@@ -143,8 +143,8 @@ imb        TopMetal2 straps                                10 um, alternating ev
                                                            net), joined to the partitions'
                                                            TopMetal1 by a macro grid
 imb        TopMetal1 bridges                               10 um, one for each partition strap
-                                                           across the channels under u_lane0 and
-                                                           u_lane1, drawn after routing
+                                                           across each of the three channels,
+                                                           drawn after routing
 =========  ==============================================  =========================================
 
 The Metal5 straps over the SRAMs reach from 7.6 um to 99.6 um above each macro's south edge, where
@@ -307,7 +307,10 @@ on the lower layers (Metal2 50%, Metal3 30%, Metal4 and Metal5 10%). It then rep
 on the global routes, routes the changes and repairs antennas with ``sg13g2_antennanp`` diodes. At
 the top, ``flow/imb/grt.tcl`` first puts a diode beside each partition input and beside each gate that
 a partition output drives, because the partition's abstract has no antenna values. Diodes of the
-lane inputs join the fenced west strip.
+lane inputs join the fenced west strip. So do the buffers that repair puts between a lane input's
+port buffer and its partition pin (``flow/imb/input_strip.tcl``), which start beside the pin. A
+repair cell joins no group by itself, and legalization had moved eight hold buffers out of the fence
+to the east strip, 2.6 mm away, so those inputs crossed the die twice along a channel.
 
 ``flow/route.tcl`` routes in detail between Metal1 and Metal5, then repairs setup and hold on the
 extracted wires with the router's own step (``tools/hooks/routed_repair.tcl``), with a setup margin

@@ -38,6 +38,9 @@ repair_timing -hold -hold_margin $hold_margin
 if {[file exists flow/$level/port_hold.tcl]} {
   source flow/$level/port_hold.tcl
 }
+if {[file exists flow/$level/input_strip.tcl]} {
+  source flow/$level/input_strip.tcl
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
