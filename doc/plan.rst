@@ -387,10 +387,9 @@ its net's outer line to the die edge and a supply pin of the same shape, so the 
 every tap without crossing the other net. A tap's VDD and VSS stubs stand 50 um apart, and each VSS
 stub passes through a 32 um gap cut in both VDD lines. North-south current
 at the top flows only in the strips and through the partitions' TopMetal1, so that is where the drop
-builds up. TopMetal1 bridges across the channels under ``u_lane0`` and ``u_lane1`` join each
-partition strap to the same strap of the partition below it, so that the north taps feed the middle
-partitions through the column. The channel under ``u_lane2`` stays open, because long input wires of
-lane 3 run along it on Metal5 and bridges over them cost 59 ps of setup. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+builds up. TopMetal1 bridges across the three channels join each partition strap to the same
+strap of the partition below it, so that the column's straps run as one from the north collector
+lines to the south ones. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 
 Clock tree. The partitions' registers lie about 1.9 ns behind each partition's ``clk`` pin at the slow
 corner and 0.9 ns at the fast corner (mean arrival, from the partition's abstract stage). The plan's

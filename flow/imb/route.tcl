@@ -3,7 +3,7 @@
 # Bridge the partitions' TopMetal1 straps across the channels
 # TopMetal2 runs east-west, so current from the edge taps reaches the middle partitions only through
 # TopMetal1 running north-south. Each supply strap is joined to the same strap of the partition
-# below it, so that the north taps feed the middle partitions through the column.
+# below it, so that the column's straps run as one from the north collector lines to the south ones.
 # The bridges are drawn on the routed layout, since no signal uses TopMetal1, and the signal wiring
 # then stays as it was. With bridges in the grid from the floorplan on, the router's result moved.
 set block [ord::get_db_block]
@@ -19,17 +19,8 @@ foreach inst [$block getInsts] {
 }
 set lane_instances [lmap entry [lsort -integer -index 0 $lane_instances] {lindex $entry 1}]
 
-# Leave the channel under u_lane2 open
-# Long Metal5 wires of lane 3's inputs run along it, and bridges over them cost 59 ps on the block's
-# worst setup path (in_data[112] into u_lane3). The wires in the other channels have room to spare.
-set bridged {u_lane0 u_lane1}
-
 set bridges 0
 foreach lower [lrange $lane_instances 0 end-1] upper [lrange $lane_instances 1 end] {
-  if {[$upper getName] ni $bridged} {
-    puts "No bridges between [$upper getName] and [$lower getName]"
-    continue
-  }
   lassign [$lower getLocation] lower_x lower_y
   lassign [$upper getLocation] upper_x upper_y
   if {$lower_x != $upper_x} {
@@ -57,4 +48,4 @@ foreach lower [lrange $lane_instances 0 end-1] upper [lrange $lane_instances 1 e
     }
   }
 }
-puts "TopMetal1 bridges under $bridged: $bridges"
+puts "TopMetal1 bridges across [expr {[llength $lane_instances] - 1}] channels: $bridges"
