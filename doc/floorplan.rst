@@ -346,7 +346,7 @@ from the routed and extracted partition, with the constraints read without the d
 Results
 -------
 
-The figures below come from the release 1.1 run of commit 22b0732, the flow's own in the merged
+The figures below come from the release 1.2 run of commit ea11aee, the flow's own in the merged
 mode of both clocks, with the slow and fast corners loaded together for repair. The routed figures
 come from the flow's extraction with the kit's nominal rules. The top is timed with the partition's
 views.
@@ -355,11 +355,11 @@ views.
 Figure                          imb_lane              imb
 ==============================  ====================  ====================
 utilization at the floorplan    62.0%                 66.0%
-setup WNS, routed, slow         +0.227 ns             +0.300 ns
-hold WNS, routed, fast          +0.091 ns             +0.104 ns
+setup WNS, routed, slow         +0.227 ns             +1.027 ns
+hold WNS, routed, fast          +0.091 ns             +0.102 ns
 SRAM read paths, routed, slow   +0.227 ns             none
 router DRC markers              0                     0
-antenna diodes                  12                    644
+antenna diodes                  12                    643
 ==============================  ====================  ====================
 
 The routed utilization at the top counts its own cells over the core less the column.

@@ -183,7 +183,7 @@ idle, clock running         4.4 mW of cells                about 4 mA
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the release 1.1 run (commit 22b0732, record *Release 1.1*).
+The figures and maps below come from the release 1.2 run (commit ea11aee, record *Release 1.2*).
 ``make ir-combined`` solves the top's and the partitions' grids together at 1.25 times power-virus
 power. ``make ir-idle`` solves the same grids with each cell's power from the idle run of ``make
 power-idle``, also scaled by 1.25, so that the two maps compare. ``make ir-levels`` draws each level
@@ -195,21 +195,22 @@ figures to ``report.log`` or a level's log under ``build/ir``, ``build/ir_idle``
 ===================================  =====  ==================  ==================  ==================
 Analysis                             Scale  Worst on VDD        Worst on VSS        Where
 ===================================  =====  ==================  ==================  ==================
-both levels, power virus, 293.6 mW   1.25   6.99 mV (0.58%)     6.89 mV (0.57%)     ``u_lane2``
-both levels, idle, 5.5 mW            1.25   0.95 mV (0.08%)     0.77 mV (0.06%)     top's east strip,
+both levels, power virus, 293.3 mW   1.25   6.08 mV (0.51%)     5.80 mV (0.48%)     top's east strip,
+                                                                                    x = 2,614 um and
+                                                                                    at the clock root
+both levels, idle, 5.5 mW            1.25   0.94 mV (0.08%)     0.76 mV (0.06%)     top's east strip,
                                                                                     x = 2,614 um
 partition alone, 54.1 mW             1      0.24 mV (0.02%)     0.20 mV (0.02%)     partition's grid
-top alone, 235.0 mW                  1      5.22 mV (0.44%)     4.78 mV (0.40%)     east strip,
+top alone, 235.0 mW                  1      4.55 mV (0.38%)     4.04 mV (0.34%)     east strip,
                                                                                     y = 884 um
 ===================================  =====  ==================  ==================  ==================
 
 The top's own sign-off run sees each partition as one node, so only the combined analysis shows
-where the drop in a partition builds up. TopMetal1 bridges join the partitions' straps across the
-channels under ``u_lane0`` and ``u_lane1``, so the north taps feed the three northern partitions
-through the column, and ``u_lane3`` is fed from the south. The worst partition is ``u_lane2`` on both
-nets, the one furthest from the taps along these paths, and its drop varies by less than 0.2 mV over
-its sorted arrays. Without the bridges the drop was 14.52 mV in ``u_lane1`` (record *Power-virus hot
-spots*). Your SoC ring's own drop comes
+where the drop in a partition builds up. TopMetal1 bridges join the partitions' straps across all
+three channels, so the column's straps run as one from the north collector lines to the south ones.
+The worst point is now in the top's east strip, and the worst partition is ``u_lane2`` at 5.42 mV on
+VDD and 5.46 mV on VSS. Without the bridges the drop was 14.52 mV in ``u_lane1`` (record
+*Power-virus hot spots*). Your SoC ring's own drop comes
 on top of these figures, within what is left of the 2% that the specification allows for the block.
 
 Each partition holds four sorted arrays, one per channel, of 784 flops and a clock gate each. The
@@ -222,10 +223,10 @@ cells.
 Array       VDD in ``u_lane2``: box, own cells    VSS in ``u_lane2``: box, own cells
             worst and mean                        worst and mean
 ==========  ====================================  ====================================
-g_array[0]  6.99 mV, 6.96 mV, 6.50 mV             6.89 mV, 6.76 mV, 6.55 mV
-g_array[1]  6.99 mV, 6.79 mV, 6.50 mV             6.89 mV, 6.82 mV, 6.55 mV
-g_array[2]  6.99 mV, 6.79 mV, 6.50 mV             6.89 mV, 6.76 mV, 6.55 mV
-g_array[3]  6.99 mV, 6.79 mV, 6.50 mV             6.89 mV, 6.80 mV, 6.55 mV
+g_array[0]  5.42 mV, 5.39 mV, 4.87 mV             5.46 mV, 5.29 mV, 5.09 mV
+g_array[1]  5.42 mV, 5.17 mV, 4.87 mV             5.46 mV, 5.29 mV, 5.09 mV
+g_array[2]  5.42 mV, 5.22 mV, 4.87 mV             5.46 mV, 5.32 mV, 5.09 mV
+g_array[3]  5.42 mV, 5.16 mV, 4.87 mV             5.46 mV, 5.37 mV, 5.09 mV
 ==========  ====================================  ====================================
 
 The five worst spots of each net at power-virus power are 7.56 um squares, one rail of the net high,
@@ -234,22 +235,21 @@ of which no two touch. The group named is the one that draws the most power in t
 ====  ========  ===================  ==============================  ==========================================
 Net   Drop      Square at (um)       Group                           Worst pin
 ====  ========  ===================  ==============================  ==========================================
-VDD   6.99 mV   (1,459.1, 648.3)     ``u_lane2`` clock tree, 94%     ``clkbuf_leaf_0__562_``
-VDD   6.91 mV   (1,217.2, 633.1)     ``u_lane2`` clock tree, 87%     ``clkbuf_2_0__f__562_``
-VDD   6.87 mV   (2,608.2, 618.0)     top glue logic                  ``FILLER_163_5423``
-VDD   6.87 mV   (1,338.1, 580.2)     ``u_lane2`` glue logic, 85%     ``FILLER_35_2721``
-VDD   6.86 mV   (2,819.9, 882.6)     top clock tree                  ``clkbuf_0_clk``
-VSS   6.89 mV   (801.4, 614.2)       ``u_lane2`` clock tree, 68%     ``clkbuf_leaf_26__562_``
-VSS   6.87 mV   (0.0, 614.2)         top glue logic                  ``FILLER_162_0``
-VSS   6.84 mV   (831.6, 614.2)       ``u_lane2`` clock tree, 81%     ``clkbuf_0_u_detector_u_window__00002_``
-VSS   6.84 mV   (816.5, 614.2)       ``u_lane2`` window, 55%         ``_11862_`` of the window
-VSS   6.84 mV   (1,315.4, 576.5)     ``u_lane2`` glue logic          ``rebuffer2504``
+VDD   6.08 mV   (2,608.2, 459.3)     top clock tree                  ``FILLER_121_5423``
+VDD   6.00 mV   (2,819.9, 882.6)     top clock tree                  ``clkbuf_0_clk``
+VDD   5.90 mV   (2,804.8, 882.6)     top clock tree                  ``_4553_``
+VDD   5.83 mV   (2,623.3, 459.3)     top ``g_lane[2]``               ``g_lane[2].gain_q[4]``
+VDD   5.83 mV   (2,593.1, 655.8)     ``u_lane2`` root clock gate     ``u_root_gate.u_cell``
+VSS   5.80 mV   (2,819.9, 878.9)     top clock tree                  ``clkbuf_0__1696_``
+VSS   5.68 mV   (2,804.8, 878.9)     top clock tree                  ``_3308_``
+VSS   5.51 mV   (2,608.2, 455.5)     top clock tree                  ``FILLER_119_5423``
+VSS   5.48 mV   (0.0, 939.3)         top glue logic                  ``FILLER_248_0``
+VSS   5.46 mV   (1,202.0, 735.2)     ``u_lane2`` glue logic          ``rebuffer4169``
 ====  ========  ===================  ==============================  ==========================================
 
-The window is ``u_detector.u_window`` outside its arrays, and glue logic is the partition's cells
-outside any module. The worst squares lie within 0.2 mV of each other, across ``u_lane2`` and the
-strips beside it at the same height, so the drop is set by the distance from the taps and not by a
-local hot spot. At 29% of the limit it leaves the SoC 17 mV.
+Glue logic is the cells outside any module. The worst squares lie within 0.3 mV of each other, at
+the top's clock root and in the east strip beside ``u_lane2``, so the drop is set by the distance
+from the taps and not by a local hot spot. At 25% of the limit it leaves the SoC 17.9 mV.
 
 .. figure:: images/ir_combined.png
 

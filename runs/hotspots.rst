@@ -11,8 +11,8 @@ TopMetal1 straps ended 10.9 um short of the next partition's across the 3.78 um 
 for ``u_lane1`` and ``u_lane2`` had to leave the column on TopMetal2, run north or south in the
 strips beside it and come back.
 
-Change
-------
+First change: bridges
+---------------------
 
 Each TopMetal1 supply strap of a partition is joined to the same strap of the partition below it
 by a 10 um TopMetal1 bridge across the channel (``flow/imb/route.tcl``). The bridges are drawn on
@@ -61,11 +61,58 @@ since the bridges join the partitions' supply pins to each other.
 
    VDD drop with bridges under ``u_lane0`` and ``u_lane1``
 
-The worst drop is now in ``u_lane2``, the partition furthest from both sets of taps along the
-bridged path. Its five worst squares on each net again lie within 0.15 mV of each other, with clock
-buffers and glue logic in them, so spreading clock buffers would not lower the peak. The remaining
-drop is the gradient of the column, and the next step for it would be a bridge under ``u_lane2``
-once lane 3's input nets leave that channel.
+With two channels bridged, the worst drop was in ``u_lane2``, the partition furthest from both
+sets of taps along the bridged path. Its five worst squares on each net lay within 0.15 mV of each
+other, with clock buffers and glue logic in them, so spreading clock buffers would not have lowered
+the peak. The remaining drop was the gradient of the column, and the open channel was the next step.
+This layout was released as 1.1, whose whole sign-off run checked DRC and LVS with the bridges
+(record *Release 1.1*). DRC and LVS were not run on the three trial layouts.
 
-Not run on the trial layouts: DRC and LVS. They were run on the kept change in the whole sign-off
-run that followed it (record *Release 1.1*).
+Second change: the lane inputs' repair buffers, then the third channel
+-----------------------------------------------------------------------
+
+The long wires under the open channel belonged to eight lane inputs of ``u_lane2`` and ``u_lane3``
+whose hold buffers stood in the east strip. Hold repair at global route had put a buffer between
+each port buffer and its partition pin, and legalization moved it out of the fenced west strip,
+because a cell that repair adds joins no group. The west strip was not full (it holds 2,808 filler
+cells). ``flow/imb/input_strip.tcl`` now adds each buffer between a lane input's port buffer and its
+partition pin to the strip's group, beside the pin, before legalization. After it no signal runs
+along a channel, and the channel under ``u_lane2`` was bridged like the others.
+
+Each step was a run of the top's layout from global route (the partition is unchanged), with
+sign-off's timing and the combined analysis. The trial runs timed and extracted the top alone, so
+their power table took the partitions' power from the release 1.1 run.
+
+==========================================  ========  ========  ===========  ==========  ========
+Top layout                                  VDD       VSS       imb setup    imb hold    kept
+==========================================  ========  ========  ===========  ==========  ========
+release 1.1 (two channels bridged)          6.99 mV   6.89 mV   +0.129 ns    +0.093 ns   --
+lane inputs' buffers in the west strip      6.99 mV   6.88 mV   +0.838 ns    +0.096 ns   yes
+and bridges across all three channels       6.08 mV   5.80 mV   +0.838 ns    +0.096 ns   yes
+==========================================  ========  ========  ===========  ==========  ========
+
+Moving the buffers took the top's worst setup path from ``in_data[112]`` (+0.129 ns) to a global
+register read from ``u_lane0`` (+0.838 ns). Flat timing, run on the final layout with all three
+channels bridged, gives +0.068 ns setup (the partition's own worst path) and +0.037 ns hold at the
+fast corner, against +0.068 ns and +0.036 ns before. Its shift-mode setup fell from +10.542 to
++10.459 ns on the scan enable tree, which the new placement of the strips' cells moved slightly.
+
+::
+
+    TopMetal1 bridges across 3 channels: 384
+    combined IR drop at 1.25 x power-virus power (293.6 mW): VDD 6.08 mV (0.51%) in the top's own cells at (2613.8, 460.7) um, VSS 5.80 mV (0.48%) in the top's own cells at (2832.2, 880.7) um, limit 24.0 mV (2%): PASS
+    spots: VDD spot 1, 6.079 mV in the 7.56 um square at (2608.2, 459.3) um, most power in top clock tree (100%), worst pin at FILLER_121_5423
+    spots: VSS spot 1, 5.803 mV in the 7.56 um square at (2819.9, 878.9) um, most power in top clock tree (100%), worst pin at clkbuf_0__1696_
+
+.. figure:: images/hotspots-2-before.png
+
+   VDD drop with the lane inputs' buffers in the west strip and two channels bridged
+
+.. figure:: images/hotspots-2-after.png
+
+   VDD drop with all three channels bridged
+
+The worst drop has left the partitions. Four of the five worst squares on VDD lie in the top's east
+strip, at the clock root and beside ``u_lane2``, between 6.08 and 5.83 mV, and the fifth at
+``u_lane2``'s root clock gate. The figures of the released layout
+are in record *Release 1.2*.

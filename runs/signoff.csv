@@ -1,19 +1,19 @@
 name,figure,value
 imb,bench_latency_cycles,800
 imb,bench_throughput_msps,640
-imb,cell_area_um2,316328
+imb,cell_area_um2,316199
 imb,core_area_um2,5.00228e+06
 imb,die_area_um2,5.04071e+06
 imb,excepted_endpoints,5104
 imb,exceptions,13
-imb,hold_slack_ns,0.093228
+imb,hold_slack_ns,0.096108
 imb,max_delays_ns,31.25
 imb,period_ns,6.25
-imb,power_mw,234.911
-imb,setup_slack_ns,0.128684
+imb,power_mw,234.65
+imb,setup_slack_ns,0.837804
 imb,synth_cells,15670
 imb,timed_endpoints,30968
-imb,wire_length_um,864843
+imb,wire_length_um,820050
 imb_lane,bench_latency_cycles,796
 imb_lane,bench_throughput_msps,160
 imb_lane,cell_area_um2,544347

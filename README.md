@@ -11,12 +11,12 @@ raised-cosine tapers, so that every sample leaves exactly 800 cycles after it en
 
 *The top `imb` after routing: the four partitions in a column on the west, each with its four SRAMs
 along its north edge, and the top's own logic in the strip on the east. Drawn by
-`flow/gds_picture.py` from the merged GDS of commit 22b0732.*
+`flow/gds_picture.py` from the merged GDS of commit ea11aee.*
 
 ## Targets and results
 
-Release 1.1 is commit 22b0732. Every figure below comes from one `make signoff` in a clean
-checkout of that commit (record *Release 1.1* in `runs/`, figures in `runs/signoff.csv`). Setup is
+Release 1.2 is commit ea11aee. Every figure below comes from one `make signoff` in a clean
+checkout of that commit (record *Release 1.2* in `runs/`, figures in `runs/signoff.csv`). Setup is
 at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% derates and 190 ps
 and 50 ps of uncertainty, in every mode. Sign-off times the top on the partition's views, and the
 flat timing of both levels together stands beside it.
@@ -25,20 +25,20 @@ flat timing of both levels together stands beside it.
 |---|---|---|---|
 | Throughput | 640 Msamples/s | 640.0 (top bench, workload run); 160.0 a lane in the partition bench | met |
 | Latency | exactly 800 cycles on every channel | 800 on every channel (top bench); 796 in the partition | met |
-| Setup, 6.25 ns | no negative slack | sign-off +0.068 ns (`imb_lane`), +0.129 ns (`imb`); flat +0.068 ns in func, +10.542 ns in shift | met |
-| Hold | no negative slack | sign-off +0.070 ns (`imb_lane`), +0.093 ns (`imb`); flat +0.036 ns at the fast corner | met |
-| Clock balance between the levels | within 0.1 ns (*Port budgets*) | top output port registers against the partitions' registers, flat: -0.086 ns fast, -0.037 ns slow | met |
+| Setup, 6.25 ns | no negative slack | sign-off +0.068 ns (`imb_lane`), +0.838 ns (`imb`); flat +0.068 ns in func, +10.459 ns in shift | met |
+| Hold | no negative slack | sign-off +0.070 ns (`imb_lane`), +0.096 ns (`imb`); flat +0.037 ns at the fast corner | met |
+| Clock balance between the levels | within 0.1 ns (*Port budgets*) | top output port registers against the partitions' registers, flat: -0.084 ns fast, -0.031 ns slow | met |
 | Port delays | 2.8 ns in, 2.5 ns out at the top | constrained in every functional mode, sign-off's port checks pass | met |
-| Size | about 117,000 cells as placed | 126,218 placed standard cells (27,105 a partition, 17,798 top), with 158,336 fill and 692 antenna cells apart and no decap or tap cells; 104,202 synthesized; `WINDOW_LENGTH` 56 | reported, 8% over plan |
+| Size | about 117,000 cells as placed | 126,208 placed standard cells (27,105 a partition, 17,788 top), with 158,351 fill and 691 antenna cells apart and no decap or tap cells; 104,202 synthesized; `WINDOW_LENGTH` 56 | reported, 8% over plan |
 | Utilization | 62% partition, 66% top | 62.0% and 66.0% at the floorplan (67.2% partition routed) | met |
 | Outline | 1.6:1, long side east-west; die area goals | die 2,837.28 x 1,776.60 um (1.597:1), 5,040,712 um2 against 5,042,000; partition 2,573.28 x 438.48 um, 1,128,332 um2 against 1,128,400 | met |
 | Supply taps | five per net on TopMetal2, three north, two south | ten TopMetal2 pins at the die edges, each reachable without crossing the other net | met |
 | Channels between partitions | at most 30 um | 3.78 um | met |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5; router DRC 0 and antenna 0 at both levels | met |
 | DRC and LVS | clean, no waiver | clean at both levels, the top's GDS with the partitions merged in | met |
-| Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 6.99 mV (0.58%) on VDD, 6.89 mV (0.57%) on VSS, in `u_lane2` (14.52 mV before the TopMetal1 bridges, record *Power-virus hot spots*); per level at power-virus power 0.02% in the partition, 0.44% (5.22 mV) at the top | met |
-| Power at the virus workload | about 0.2 W (the plan's estimate) | 234.9 mW for the block, 54.06 mW in each partition | measured |
-| Idle standard-cell power | at most 15% of the sustained workload's | 2.6% (4.41 mW idle against 168.5 mW), every root gate closed | met |
+| Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 6.08 mV (0.51%) on VDD, 5.80 mV (0.48%) on VSS, in the top's east strip (14.52 mV at release 1.0, record *Power-virus hot spots*); per level at power-virus power 0.02% in the partition, 0.38% (4.55 mV) at the top | met |
+| Power at the virus workload | about 0.2 W (the plan's estimate) | 234.7 mW for the block, 54.06 mW in each partition | measured |
+| Idle standard-cell power | at most 15% of the sustained workload's | 2.6% (4.41 mW idle against 168.2 mW), every root gate closed | met |
 | Scan | full scan, 20 chains | 20 chains of 1,301 to 1,304 flops in the partitions and 608 to 611 at the top, shifted and captured on the final netlists | met |
 | MBIST | all 16 SRAMs, by packet | done and pass on the routed netlists; a stuck bit gives fail bit 9 alone | met |
 | Coverage | 90% of lines and branches | partition 100% of lines and 99.2% of branches (`lane_tb`); top 100% and 99.0% (`imb_tb`) | met |
@@ -47,7 +47,7 @@ flat timing of both levels together stands beside it.
 ![Combined IR map](doc/images/ir_combined.png)
 
 *Static drop on VDD of the top's and the partitions' grids together at 1.25 times power-virus
-power, from the release 1.1 run. The five tap pins per net are the black squares on the north and south
+power, from the release 1.2 run. The five tap pins per net are the black squares on the north and south
 edges. Drawn by `flow/ir_report.py` in `make ir-combined`; *Integration notes*, section IR maps,
 has the zoomed, per-level and idle maps.*
 
@@ -109,18 +109,20 @@ changing during closure, each change with its reason.
 
 ## Closed and open
 
-The design is signed off at release 1.1, commit 22b0732: one `make signoff` in a clean checkout
+The design is signed off at release 1.2, commit ea11aee: one `make signoff` in a clean checkout
 gave SIGNOFF PASS for `imb_lane` (28 checks) and `imb` (29 checks), the die area goals included, and
 every own check passed, each with its run on a bad input. `signoff run --release` then passed at
 both levels in the same checkout, `imb_lane` with 29 checks and `imb` with 30 (record *Release
-1.1*). The lock check is not applicable in that scratch checkout and passes in this one.
+1.2*). The lock check is not applicable in that scratch checkout and passes in this one.
 `signoff/pending` is empty.
 
-Release 1.1 differs from release 1.0 (commit c8371ef) in two ways. The partition is judged by its
+Release 1.2 differs from release 1.0 (commit c8371ef) in three ways. The partition is judged by its
 own bench, `lane_tb`, which checks the partition's ports, `active` among them, so a partition that
-never sleeps now fails a run and the release bar for mutants is met. The top bridges the
-partitions' TopMetal1 straps across the two northern channels, which took the combined IR drop from
-14.52 mV to 6.99 mV with every slack unchanged.
+never sleeps now fails a run and the release bar for mutants is met (release 1.1, commit 22b0732).
+The repair buffers of the lane inputs stay in the fenced west strip, where legalization had moved
+eight of them 2.6 mm east, which took the top's setup slack from +0.129 ns to +0.838 ns. The
+partitions' TopMetal1 straps are bridged across all three channels, which took the combined IR drop
+from 14.52 mV to 6.08 mV (record *Power-virus hot spots*).
 
 Closed: the RTL of both levels at full size with `WINDOW_LENGTH` 56, frozen; flat timing of both
 levels in every mode at both corners, with the scan enable and reset trees built by plan (five
@@ -128,16 +130,13 @@ levels, 10.5 ns of shift slack) and the top's output ports balanced to the parti
 the top at 66% in a die of 1.597:1; supply taps that a ring reaches on TopMetal2; both benches at
 100% of lines and 99% of branches; the final netlists equal to the RTL; the review's cases passing
 on the final layouts and netlists (*Design review*); scan and MBIST on the routed netlists; the
-combined IR drop at 29% of its limit; idle power at 2.6% of the workload's; the hand-off views of
+combined IR drop at 25% of its limit; idle power at 2.6% of the workload's; the hand-off views of
 both levels (`make views`).
 
-Open, as written down in the documents: the channel under `u_lane2` carries no bridges, because
-lane 3's input nets run along it on Metal5 to hold buffers in the east strip and back, and bridges
-over them cost 59 ps of setup; those nets are the next thing to move. The SRAMs' read data
-registers capture unknown values in scan capture and must be masked. The partitions' clock tree
-scales by 2.1 between the corners and the top's by 2.3, so the balance between them stops at about
-0.09 ns and the top's output ports carry 0.1 ns of extra hold margin for it. Of the drawn
-mutants, 4 of 30 and 3 of 20 survive the partition's bench and 4 of 30 and 2 of 20 the top's:
-registers that are written before any read after reset, SRAM enables that act only in
-`test_mode`, and counter, state and address bits that the short runs do not expose (the lists are
-in each sign-off run's mutants report).
+Open, as written down in the documents: the SRAMs' read data registers capture unknown values in
+scan capture and must be masked. The partitions' clock tree scales by 2.1 between the corners and
+the top's by 2.3, so the balance between them stops at about 0.09 ns and the top's output ports
+carry 0.1 ns of extra hold margin for it. Of the drawn mutants, 4 of 30 and 3 of 20 survive the
+partition's bench and 4 of 30 and 2 of 20 the top's: registers that are written before any read
+after reset, SRAM enables that act only in `test_mode`, and counter, state and address bits that the
+short runs do not expose (the lists are in each sign-off run's mutants report).
