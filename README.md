@@ -65,7 +65,7 @@ with the checks bound inside the design, the layout of both levels at full size 
 GDS, `signoff run --early` on each placed DEF, the floorplan and TopMetal2 checks, equivalence of
 the final netlists with the RTL, the four-state reset and MBIST simulations, the scan shift
 simulation, flat timing on bad inputs, the hand-off views, and the own checks' runs on bad inputs.
-It takes about 15 minutes. Make `build/` a link to a scratch folder first if you want the results
+It takes about 18 minutes. Make `build/` a link to a scratch folder first if you want the results
 outside the checkout.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each, partition first, then
