@@ -14,6 +14,14 @@ SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p0
 RTL := rtl/imb_pkg.sv $(filter-out rtl/imb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LEVELS := imb_lane imb
 
+# Routed layouts that the own checks and the views read, release 1.2's unless an ECO's are named
+# The top's database is the same in both, and an ECO of the partition changes only its GDS.
+LANE_LAYOUT ?= build/imb_lane
+TOP_GDS ?= build/imb/final.gds
+LANE_SIGNOFF ?= build/signoff/imb_lane-full
+TOP_SIGNOFF ?= build/signoff/imb-full
+CHECKS ?= build
+
 .PHONY: FORCE
 
 # Keep every stage's input list, so that a later call compares against it rather than redoing the stage
@@ -45,10 +53,10 @@ cells: build/imb_lane/synth.v build/imb/synth.v
 	  --level imb_lane=build/imb_lane/synth.v --level imb=build/imb/synth.v | tee build/synth/cells.txt
 
 # Placed cells of the routed layouts, fill, decap, tap and antenna cells apart
-cells-placed: build/imb_lane/final.odb build/imb/final.odb
-	mkdir -p build/synth
-	$(PYTHON) scripts/count_placed.py --level imb_lane=build/imb_lane/final.def --level imb=build/imb/final.def \
-	  --partition imb_lane --copies 4 | tee build/synth/cells_placed.txt
+cells-placed: $(LANE_LAYOUT)/final.odb build/imb/final.odb
+	mkdir -p $(CHECKS)/synth
+	$(PYTHON) scripts/count_placed.py --level imb_lane=$(LANE_LAYOUT)/final.def --level imb=build/imb/final.def \
+	  --partition imb_lane --copies 4 | tee $(CHECKS)/synth/cells_placed.txt
 
 # Layout
 # Each stage writes its database to build/LEVEL and starts from the stage before it. The partition
@@ -159,6 +167,157 @@ $(LANE_VIEWS) &: build/imb_lane/abstract.sum
 	$(call run_stage,imb_lane,abstract,abstract,,typ)
 	$(call run_stage,imb_lane,abstract,abstract,,fast)
 
+# ECO 1: read data held in scan capture
+# Release 1.2 stays buildable from rtl/ and the flow scripts, and the ECO changes its routed
+# partition in place. The RTL and bench changes are patches in eco/, applied to copies in
+# build/eco1, and flow/eco1.tcl adds the changed cells to the routed partition with every other
+# cell where it was. All four partition copies change with it. The top's database stays as
+# released, and only its GDS is merged again with the changed partition.
+ECO1 := build/eco1
+ECO1_LANE := $(ECO1)/imb_lane
+ECO1_RTL_PATCH := eco/eco1_rtl.patch
+ECO1_BENCH_PATCH := eco/eco1_bench.patch
+ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
+ECO1_LANE_VIEWS := $(ECO1_LANE)/imb_lane.lef \
+  $(foreach corner,slow typ fast,$(ECO1_LANE)/imb_lane_$(corner).lib $(ECO1_LANE)/imb_lane_$(corner).insertion)
+ECO1_SPEF := build/signoff/imb_lane-parasitics/parasitics
+
+# Settings that point the own checks at the ECO's layouts, sign-off runs and benches
+ECO1_CHECKS := LANE_LAYOUT=$(ECO1_LANE) TOP_GDS=$(ECO1)/imb/final.gds \
+  LANE_SIGNOFF=build/signoff/imb_lane_eco1-full TOP_SIGNOFF=build/signoff/imb_eco1-full CHECKS=$(ECO1) \
+  BENCH_DIR=$(ECO1)/tb
+
+.PHONY: eco1 eco1-sources eco1-proof eco1-proof-faults
+eco1: $(ECO1)/imb/final.gds $(ECO1_LANE_VIEWS) $(ECO1_LANE)/synth.v $(ECO1_LANE)/final.v
+eco1-sources: $(ECO1)/sources.done
+
+# Copy the RTL and the benches and apply the patches
+# The copied file lists name the copied benches.
+$(ECO1)/sources.sum: FORCE
+	@$(call inputs,$@,$(RTL) $(sort $(wildcard tb/*)) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH))
+
+$(ECO1)/sources.done: $(ECO1)/sources.sum
+	rm -rf $(ECO1)/rtl $(ECO1)/tb
+	mkdir -p $(ECO1)/rtl $(ECO1)/tb
+	cp $(RTL) $(ECO1)/rtl/
+	cp tb/* $(ECO1)/tb/
+	patch -d $(ECO1) -p1 --no-backup-if-mismatch < $(ECO1_RTL_PATCH)
+	patch -d $(ECO1) -p1 --no-backup-if-mismatch < $(ECO1_BENCH_PATCH)
+	sed -i 's#^tb/#$(ECO1)/tb/#' $(ECO1)/tb/*.f
+	touch $@
+
+$(ECO1_RTL): $(ECO1)/sources.done ;
+
+# Synthesize the patched RTL, the reference for equivalence
+$(ECO1_LANE)/synth.sum: $(ECO1)/sources.done FORCE
+	@$(call inputs,$@,$(ECO1_RTL) constraints/imb_lane.sdc tools/synth_imb_lane.tcl tools/tools.mk)
+
+$(ECO1_LANE)/synth.v: $(ECO1_LANE)/synth.sum
+	mkdir -p $(ECO1_LANE)/synth
+	$(call synthesize,imb_lane,$@,$(ECO1_LANE)/synth,$(ECO1_RTL)) 2>&1 | tee $(ECO1_LANE)/synth/synth.log
+
+# Extract the released partition with sign-off's rules, which the ECO reads its timing from
+$(ECO1)/parasitics.sum: build/imb_lane/final.odb FORCE
+	@$(call inputs,$@,build/imb_lane/final.def signoff/imb_lane.toml signoff/imb_lane.limits.toml \
+	  constraints/imb_lane.sdc)
+
+$(ECO1_SPEF)/slow_1p08V_125C.spef $(ECO1_SPEF)/fast_1p32V_m40C.spef &: $(ECO1)/parasitics.sum
+	$(call signoff_run,imb_lane,--only parasitics,parasitics)
+
+# Change the routed partition
+$(ECO1_LANE)/eco.sum: build/imb_lane/final.odb $(ECO1_SPEF)/slow_1p08V_125C.spef FORCE
+	@$(call inputs,$@,build/imb_lane/final.odb $(ECO1_SPEF)/slow_1p08V_125C.spef $(ECO1_SPEF)/fast_1p32V_m40C.spef \
+	  flow/eco1.tcl flow/eco1_report.tcl flow/settings.tcl constraints/imb_lane.sdc)
+
+$(ECO1_LANE)/final.odb: $(ECO1_LANE)/eco.sum
+	start=$$SECONDS; $(call layout_env,imb_lane) BUILD=$(ECO1_LANE) RELEASE_DB=build/imb_lane/final.odb \
+	  SPEF_SLOW=$(ECO1_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(ECO1_SPEF)/fast_1p32V_m40C.spef \
+	  $(PNR_RUN) flow/eco1.tcl 2>&1 | tee $(ECO1_LANE)/eco.log; \
+	  echo "imb_lane eco1 took $$((SECONDS - start)) s" | tee -a $(ECO1_LANE)/eco.log
+	for session in $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode),$(corner))); do \
+	  IFS=, read mode corner <<< "$$session"; \
+	  $(call layout_env,imb_lane) BUILD=$(ECO1_LANE) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/eco1_report.tcl \
+	    > $(ECO1_LANE)/eco_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO1_LANE)/eco_report_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^TIMING\|/Y m" $(ECO1_LANE)/eco_report_$${mode}_$$corner.log; \
+	done
+
+$(ECO1_LANE)/final.def: $(ECO1_LANE)/final.odb ;
+
+$(ECO1_LANE)/final.v: $(ECO1_LANE)/final.odb tools/write_netlist.tcl tools/tools.mk
+	$(call write_netlist,$<,$@)
+
+# Stream the changed partition, and the released top with it
+$(ECO1_LANE)/final.gds: $(ECO1_LANE)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb_lane --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) 2>&1 | tee $(ECO1_LANE)/gds.log
+
+$(ECO1)/imb/final.gds: build/imb/final.def $(ECO1_LANE)/final.gds $(ECO1_LANE)/imb_lane.lef flow/gds.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def build/imb/final.def --top imb --out $@ \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) \
+	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO1_LANE)/imb_lane.lef --block $(ECO1_LANE)/final.gds \
+	  2>&1 | tee $(ECO1)/imb/gds.log
+
+# Write the changed partition's abstract and timing views, one corner a session
+$(ECO1_LANE)/abstract.sum: $(ECO1_LANE)/final.odb FORCE
+	@$(call inputs,$@,$< flow/abstract.tcl flow/settings.tcl constraints/imb_lane.sdc)
+
+$(ECO1_LANE_VIEWS) &: $(ECO1_LANE)/abstract.sum
+	$(foreach corner,slow typ fast,$(call layout_env,imb_lane) BUILD=$(ECO1_LANE) STAGE=abstract CORNER=$(corner) \
+	  $(PNR_RUN) flow/abstract.tcl > $(ECO1_LANE)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(ECO1_LANE)/abstract_$(corner).log; exit 1; };)
+	cmp build/imb_lane/imb_lane.lef $(ECO1_LANE)/imb_lane.lef \
+	  && echo "eco1: the partition's abstract is unchanged" \
+	  || echo "eco1: the partition's abstract differs from release 1.2's"
+
+# Prove the patched RTL equal to the frozen RTL with test_mode low
+# The equivalence checker proves the synthesized patched RTL equal to the frozen RTL and to the
+# patched copy from reset, with scan_en and test_mode low. Both proofs hold in both directions, so
+# together they equate the two RTLs there.
+eco1_equivalence = $(call check_reset_equivalence,imb_lane,$(ECO1_LANE)/synth.v,$(4)/$(1),$(2),\
+  $(EQUIV_LIBERTY_imb_lane),clk,$(ECO1_LANE)/synth,$(3)) > $(4)/$(1).log 2>&1
+
+# Prove one side and give its verdict and time: $(call eco1_side,NAME,SOURCES,TEST_MODE)
+eco1_side = echo "eco1 proof: the patched netlist against the $(1) RTL, test_mode $(3)"; start=$$SECONDS; \
+  $(call eco1_equivalence,$(1),$(2),$(3),$(ECO1)/proof) \
+    || { tail -5 $(ECO1)/proof/$(1).log; echo "eco1 proof: the $(1) side failed"; exit 1; }; \
+  tail -1 $(ECO1)/proof/$(1).log; \
+  echo "eco1 proof: the $(1) side passed in $$((SECONDS - start)) s"
+
+# Prove the patched netlist against both RTLs
+eco1-proof: $(ECO1_LANE)/synth.v
+	mkdir -p $(ECO1)/proof
+	@$(call eco1_side,frozen,$(RTL),0)
+	@$(call eco1_side,patched,$(ECO1_RTL),0)
+	@echo "eco1 proof: the patched RTL equals the frozen RTL from reset with scan_en and test_mode low"
+
+# Show the proof failing with test_mode held high, where the frozen read data registers load the
+# macro's output in capture and the patched ones hold. The checker must find a difference, not
+# merely give no answer, and place it at the read data clock gate of each of the four SRAMs.
+eco1-proof-faults: $(ECO1_LANE)/synth.v
+	mkdir -p $(ECO1)/faults
+	@echo "eco1 faults: the patched netlist against the frozen RTL, test_mode 1"
+	@status=0; start=$$SECONDS; \
+	  $(call eco1_equivalence,test_mode_high,$(RTL),1,$(ECO1)/faults) || status=$$?; \
+	  tail -3 $(ECO1)/faults/test_mode_high.log; \
+	  echo "eco1 faults: the checker ended with exit $$status in $$((SECONDS - start)) s"; \
+	  test $$status -eq 1 || { echo "eco1 faults: test_mode high did not end as a difference"; exit 1; }
+	$(call equivalence_differences,$(ECO1)/faults/test_mode_high) | tee $(ECO1)/faults/differences.txt
+	test $$(grep -c '^u_delay\.channel\[[0-3]\]\.u_sram\.u_read_gate\.' $(ECO1)/faults/differences.txt) -eq 4 \
+	  -a $$(wc -l < $(ECO1)/faults/differences.txt) -eq 4 \
+	  || { echo "eco1 faults: the difference is not at the four read data clock gates alone"; exit 1; }
+	@echo "eco1 faults: test_mode high parts the designs at the read data registers' clock gates of all four SRAMs"
+
+# Prove the ECO's partition netlist equal to the patched RTL
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_LANE)/final.v $(ECO1_LANE)/synth.v
+	mkdir -p $(ECO1)/netcheck/equiv
+	start=$$SECONDS; \
+	  $(call check_equivalence,imb_lane,$(ECO1_LANE)/final.v,$(ECO1)/netcheck/equiv/imb_lane,$(ECO1_RTL),$(EQUIV_LIBERTY_imb_lane),$(EQUIV_CLOCKS_imb_lane),,$(ECO1_LANE)) \
+	  | tee $(ECO1)/netcheck/equiv/imb_lane.log; \
+	  echo "equivalence of the ECO's partition netlist and the patched RTL passed in $$((SECONDS - start)) s"
+
 # Pictures
 # The router draws no pictures, so OpenROAD draws them from the DEF.
 build/imb_lane/%.png: LANE_LEF_PICTURE :=
@@ -243,16 +402,20 @@ four_state_runs = mkdir -p $(3); \
     | sed 's/^+test=//' > $(3)/runs.txt; \
   while read run plusargs; do \
     echo "four-state run $$run $$plusargs ($(1))"; \
-    $(call $(2),$(RTL),$$run $$plusargs,$(3)) > $(3)/$$run.log 2>&1 \
+    $(call $(2),$(SIM_RTL),$$run $$plusargs,$(3)) > $(3)/$$run.log 2>&1 \
       || { tail -20 $(3)/$$run.log; echo "four-state run $$run failed"; exit 1; }; \
     tail -1 $(3)/$$run.log | grep -qx "BENCH PASS" \
       || { tail -20 $(3)/$$run.log; echo "four-state run $$run did not end in BENCH PASS"; exit 1; }; \
   done < $(3)/runs.txt; \
   echo "four-state runs of $(1): all $$(wc -l < $(3)/runs.txt) passed"
 
+# RTL of the four-state runs, release 1.2's unless an ECO's is named
+SIM_RTL ?= $(RTL)
+SIM_DESIGN_SUFFIX ?=
+
 sim-4state:
-	@$(call four_state_runs,designs/imb.json,simulate_4state,build/sim)
-	@$(call four_state_runs,designs/imb_lane.json,simulate_4state_lane,build/sim/lane)
+	@$(call four_state_runs,designs/imb$(SIM_DESIGN_SUFFIX).json,simulate_4state,$(CHECKS)/sim)
+	@$(call four_state_runs,designs/imb_lane$(SIM_DESIGN_SUFFIX).json,simulate_4state_lane,$(CHECKS)/sim/lane)
 
 # The virus run on the RTL in the four-state simulator, with the lines of the power-virus monitor
 # (tb/imb_virus_monitor.sv and the probes that tb/inside.f binds into the RTL)
@@ -297,28 +460,45 @@ signoff_run = signoff run signoff/$(1).toml $(2) --out build/signoff/$(1)-$(3)
 comma := ,
 
 .PHONY: signoff-bench signoff-mutants signoff-early signoff
-signoff-bench:
+# The bench of each level, release 1.2's and ECO 1's, and the mutants of ECO 1's, whose RTL and
+# bench are those handed off. Release 1.2's mutants are in its record.
+signoff-bench: $(ECO1)/sources.done
 	$(call signoff_run,imb_lane,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_lane_eco1,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_eco1,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-signoff-mutants:
-	$(call signoff_run,imb_lane,--only mutants,mutants)
-	$(call signoff_run,imb,--only mutants,mutants)
+signoff-mutants: $(ECO1)/sources.done
+	$(call signoff_run,imb_lane_eco1,--only mutants,mutants)
+	$(call signoff_run,imb_eco1,--only mutants,mutants)
 
-# Whole sign-off of every level from a clean checkout, partition first, and the own checks, each
-# with its run on a bad input
-OWN_CHECKS := check-floorplan check-tm2 equiv flat-timing sim-scan sim-netlist power-idle ir-combined
+# Whole sign-off of every level from a clean checkout, and the own checks, each with its run on a
+# bad input
+# Release 1.2's levels and ECO 1's are run side by side, each partition before its top. The own
+# checks then read the ECO's layouts, which are the ones handed off.
+OWN_CHECKS := check-floorplan check-tm2 flat-timing sim-scan sim-netlist power-idle ir-combined
 # A level that fails does not stop the rest, so that one run shows every miss.
-signoff: layout
+signoff: layout eco1
 	status=0; \
-	  $(call signoff_run,imb_lane,--record,full) || status=1; \
-	  $(call signoff_run,imb,--record,full) || status=1; \
-	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check $$check-faults || { status=1; echo "own check $$check failed"; }; \
+	  { $(call signoff_run,imb_lane,--record,full); $(call signoff_run,imb,--record,full); } \
+	    > build/signoff/release.log 2>&1 & release=$$!; \
+	  { $(call signoff_run,imb_lane_eco1,--record,full); $(call signoff_run,imb_eco1,--record,full); } \
+	    > build/signoff/eco1.log 2>&1 & eco=$$!; \
+	  wait $$release || status=1; \
+	  wait $$eco || status=1; \
+	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/release.log build/signoff/eco1.log; \
+	  for run in imb_lane imb imb_lane_eco1 imb_eco1; do \
+	    test -f build/signoff/$$run-full/report.json || { status=1; echo "sign-off of $$run gave no report"; }; \
 	  done; \
-	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed || status=1; \
-	  $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final || status=1; \
-	  $(MAKE) views views-faults || status=1; \
+	  $(MAKE) equiv equiv-faults eco1-equiv eco1-proof eco1-proof-faults || status=1; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check $$check-faults $(ECO1_CHECKS) || { status=1; echo "own check $$check failed"; }; \
+	  done; \
+	  $(MAKE) sim-scan-release || status=1; \
+	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO1_CHECKS) || status=1; \
+	  $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO1_CHECKS) || status=1; \
+	  $(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS) || status=1; \
+	  $(MAKE) views views-faults $(ECO1_CHECKS) || status=1; \
 	  exit $$status
 
 signoff-early: build/imb_lane/place.odb build/imb/place.odb
@@ -330,8 +510,12 @@ signoff-early: build/imb_lane/place.odb build/imb/place.odb
 # The top and the four copies of the partition are linked from their routed netlists, each annotated
 # with its own extracted wires, and timed in every mode at the slow and the fast corner, one session
 # each. The layouts are read as they stand in build/, and no level is rebuilt here.
-FLAT := build/flat
+FLAT := $(CHECKS)/flat
 FLAT_LEVELS := imb_lane imb
+flat_layout_imb_lane := $(LANE_LAYOUT)
+flat_layout_imb := build/imb
+flat_signoff_imb_lane := $(LANE_SIGNOFF)
+flat_signoff_imb := $(TOP_SIGNOFF)
 FLAT_CORNERS := slow fast
 FLAT_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(MODES),$(mode)_$(corner)))
@@ -346,12 +530,12 @@ FLAT_FAULT_PERIOD := 5.5
 .PHONY: flat-timing flat-timing-faults
 
 # Stop unless both levels' databases and the netlists written from them are there
-flat_inputs = for level in $(FLAT_LEVELS); do \
-    for file in build/$$level/final.odb build/$$level/final.v; do \
+flat_inputs = for folder in $(foreach level,$(FLAT_LEVELS),$(flat_layout_$(level))); do \
+    for file in $$folder/final.odb $$folder/final.v; do \
       test -f $$file || { echo "flat timing: missing $$file"; exit 1; }; \
     done; \
-    test ! build/$$level/final.v -ot build/$$level/final.odb \
-      || { echo "flat timing: build/$$level/final.v is older than its database"; exit 1; }; \
+    test ! $$folder/final.v -ot $$folder/final.odb \
+      || { echo "flat timing: $$folder/final.v is older than its database"; exit 1; }; \
   done
 
 # Run commands side by side, at most THREADS at a time, one thread each
@@ -367,10 +551,10 @@ FLAT_SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # Extract or copy one level at one corner: $(call flat_extract,LEVEL,CORNER)
 ifeq ($(FLAT_PARASITICS),signoff)
-flat_extract = 'cp build/signoff/$(1)-full/parasitics/$(FLAT_SIGNOFF_CORNER_$(2)).spef $(FLAT)/$(1)_$(2).spef \
+flat_extract = 'cp $(flat_signoff_$(1))/parasitics/$(FLAT_SIGNOFF_CORNER_$(2)).spef $(FLAT)/$(1)_$(2).spef \
   > $(FLAT)/extract_$(1)_$(2).log 2>&1'
 else
-flat_extract = 'LEVEL=$(1) BUILD=build/$(1) THREADS=1 CORNER=$(2) LANE_VIEWS=build/imb_lane/imb_lane \
+flat_extract = 'LEVEL=$(1) BUILD=$(flat_layout_$(1)) THREADS=1 CORNER=$(2) LANE_VIEWS=$(LANE_LAYOUT)/imb_lane \
   SPEF=$(FLAT)/$(1)_$(2).spef $(PNR_RUN) flow/extract.tcl > $(FLAT)/extract_$(1)_$(2).log 2>&1'
 endif
 
@@ -382,8 +566,8 @@ flat_extract_all = echo "flat timing: $(FLAT_PARASITICS) parasitics of $(FLAT_LE
 
 # Time one mode at one corner: $(call flat_session,MODE,CORNER,LOG,SETTINGS)
 # SETTINGS replace the usual inputs, for the fault cases.
-flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) LEVEL=imb BUILD=build/imb LANE_BUILD=build/imb_lane \
-  LANE_VIEWS=build/imb_lane/imb_lane THREADS=1 SDC=constraints/imb.sdc TOP_SPEF=$(FLAT)/imb_$(2).spef \
+flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) LEVEL=imb BUILD=build/imb LANE_BUILD=$(LANE_LAYOUT) \
+  LANE_VIEWS=$(LANE_LAYOUT)/imb_lane THREADS=1 SDC=constraints/imb.sdc TOP_SPEF=$(FLAT)/imb_$(2).spef \
   LANE_SPEF=$(FLAT)/imb_lane_$(2).spef LANE_COPIES="$(FLAT_COPIES)" REPORTS=$(dir $(3))reports \
   KNOWN_WARNINGS="$(FLAT_KNOWN_WARNINGS)" $(4) $(PNR_RUN) flow/flat_timing.tcl > $(3) 2>&1'
 
@@ -391,7 +575,7 @@ flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMI
 flat_result = grep -h "^flat timing:\|^Crossing\|^Flat against alone" $(1) \
   || { tail -n 5 $(1); echo "flat timing: no result in $(1)"; }
 
-FINAL_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/final.v)
+FINAL_NETLISTS := $(LANE_LAYOUT)/final.v build/imb/final.v
 
 flat-timing: $(FINAL_NETLISTS)
 	@$(flat_inputs)
@@ -430,8 +614,8 @@ flat-timing-faults: $(FINAL_NETLISTS)
 	sed '/^\*NAME_MAP/{n;s/^\(\*[0-9]* .*\)$$/\1_renamed/}' $(FLAT)/imb_slow.spef > $(FLAT_FAULTS)/imb_renamed_net.spef
 	diff $(FLAT)/imb_slow.spef $(FLAT_FAULTS)/imb_renamed_net.spef > $(FLAT_FAULTS)/imb_renamed_net.diff || true
 	test $$(grep -c '^>' $(FLAT_FAULTS)/imb_renamed_net.diff) -eq 1
-	sed 's/^ sg13g2_buf_16 clkbuf_0_/ sg13g2_buf_1 clkbuf_0_/' build/imb_lane/final.v > $(FLAT_FAULTS)/lane_weak_root.v
-	diff build/imb_lane/final.v $(FLAT_FAULTS)/lane_weak_root.v > $(FLAT_FAULTS)/lane_weak_root.diff || true
+	sed 's/^ sg13g2_buf_16 clkbuf_0_/ sg13g2_buf_1 clkbuf_0_/' $(LANE_LAYOUT)/final.v > $(FLAT_FAULTS)/lane_weak_root.v
+	diff $(LANE_LAYOUT)/final.v $(FLAT_FAULTS)/lane_weak_root.v > $(FLAT_FAULTS)/lane_weak_root.diff || true
 	test $$(grep -c '^>' $(FLAT_FAULTS)/lane_weak_root.diff) -ge 1
 	@echo "flat timing: timing the four fault cases side by side"
 	@$(call flat_side_by_side, \
@@ -450,17 +634,20 @@ flat-timing-faults: $(FINAL_NETLISTS)
 	@echo "flat timing: all four fault cases failed as expected"
 
 # Scan chains on the final netlists
-SCAN := build/scan
+SCAN := $(CHECKS)/scan
 SCAN_TOP_NETLIST ?= build/imb/final.v
-SCAN_LANE_NETLIST ?= build/imb_lane/final.v
+SCAN_LANE_NETLIST ?= $(LANE_LAYOUT)/final.v
 SCAN_TIMEOUT := 1800
 
 # Trace the chains of both levels into a folder: $(call trace_scan,TOP,PARTITION,FOLDER)
 trace_scan = $(PYTHON) scripts/scan_chains.py --netlist $(1) --netlist $(2) --top imb \
   --header $(3)/scan_chains.svh --order $(3)/scan_order.tsv
 
-# Run the scan bench with the header of a folder: $(call scan_run,NETLISTS,FOLDER,LOG)
-scan_run = timeout $(SCAN_TIMEOUT) $(call simulate_scan,$(1),$(2)) > $(3) 2>&1
+# Run the scan bench with the header of a folder: $(call scan_run,NETLISTS,FOLDER,LOG[,PLUSARGS])
+scan_run = timeout $(SCAN_TIMEOUT) $(call simulate_scan,$(1),$(2),$(4)) > $(3) 2>&1
+
+# Summary lines of a scan bench log
+scan_summary = grep -E "^scan( capture)?: (shift checked|skipped|[0-9]+ observation|[0-9]+ registers captured|read_pending 1 at)" $(1)
 
 # Find a chain element of the partition by chain and position in an order file
 scan_element = awk -F '\t' '$$1 == $(2) && $$2 == $(3) && $$5 == "flop" { sub(/^u_lane0\//, "", $$3); print $$3 }' $(1)
@@ -482,7 +669,7 @@ tie_pin = awk -v pin='$(2)' -v target="$(3)" ' \
     $$0 = substr($$0, 1, RSTART - 1) "." pin "(1'"'"'b0)" substr($$0, RSTART + RLENGTH) } \
   { print }' $(1) > $(4)
 
-.PHONY: sim-scan sim-scan-faults
+.PHONY: sim-scan sim-scan-faults sim-scan-release
 
 # Trace every chain, then shift and capture through all of them in the four-state simulator
 sim-scan: $(FINAL_NETLISTS)
@@ -493,10 +680,10 @@ sim-scan: $(FINAL_NETLISTS)
 	echo "scan: simulating, log in $(SCAN)/shift.log"
 	start=$$SECONDS; \
 	  $(call scan_run,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN),$(SCAN)/shift.log) \
-	    || { tail -25 $(SCAN)/shift.log; echo "scan shift on the final netlists failed"; exit 1; }; \
+	    || { tail -25 $(SCAN)/shift.log; echo "scan on the final netlists failed"; exit 1; }; \
 	  tail -1 $(SCAN)/shift.log | grep -qx "SCAN PASS" \
 	    || { tail -25 $(SCAN)/shift.log; echo "scan shift: no SCAN PASS"; exit 1; }; \
-	  grep -E "^scan( capture)?: (shift checked|skipped|[0-9]+ observation)" $(SCAN)/shift.log; \
+	  $(call scan_summary,$(SCAN)/shift.log); \
 	  echo "scan shift: $$(grep -m 1 '^scan result:' $(SCAN)/shift.log | cut -d ' ' -f 3-), SCAN PASS in $$((SECONDS - start)) s"
 
 # Show both checks failing on a partition netlist whose chains 1 and 2 swap scan inputs at one
@@ -547,14 +734,74 @@ sim-scan-faults: $(FINAL_NETLISTS)
 	  grep -x "SCAN FAIL [0-9]* errors" $(SCAN_FAULTS)/tied.log; \
 	  echo "scan faults: the tied observation flop was found by the bench"; \
 	fi
+
+# Capture in one round only, which leaves read_pending 0 in some SRAM wrappers
+	if $(call scan_run,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_FAULTS)/good,$(SCAN_FAULTS)/one_round.log,+capture_rounds=1); then \
+	  tail -3 $(SCAN_FAULTS)/one_round.log; echo "scan faults: the bench passed a single capture round"; exit 1; fi
+	grep -m 3 "^scan: capture: .*read_pending.* was 0 at every capture edge in 1 one-pulse rounds" $(SCAN_FAULTS)/one_round.log
+	grep "^scan capture: read_pending 1 at a capture edge in" $(SCAN_FAULTS)/one_round.log \
+	  | grep -v " in \([0-9]*\) of \1 SRAM wrappers"
+	grep -x "SCAN FAIL [0-9]* errors" $(SCAN_FAULTS)/one_round.log
 	echo "scan faults: the swapped chains 1 and 2 were found by the trace and the bench"
+	echo "scan faults: the SRAM wrappers that one capture round left with read_pending 0 were found by the bench"
+
+# Show the capture check failing on the netlists of release 1.2, whose read data registers in the
+# 16 SRAM wrappers take in the disabled macros' unknown output at every capture edge that the loaded
+# read_pending lets through. It must name all 512 of those registers. A later pulse of a multi-pulse
+# round carries their unknown values on, so other registers may be named too, but only from
+# multi-pulse rounds. Give the release netlists as SCAN_TOP_NETLIST and SCAN_LANE_NETLIST once the
+# built ones carry the fix.
+SCAN_RELEASE := $(SCAN)/release
+SCAN_RELEASE_UNKNOWN := 512
+READ_DATA_NAME := \.u_sram\.read_data(_reg)?\[[0-9]+\]
+sim-scan-release:
+	mkdir -p $(SCAN_RELEASE)
+	for netlist in $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST); do \
+	  test -s $$netlist || { echo "scan release: $$netlist is missing"; exit 1; }; done
+	$(call trace_scan,$(SCAN_TOP_NETLIST),$(SCAN_LANE_NETLIST),$(SCAN_RELEASE)) > $(SCAN_RELEASE)/chains.log \
+	  || { tail -5 $(SCAN_RELEASE)/chains.log; echo "scan release: the netlists fail the trace"; exit 1; }
+	echo "scan release: simulating, log in $(SCAN_RELEASE)/shift.log"
+	start=$$SECONDS; \
+	  if $(call scan_run,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_RELEASE),$(SCAN_RELEASE)/shift.log); then \
+	    tail -5 $(SCAN_RELEASE)/shift.log; echo "scan release: the bench passed the release netlists"; exit 1; fi; \
+	  echo "scan release: the bench failed in $$((SECONDS - start)) s"
+	$(call scan_summary,$(SCAN_RELEASE)/shift.log)
+	grep -qx "scan: shift checked [0-9]* bits, 0 errors" $(SCAN_RELEASE)/shift.log \
+	  || { echo "scan release: the shift check failed"; exit 1; }
+
+# Find every read data register on the chains among the registers named
+	sed -n 's/^scan capture: unknown value in chain [0-9]*, position [0-9]*: \([^ ]*\) (.*/\1/p' \
+	  $(SCAN_RELEASE)/shift.log | sort > $(SCAN_RELEASE)/unknown.txt
+	grep -qx "scan capture: $$(wc -l < $(SCAN_RELEASE)/unknown.txt) registers captured an unknown value" \
+	  $(SCAN_RELEASE)/shift.log || { echo "scan release: the bench's count is not the registers named"; exit 1; }
+	awk -F '\t' '$$5 == "flop" && $$3 ~ /$(READ_DATA_NAME)/ { print $$3 }' \
+	  $(SCAN_RELEASE)/scan_order.tsv | sort > $(SCAN_RELEASE)/read_data.txt
+	test $$(wc -l < $(SCAN_RELEASE)/read_data.txt) -eq $(SCAN_RELEASE_UNKNOWN) \
+	  || { echo "scan release: the chains hold $$(wc -l < $(SCAN_RELEASE)/read_data.txt) read data registers"; exit 1; }
+	comm -23 $(SCAN_RELEASE)/read_data.txt $(SCAN_RELEASE)/unknown.txt > $(SCAN_RELEASE)/missing.txt
+	test ! -s $(SCAN_RELEASE)/missing.txt \
+	  || { head -5 $(SCAN_RELEASE)/missing.txt; echo "scan release: $$(wc -l < $(SCAN_RELEASE)/missing.txt) read data registers were not named"; exit 1; }
+
+# Check that the other registers named took their unknown values in multi-pulse rounds only
+	comm -13 $(SCAN_RELEASE)/read_data.txt $(SCAN_RELEASE)/unknown.txt > $(SCAN_RELEASE)/others.txt
+	awk '/^scan capture: unknown value in chain/ && $$10 !~ /$(READ_DATA_NAME)/ && $$11 != "(0"' \
+	  $(SCAN_RELEASE)/shift.log > $(SCAN_RELEASE)/others_one_pulse.txt
+	test ! -s $(SCAN_RELEASE)/others_one_pulse.txt \
+	  || { head -5 $(SCAN_RELEASE)/others_one_pulse.txt; echo "scan release: $$(wc -l < $(SCAN_RELEASE)/others_one_pulse.txt) other registers were named in one-pulse rounds"; exit 1; }
+
+# Count the other registers by unit, the four partition copies together
+	units=$$(sed -E 's/^u_lane[0-9]+\//u_lane*\//; s/[.[$$].*//' $(SCAN_RELEASE)/others.txt | sort | uniq -c \
+	  | sort -k 1,1nr -k 2 | awk '{ printf "%s%s %s", (NR > 1 ? ", " : ""), $$2, $$1 }'); \
+	  echo "scan release: $(SCAN_RELEASE_UNKNOWN) read data registers named, and $$(wc -l < $(SCAN_RELEASE)/others.txt) other registers from multi-pulse rounds$${units:+: $$units}"
+	grep -x "SCAN FAIL [0-9]* errors" $(SCAN_RELEASE)/shift.log
+	echo "scan release: the capture check named all $(SCAN_RELEASE_UNKNOWN) read data registers"
 
 # Bench runs on the final netlists with the cell checks
-NETSIM := build/netsim
-NETSIM_NETLISTS := build/imb/final.v build/imb_lane/final.v
+NETSIM := $(CHECKS)/netsim
+NETSIM_NETLISTS := build/imb/final.v $(LANE_LAYOUT)/final.v
 NETSIM_RUNS := mbist idle slot_error workload
 NETSIM_TIMEOUT := 3h
-NETSIM_BINDS := tb/netlist_binds.sv
+NETSIM_BINDS := $(BENCH_DIR)/netlist_binds.sv
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: sim-netlist sim-netlist-faults netsim-cells
@@ -580,8 +827,8 @@ netsim-cells: $(FINAL_NETLISTS)
 	  grep -q "^bind $$cell " $(NETSIM_BINDS) || { echo "$$cell is used but carries no check"; exit 1; }; \
 	done < $(NETSIM)/used_cells.txt
 	partitions=$$(grep -cE '^ *imb_lane ' build/imb/final.v); \
-	  lane_registers=$$($(call count_cells,build/imb_lane/final.v) | grep -c df || true); \
-	  lane_latches=$$($(call count_cells,build/imb_lane/final.v) | grep -vc df || true); \
+	  lane_registers=$$($(call count_cells,$(LANE_LAYOUT)/final.v) | grep -c df || true); \
+	  lane_latches=$$($(call count_cells,$(LANE_LAYOUT)/final.v) | grep -vc df || true); \
 	  top_registers=$$($(call count_cells,build/imb/final.v) | grep -c df || true); \
 	  top_latches=$$($(call count_cells,build/imb/final.v) | grep -vc df || true); \
 	  echo "imb_lane $$lane_registers $$lane_latches" > $(NETSIM)/expected_cells.txt; \
@@ -611,10 +858,10 @@ sim-netlist: netsim-cells
 	for run in $(NETSIM_RUNS); do \
 	  plusargs=$$(grep -E "^\+test=$$run( |$$)" $(NETSIM)/bench_runs.txt) \
 	    || { echo "run $$run is not in designs/imb.json"; exit 1; }; \
-	  $(call netsim_run,$$run,rtl/imb_pkg.sv $(NETSIM_NETLISTS) -f tb/bench.f,imb_tb,$$plusargs +period_ns=6.25,BENCH PASS,imb); \
+	  $(call netsim_run,$$run,rtl/imb_pkg.sv $(NETSIM_NETLISTS) -f $(BENCH_DIR)/bench.f,imb_tb,$$plusargs +period_ns=6.25,BENCH PASS,imb); \
 	done
-	$(call netsim_run,lane_reset_tb,build/imb_lane/final.v tb/lane_reset_tb.sv tb/imb_bench_pkg.sv,lane_reset_tb,,RESET PASS,imb_lane)
-	$(call netsim_run,imb_reset_tb,$(NETSIM_NETLISTS) tb/imb_reset_tb.sv tb/imb_bench_pkg.sv,imb_reset_tb,,RESET PASS,imb)
+	$(call netsim_run,lane_reset_tb,$(LANE_LAYOUT)/final.v $(BENCH_DIR)/lane_reset_tb.sv $(BENCH_DIR)/imb_bench_pkg.sv,lane_reset_tb,,RESET PASS,imb_lane)
+	$(call netsim_run,imb_reset_tb,$(NETSIM_NETLISTS) $(BENCH_DIR)/imb_reset_tb.sv $(BENCH_DIR)/imb_bench_pkg.sv,imb_reset_tb,,RESET PASS,imb)
 	echo "netlist runs: all $$(wc -l < $(NETSIM)/results.txt) passed on the final netlists"
 
 # Show the cell check failing on a partition netlist whose slot_errors[0] register has its reset
@@ -625,11 +872,11 @@ NETSIM_FAULT_CELL := u_packet.slot_errors[0]$$_DFFE_PN0P_
 sim-netlist-faults: netsim-cells
 	mkdir -p $(NETSIM)/faults
 	sed '/u_packet\.slot_errors\[0\]\$$_DFFE_PN0P_ /,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' \
-	  build/imb_lane/final.v > $(NETSIM)/faults/lane_no_reset.v
-	diff build/imb_lane/final.v $(NETSIM)/faults/lane_no_reset.v | tee $(NETSIM)/faults/lane_no_reset.diff || true
+	  $(LANE_LAYOUT)/final.v > $(NETSIM)/faults/lane_no_reset.v
+	diff $(LANE_LAYOUT)/final.v $(NETSIM)/faults/lane_no_reset.v | tee $(NETSIM)/faults/lane_no_reset.diff || true
 	test $$(grep -c '^>' $(NETSIM)/faults/lane_no_reset.diff) -eq 1
 	status=0; \
-	  timeout $(NETSIM_TIMEOUT) $(call simulate_cells,$(NETSIM)/faults/lane_no_reset.v tb/lane_reset_tb.sv tb/imb_bench_pkg.sv,lane_reset_tb,) \
+	  timeout $(NETSIM_TIMEOUT) $(call simulate_cells,$(NETSIM)/faults/lane_no_reset.v $(BENCH_DIR)/lane_reset_tb.sv $(BENCH_DIR)/imb_bench_pkg.sv,lane_reset_tb,) \
 	  > $(NETSIM)/faults/lane_reset_tb.log 2>&1 || status=$$?; \
 	  grep -E "^(cell checks|RESET)|X on " $(NETSIM)/faults/lane_reset_tb.log || true; \
 	  test $$status -ne 0 -a $$status -ne 124 \
@@ -641,10 +888,10 @@ sim-netlist-faults: netsim-cells
 # Idle power against the sustained workload
 # The bench's workload and idle runs go through the final netlists of both levels, and each is powered
 # at the typical corner with the wires extracted from the routed databases.
-POWER := build/power
+POWER := $(CHECKS)/power
 POWER_FAULTS := $(POWER)/faults
 POWER_SOURCES := rtl/imb_pkg.sv build/imb/final.v
-POWER_BENCH := tb/power_dump.sv $(filter tb/%,$(shell cat tb/bench.f tb/kit.f))
+POWER_BENCH := $(BENCH_DIR)/power_dump.sv $(filter $(BENCH_DIR)/%,$(shell cat $(BENCH_DIR)/bench.f $(BENCH_DIR)/kit.f))
 
 # The specification's limit on idle standard-cell power, in percent of the sustained workload's
 IDLE_POWER_LIMIT := 15
@@ -656,12 +903,16 @@ IDLE_LANE_LIMIT := 1
 .PHONY: power-idle power-idle-faults
 
 # Extract each level's wires with the flow's rules
-$(POWER)/%.spef.sum: build/%/final.odb FORCE
-	@$(call inputs,$@,build/$*/final.odb flow/extract.tcl flow/settings.tcl)
+power_layout_imb := build/imb
+power_layout_imb_lane := $(LANE_LAYOUT)
+$(POWER)/imb.spef.sum: build/imb/final.odb
+$(POWER)/imb_lane.spef.sum: $(LANE_LAYOUT)/final.odb
+$(POWER)/%.spef.sum: FORCE
+	@$(call inputs,$@,$(power_layout_$*)/final.odb flow/extract.tcl flow/settings.tcl)
 
 $(POWER)/%.spef: $(POWER)/%.spef.sum
 	start=$$SECONDS; \
-	  LEVEL=$* BUILD=build/$* THREADS=$(THREADS) CORNER=typ LANE_VIEWS=build/imb_lane/imb_lane SPEF=$@ \
+	  LEVEL=$* BUILD=$(power_layout_$*) THREADS=$(THREADS) CORNER=typ LANE_VIEWS=$(LANE_LAYOUT)/imb_lane SPEF=$@ \
 	  $(PNR_RUN) flow/extract.tcl > $(POWER)/extract_$*.log 2>&1 \
 	  || { tail -20 $(POWER)/extract_$*.log; echo "power: extraction of $* failed"; exit 1; }; \
 	  echo "power: extracted $* in $$((SECONDS - start)) s"
@@ -679,7 +930,7 @@ power_dump = rm -f $(3).vcd $(3).window; \
 
 # Power one dumped window: $(call power_analysis,RUN,DUMP_STEM,LANE_NETLIST,STEM)
 power_analysis = echo "power: $(1) power from $(2).vcd"; start=$$SECONDS; \
-  LEVEL=imb BUILD=build/imb THREADS=$(THREADS) LANE_VIEWS=build/imb_lane/imb_lane RUN=$(1) \
+  LEVEL=imb BUILD=build/imb THREADS=$(THREADS) LANE_VIEWS=$(LANE_LAYOUT)/imb_lane RUN=$(1) \
   VCD=$(2).vcd WINDOW=$(2).window TOP_NETLIST=build/imb/final.v LANE_NETLIST=$(3) \
   TOP_SPEF=$(POWER)/imb.spef LANE_SPEF=$(POWER)/imb_lane.spef SDC=constraints/imb.sdc \
   FIGURES=$(4).power REPORT=$(4).rpt INSTANCES=$(4).instances.tsv $(PNR_RUN) flow/power.tcl > $(4).power.log 2>&1 \
@@ -693,15 +944,15 @@ power_compare = $(PYTHON) scripts/idle_power.py --workload $(POWER)/workload.pow
 
 # Dump each run's window, which the wrapper writes beside the dump
 $(POWER)/%.sim.sum: $(FINAL_NETLISTS) FORCE
-	@$(call inputs,$@,$(POWER_SOURCES) build/imb_lane/final.v $(POWER_BENCH) tests/cases/$*.stim tests/cases/$*.exp)
+	@$(call inputs,$@,$(POWER_SOURCES) $(LANE_LAYOUT)/final.v $(POWER_BENCH) tests/cases/$*.stim tests/cases/$*.exp)
 
 $(POWER)/%.vcd: $(POWER)/%.sim.sum
-	@$(call power_dump,$*,build/imb_lane/final.v,$(POWER)/$*)
+	@$(call power_dump,$*,$(LANE_LAYOUT)/final.v,$(POWER)/$*)
 
 # Power each run
 $(POWER)/%.power: $(POWER)/%.vcd $(POWER)/imb.spef $(POWER)/imb_lane.spef flow/power.tcl \
   flow/settings.tcl constraints/imb.sdc
-	@$(call power_analysis,$*,$(POWER)/$*,build/imb_lane/final.v,$(POWER)/$*)
+	@$(call power_analysis,$*,$(POWER)/$*,$(LANE_LAYOUT)/final.v,$(POWER)/$*)
 
 power-idle: $(POWER)/workload.power $(POWER)/idle.power
 	$(call power_compare,$(POWER)/idle.power) | tee $(POWER)/idle_power.txt
@@ -713,16 +964,16 @@ power-idle: $(POWER)/workload.power $(POWER)/idle.power
 # timer would take for an undriven input without activity.
 power-idle-faults: $(POWER)/workload.power $(POWER)/imb.spef $(POWER)/imb_lane.spef
 	mkdir -p $(POWER_FAULTS)
-	@$(call power_analysis,idle,$(POWER)/workload,build/imb_lane/final.v,$(POWER_FAULTS)/workload_as_idle)
+	@$(call power_analysis,idle,$(POWER)/workload,$(LANE_LAYOUT)/final.v,$(POWER_FAULTS)/workload_as_idle)
 	if $(call power_compare,$(POWER_FAULTS)/workload_as_idle.power) > $(POWER_FAULTS)/workload_as_idle.txt; \
 	  then cat $(POWER_FAULTS)/workload_as_idle.txt; echo "the workload's activity passed as idle"; exit 1; fi
 	grep "^idle power:\|^FAIL" $(POWER_FAULTS)/workload_as_idle.txt
 	grep -q "^FAIL idle standard-cell power 100.0% of the workload's" $(POWER_FAULTS)/workload_as_idle.txt
-	high=$$(grep -m 1 -o 'sg13g2_tiehi [^(]*(\.L_HI([A-Za-z0-9_]*))' build/imb_lane/final.v | sed 's/.*L_HI(\([A-Za-z0-9_]*\)).*/\1/'); \
+	high=$$(grep -m 1 -o 'sg13g2_tiehi [^(]*(\.L_HI([A-Za-z0-9_]*))' $(LANE_LAYOUT)/final.v | sed 's/.*L_HI(\([A-Za-z0-9_]*\)).*/\1/'); \
 	  test -n "$$high" || { echo "power: no tie-high net in the partition netlist"; exit 1; }; \
-	  sed "/^ sg13g2_slgcp_1 \\\\u_root_gate\\.u_cell /s/\\.GATE([^)]*)/.GATE($$high)/" build/imb_lane/final.v \
+	  sed "/^ sg13g2_slgcp_1 \\\\u_root_gate\\.u_cell /s/\\.GATE([^)]*)/.GATE($$high)/" $(LANE_LAYOUT)/final.v \
 	  > $(POWER_FAULTS)/lane_awake.v
-	diff build/imb_lane/final.v $(POWER_FAULTS)/lane_awake.v | tee $(POWER_FAULTS)/lane_awake.diff || true
+	diff $(LANE_LAYOUT)/final.v $(POWER_FAULTS)/lane_awake.v | tee $(POWER_FAULTS)/lane_awake.diff || true
 	test $$(grep -c '^>' $(POWER_FAULTS)/lane_awake.diff) -eq 1
 	@$(call power_dump,idle,$(POWER_FAULTS)/lane_awake.v,$(POWER_FAULTS)/idle_awake)
 	@$(call power_analysis,idle,$(POWER_FAULTS)/idle_awake,$(POWER_FAULTS)/lane_awake.v,$(POWER_FAULTS)/idle_awake)
@@ -735,8 +986,8 @@ power-idle-faults: $(POWER)/workload.power $(POWER)/imb.spef $(POWER)/imb_lane.s
 
 # Keep one partition awake through the idle run
 # Its share of the idle power stays under the ratio's limit, so only its root clock's edges fail it.
-	@$(call power_dump,idle,build/imb_lane/final.v,$(POWER_FAULTS)/idle_lane2,+awake_partition=2)
-	@$(call power_analysis,idle,$(POWER_FAULTS)/idle_lane2,build/imb_lane/final.v,$(POWER_FAULTS)/idle_lane2)
+	@$(call power_dump,idle,$(LANE_LAYOUT)/final.v,$(POWER_FAULTS)/idle_lane2,+awake_partition=2)
+	@$(call power_analysis,idle,$(POWER_FAULTS)/idle_lane2,$(LANE_LAYOUT)/final.v,$(POWER_FAULTS)/idle_lane2)
 	if $(call power_compare,$(POWER_FAULTS)/idle_lane2.power) > $(POWER_FAULTS)/idle_lane2.txt; \
 	  then cat $(POWER_FAULTS)/idle_lane2.txt; echo "one partition's open root gate passed"; exit 1; fi
 	grep "^idle power:\|^FAIL\|^partition" $(POWER_FAULTS)/idle_lane2.txt
@@ -752,14 +1003,14 @@ power-idle-faults: $(POWER)/workload.power $(POWER)/imb.spef $(POWER)/imb_lane.s
 # Each instance takes its sign-off power-virus power times IR_POWER_SCALE, and each net is fed at the
 # floorplan's taps. The power tables come from the whole sign-off runs of both levels. Beside the map
 # of the die, each net gets a map of its worst partition on a fine grid, with the sorted arrays.
-IR := build/ir
-IR_SIGNOFF_TOP := build/signoff/imb-full
-IR_SIGNOFF_LANE := build/signoff/imb_lane-full
+IR := $(CHECKS)/ir
+IR_SIGNOFF_TOP := $(TOP_SIGNOFF)
+IR_SIGNOFF_LANE := $(LANE_SIGNOFF)
 IR_SUPPLY_VOLTS := 1.2
 IR_POWER_SCALE := 1.25
 IR_LIMIT_PCT := 2.0
 IR_TAPS := build/imb/taps.csv
-IR_INPUTS := build/imb/final.def build/imb_lane/final.def build/imb_lane/imb_lane.lef $(IR_TAPS) \
+IR_INPUTS := build/imb/final.def $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS) \
   $(IR_SIGNOFF_TOP)/power/instances.tsv $(IR_SIGNOFF_TOP)/report.json \
   $(IR_SIGNOFF_LANE)/power/instances.tsv $(IR_SIGNOFF_LANE)/report.json
 
@@ -773,8 +1024,8 @@ ir_inputs = $(call ir_require,$(IR_INPUTS))
 
 # Merge the layouts with given power tables: $(call ir_merge_layouts,FOLDER,OPTIONS)
 ir_merge_layouts = $(PYTHON) flow/ir_merge.py --top-def build/imb/final.def \
-  --partition-def build/imb_lane/final.def --master imb_lane \
-  $(addprefix --lef ,$(LAYOUT_LEFS) build/imb_lane/imb_lane.lef) \
+  --partition-def $(LANE_LAYOUT)/final.def --master imb_lane \
+  $(addprefix --lef ,$(LAYOUT_LEFS) $(LANE_LAYOUT)/imb_lane.lef) \
   --out $(1)/merged.def --power-out $(1)/power.tsv --outlines-out $(1)/outlines.csv $(2)
 
 # Merge the layouts and sign-off's power tables: $(call ir_merge,FOLDER,OPTIONS)
@@ -815,7 +1066,7 @@ ir-combined:
 # The same network is solved with each cell's power from the flow's analysis of the idle run, which
 # make power-idle writes, scaled by IR_POWER_SCALE like the virus so that the two maps compare. Its
 # drop is given and not judged.
-IR_IDLE := build/ir_idle
+IR_IDLE := $(CHECKS)/ir_idle
 IR_IDLE_RUN := $(POWER)/idle
 IR_IDLE_INPUTS := $(IR_IDLE_RUN).instances.tsv $(IR_IDLE_RUN).power
 
@@ -835,22 +1086,22 @@ ir-idle:
 # Drop of each level alone
 # Each level's map is drawn from the voltage at every cell pin that its sign-off run's IR check
 # wrote, at power-virus power as sign-off ran it. The figures are sign-off's, and nothing is judged.
-IR_LEVELS := build/ir_levels
+IR_LEVELS := $(CHECKS)/ir_levels
 IR_LEVEL_INPUTS := $(foreach run,$(IR_SIGNOFF_LANE) $(IR_SIGNOFF_TOP),$(run)/power/instances.tsv \
   $(foreach net,VDD VSS,$(run)/ir/$(net).log $(run)/ir/$(net).voltage.csv))
 
 # Map one level: $(call ir_level,LEVEL,SIGNOFF_RUN,OPTIONS)
 ir_level = $(PYTHON_EXE) flow/ir_levels.py --level $(1) --ir-folder $(2)/ir --power-table $(2)/power/instances.tsv \
-  --supply $(IR_SUPPLY_VOLTS) --def build/$(1)/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+  --supply $(IR_SUPPLY_VOLTS) --def $(if $(filter imb_lane,$(1)),$(LANE_LAYOUT),build/$(1))/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
   --picture $(IR_LEVELS)/ir_$(1).png $(3) | tee $(IR_LEVELS)/$(1).log
 
 ir-levels:
-	@$(call ir_require,$(IR_LEVEL_INPUTS) build/imb/final.def build/imb_lane/final.def build/imb_lane/imb_lane.lef $(IR_TAPS))
+	@$(call ir_require,$(IR_LEVEL_INPUTS) build/imb/final.def $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS))
 	rm -rf $(IR_LEVELS)
 	mkdir -p $(IR_LEVELS)
 	@start=$$SECONDS; \
 	  $(call ir_level,imb_lane,$(IR_SIGNOFF_LANE)); \
-	  $(call ir_level,imb,$(IR_SIGNOFF_TOP),--lef build/imb_lane/imb_lane.lef --master imb_lane --taps $(IR_TAPS)); \
+	  $(call ir_level,imb,$(IR_SIGNOFF_TOP),--lef $(LANE_LAYOUT)/imb_lane.lef --master imb_lane --taps $(IR_TAPS)); \
 	  echo "ir: took $$((SECONDS - start)) s"
 
 # Copy the maps that the documents show
@@ -893,7 +1144,7 @@ ir-combined-faults:
 # Each level's views are written from its routed layout in build/LEVEL into build/views/LEVEL. The
 # partition's abstract and timing views are those that the top was built and timed on, so they are
 # copied.
-VIEWS := build/views
+VIEWS := $(CHECKS)/views
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_LEVELS := imb_lane imb
 VIEW_CORNERS := slow typ fast
@@ -919,9 +1170,17 @@ view_run = mkdir -p $(VIEW_LOGS) && start=$$SECONDS && \
 .PHONY: views views-faults
 
 # Layout files of each level by content, so that a view is rewritten when its layout changes
-view_layout_imb_lane := build/imb_lane/final.odb build/imb_lane/final.gds $(LANE_VIEWS)
-view_layout_imb := build/imb/final.odb build/imb/final.gds $(LANE_VIEWS)
-$(VIEWS)/inputs/%.sum: build/%/final.gds FORCE
+view_build_imb_lane := $(LANE_LAYOUT)
+view_build_imb := build/imb
+view_gds_imb_lane := $(LANE_LAYOUT)/final.gds
+view_gds_imb := $(TOP_GDS)
+view_partition := $(LANE_LAYOUT)/imb_lane.lef $(foreach corner,slow typ fast,$(LANE_LAYOUT)/imb_lane_$(corner).lib \
+  $(LANE_LAYOUT)/imb_lane_$(corner).insertion)
+view_layout_imb_lane := $(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.gds $(view_partition)
+view_layout_imb := build/imb/final.odb $(TOP_GDS) $(view_partition)
+$(VIEWS)/inputs/imb_lane.sum: $(LANE_LAYOUT)/final.gds
+$(VIEWS)/inputs/imb.sum: $(TOP_GDS)
+$(VIEWS)/inputs/%.sum: FORCE
 	@$(call inputs,$@,$(view_layout_$*)) || { echo "views: the routed layout of $* is incomplete"; exit 1; }
 
 views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)))
@@ -934,18 +1193,18 @@ define level_views
 # GDS as streamed
 $(VIEWS)/$(1)/$(1).gds: $(VIEWS)/inputs/$(1).sum
 	mkdir -p $$(@D)
-	cp build/$(1)/final.gds $$@
+	cp $(view_gds_$(1)) $$@
 
 # Netlist with the scan chains, written from the database
 $(VIEWS)/$(1)/$(1).v: $(VIEWS)/inputs/$(1).sum tools/write_netlist.tcl
 	mkdir -p $$(@D)
-	@$$(call view_run,$(VIEW_LOGS)/$(1)_netlist.log,netlist of $(1),$$(call write_netlist,build/$(1)/final.odb,$$@))
+	@$$(call view_run,$(VIEW_LOGS)/$(1)_netlist.log,netlist of $(1),$$(call write_netlist,$(view_build_$(1))/final.odb,$$@))
 
 # Parasitics, extracted once with the kit's nominal rules and copied for the slow and fast corners
 $(call view_parasitics,$(1)) &: $(VIEWS)/inputs/$(1).sum flow/extract.tcl flow/settings.tcl
 	mkdir -p $$(@D)
-	@$$(call view_run,$(VIEW_LOGS)/$(1)_parasitics.log,nominal parasitics of $(1),LEVEL=$(1) BUILD=build/$(1) \
-	  THREADS=$(THREADS) CORNER=typ LANE_VIEWS=build/imb_lane/imb_lane \
+	@$$(call view_run,$(VIEW_LOGS)/$(1)_parasitics.log,nominal parasitics of $(1),LEVEL=$(1) BUILD=$(view_build_$(1)) \
+	  THREADS=$(THREADS) CORNER=typ LANE_VIEWS=$(LANE_LAYOUT)/imb_lane \
 	  SPEF=$(VIEWS)/$(1)/$(1)_$(view_corner_typ)_nominal_rc.spef $(PNR_RUN) flow/extract.tcl)
 	cp $(VIEWS)/$(1)/$(1)_$(view_corner_typ)_nominal_rc.spef $(VIEWS)/$(1)/$(1)_$(view_corner_slow)_nominal_rc.spef
 	cp $(VIEWS)/$(1)/$(1)_$(view_corner_typ)_nominal_rc.spef $(VIEWS)/$(1)/$(1)_$(view_corner_fast)_nominal_rc.spef
@@ -962,10 +1221,10 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
 # Partition abstract and timing views, as the top reads them
 $(VIEWS)/imb_lane/imb_lane.lef: $(VIEWS)/inputs/imb_lane.sum
 	mkdir -p $(@D)
-	cp build/imb_lane/imb_lane.lef $@
+	cp $(LANE_LAYOUT)/imb_lane.lef $@
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/imb_lane/imb_lane_$(view_corner_$(corner)).lib: \
-  $(VIEWS)/inputs/imb_lane.sum ; mkdir -p $$(@D) && cp build/imb_lane/imb_lane_$(corner).lib $$@))
+  $(VIEWS)/inputs/imb_lane.sum ; mkdir -p $$(@D) && cp $(LANE_LAYOUT)/imb_lane_$(corner).lib $$@))
 
 # Top abstract with its tap pins, and the top's timing view of each corner, each
 # written in a session of its own with the partition's view of that corner
@@ -1032,18 +1291,21 @@ ci:
 ci-function:
 	$(MAKE) signoff-mutants
 	$(MAKE) sim-4state
+	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS)
 
 ci-layout:
 	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults pictures
 	$(MAKE) equiv equiv-faults sim-reset sim-reset-faults sim-mbist-netlist sim-mbist-netlist-faults
-	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout
-	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults
+	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
+	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO1_CHECKS)
+	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO1_CHECKS)
+	$(MAKE) sim-scan-release
 
 # Netlist checks
 # The equivalence checker proves the netlist of the last layout stage against the RTL at each level.
 # NETLIST_STAGE=synth takes the synthesized netlist instead.
 NETLIST_STAGE := final
-NETCHECK := build/netcheck
+NETCHECK := $(CHECKS)/netcheck
 EQUIV_LIBERTY_imb_lane := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 EQUIV_LIBERTY_imb := $(STDCELL_SLOW_LIB)
 EQUIV_CLOCKS_imb_lane := clk
@@ -1117,7 +1379,7 @@ sim-reset-faults: build/imb_lane/synth.v
 # The bench's mbist run on the synthesized netlists of both levels, or with MBIST_STAGE=final on
 # the routed ones
 MBIST_STAGE ?= synth
-MBIST_NETLISTS := build/imb/$(MBIST_STAGE).v build/imb_lane/$(MBIST_STAGE).v
+MBIST_NETLISTS := build/imb/$(MBIST_STAGE).v $(if $(filter final,$(MBIST_STAGE)),$(LANE_LAYOUT),build/imb_lane)/$(MBIST_STAGE).v
 MBIST_SOURCES := rtl/imb_pkg.sv $(MBIST_NETLISTS)
 
 sim-mbist-netlist: $(MBIST_NETLISTS)
@@ -1133,7 +1395,7 @@ sim-mbist-netlist: $(MBIST_NETLISTS)
 # Show the mbist run failing with one SRAM bit stuck, and reporting that SRAM alone
 sim-mbist-netlist-faults: $(MBIST_NETLISTS)
 	mkdir -p $(NETCHECK)/faults
-	if $(call simulate_4state,$(MBIST_SOURCES) tb/mbist_stuck_bit.sv,mbist,$(NETCHECK)/faults) \
+	if $(call simulate_4state,$(MBIST_SOURCES) $(BENCH_DIR)/mbist_stuck_bit.sv,mbist,$(NETCHECK)/faults) \
 	  > $(NETCHECK)/faults/mbist.log 2>&1; then \
 	  tail -5 $(NETCHECK)/faults/mbist.log; echo "the stuck bit passed"; exit 1; fi
 	grep "^ERROR MBIST" $(NETCHECK)/faults/mbist.log

@@ -26,6 +26,7 @@ OBSERVED_GROUPS = (
     ("A_MEN ^ A_WEN ^ A_REN", "{macro}.A_MEN ^ {macro}.A_WEN ^ {macro}.A_REN"),
 )
 OBSERVE_NAME = re.compile(r"^(.*)\.observe(?:_reg)?\[(\d+)\]")
+READ_PENDING_NAME = re.compile(r"^(.*)\.read_pending(?:_reg)?(?:\$.*)?$")
 
 
 class NetlistError(Exception):
@@ -426,7 +427,11 @@ def hierarchical(bench_instance, path):
     return text
 
 
-def write_header(path, chains, observed, bench_instance):
+def string_literal(text):
+    return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+def write_header(path, chains, names, observed, pending, bench_instance):
     lines = [
         "// Scan chains of the final netlists, written by scripts/scan_chains.py",
         "",
@@ -457,6 +462,25 @@ def write_header(path, chains, observed, bench_instance):
     for index, (_, _, _, _, name, _) in enumerate(observed):
         lines.append(f"    {index}: return {hierarchical(bench_instance, name)}.CLK;")
     lines += ["    default: return 1'bx;", "  endcase", "endfunction", ""]
+
+    # read_pending flop of each SRAM wrapper
+    lines.append(f"localparam int READ_PENDING_COUNT = {len(pending)};")
+    size = max(len(pending), 1)
+    lines.append(f"localparam int READ_PENDING_SLOTS = {size};")
+    lines.append(f"localparam string READ_PENDING_NAME [{size}] = '{{"
+                 + ", ".join(string_literal(name) for name in pending or [""]) + "};")
+    lines += ["", "function automatic logic read_pending(int index);", "  case (index)"]
+    for index, name in enumerate(pending):
+        lines.append(f"    {index}: return {hierarchical(bench_instance, name)}.Q;")
+    lines += ["    default: return 1'bx;", "  endcase", "endfunction", ""]
+
+    # Flop names by chain and position
+    first = [sum(len(chain) for chain in names[:index]) for index in range(len(names))]
+    lines.append(f"localparam int SCAN_FLOPS = {sum(len(chain) for chain in names)};")
+    lines.append("localparam int SCAN_FIRST [SCAN_CHAINS] = '{" + ", ".join(str(offset) for offset in first) + "};")
+    lines.append("localparam string SCAN_NAME [SCAN_FLOPS] = '{")
+    lines.append(",\n".join(f"  {string_literal(name)}" for chain in names for name in chain))
+    lines += ["};", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -568,6 +592,18 @@ def main():
         print(f"scan chains: no observation flops at the {len(macros)} SRAM macros, so the bench skips capture",
               flush=True)
 
+    # Find the read_pending flop of each SRAM wrapper
+    pending = {}
+    for name in flops:
+        found = READ_PENDING_NAME.match(name)
+        if found and f"{found.group(1)}.u_macro" in macros:
+            pending.setdefault(f"{found.group(1)}.u_macro", []).append(name)
+    for macro in sorted(macros):
+        if len(pending.get(macro, [])) != 1:
+            tracer.errors.append(f"SRAM macro {macro} has {len(pending.get(macro, []))} read_pending flops, not 1")
+    pending = [pending[macro][0] for macro in sorted(pending)]
+    print(f"scan chains: {len(pending)} read_pending flops at {len(macros)} SRAM macros", flush=True)
+
     if tracer.errors:
         for error in tracer.errors:
             print(f"scan chains: {error}")
@@ -585,7 +621,8 @@ def main():
                 handle.write(f"{chain}\t{position}\t{name}\t{kind}\t{role}\t{int(inverted ^ before)}\n")
     lengths = [(sum(1 for element in elements if element[2] == "flop"), inverted)
                for elements, inverted in chains]
-    write_header(arguments.header, lengths, observed, arguments.bench_instance)
+    names = [[name for name, _, role, _ in elements if role == "flop"] for elements, _ in chains]
+    write_header(arguments.header, lengths, names, observed, pending, arguments.bench_instance)
     longest = max(range(chain_count), key=lambda chain: lengths[chain][0])
     print("scan chains: lengths " + " ".join(str(length) for length, _ in lengths))
     print(f"scan chains: {chain_count} chains, {sum(length for length, _ in lengths)} flops, "
