@@ -188,7 +188,7 @@ ECO1_CHECKS := LANE_LAYOUT=$(ECO1_LANE) TOP_GDS=$(ECO1)/imb/final.gds \
   BENCH_DIR=$(ECO1)/tb
 
 .PHONY: eco1 eco1-sources eco1-proof eco1-proof-faults
-eco1: $(ECO1)/imb/final.gds $(ECO1_LANE_VIEWS) $(ECO1_LANE)/synth.v $(ECO1_LANE)/final.v
+eco1: build/imb/final.v $(ECO1)/imb/final.def $(ECO1)/imb/final.gds $(ECO1_LANE_VIEWS) $(ECO1_LANE)/synth.v $(ECO1_LANE)/final.v
 eco1-sources: $(ECO1)/sources.done
 
 # Copy the RTL and the benches and apply the patches
@@ -237,9 +237,9 @@ $(ECO1_LANE)/final.odb: $(ECO1_LANE)/eco.sum
 	for session in $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode),$(corner))); do \
 	  IFS=, read mode corner <<< "$$session"; \
 	  $(call layout_env,imb_lane) BUILD=$(ECO1_LANE) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/eco1_report.tcl \
-	    > $(ECO1_LANE)/eco_report_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(ECO1_LANE)/eco_report_$${mode}_$$corner.log; exit 1; }; \
-	  grep -h "^TIMING\|/Y m" $(ECO1_LANE)/eco_report_$${mode}_$$corner.log; \
+	    > $(ECO1_LANE)/final_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO1_LANE)/final_report_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^TIMING\|/Y m" $(ECO1_LANE)/final_report_$${mode}_$$corner.log; \
 	done
 
 $(ECO1_LANE)/final.def: $(ECO1_LANE)/final.odb ;
@@ -252,9 +252,14 @@ $(ECO1_LANE)/final.gds: $(ECO1_LANE)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py --def $< --top imb_lane --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) 2>&1 | tee $(ECO1_LANE)/gds.log
 
-$(ECO1)/imb/final.gds: build/imb/final.def $(ECO1_LANE)/final.gds $(ECO1_LANE)/imb_lane.lef flow/gds.py
+# The top's layout is release 1.2's, copied so that its sign-off compares it with its start.
+$(ECO1)/imb/final.def: build/imb/final.def
 	mkdir -p $(@D)
-	$(PYTHON) flow/gds.py --def build/imb/final.def --top imb --out $@ \
+	cp $< $@
+	cmp $< $@ && echo "eco1: the top's layout is release 1.2's, byte for byte"
+
+$(ECO1)/imb/final.gds: $(ECO1)/imb/final.def $(ECO1_LANE)/final.gds $(ECO1_LANE)/imb_lane.lef flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb --out $@ \
 	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) \
 	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO1_LANE)/imb_lane.lef --block $(ECO1_LANE)/final.gds \
 	  2>&1 | tee $(ECO1)/imb/gds.log

@@ -14,13 +14,13 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # Report setup and hold
 file mkdir $build/reports
-set prefix $build/reports/eco_${mode}_$corner
+set prefix $build/reports/final_${mode}_$corner
 puts "Setup and hold in $mode mode at the $corner corner:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > ${prefix}_hold.rpt
-puts [format "TIMING imb_lane eco1 %s %s setup %.3f tns %.3f hold %.3f tns %.3f" $mode $corner \
+puts [format "TIMING imb_lane final %s %s setup %.3f tns %.3f hold %.3f tns %.3f" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
 # Report the paths through the new gates

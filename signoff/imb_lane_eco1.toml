@@ -74,18 +74,18 @@ workload = "test=virus"
 
 # Release 1.2's routed partition, changed in place
 # The ECO adds one gate in each SRAM wrapper, each in the place of a fill_8 cell, and refills the
-# gaps beside them. The grid above the signal layers is not touched.
+# gaps beside them. No start cell moves and the grid above the signal layers is not touched, so no
+# kept item changes and the list of exceptions is empty. The goals below bound the change.
 [frozen]
 start = "build/imb_lane/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_delay.channel*.u_sram.u_read_enable"]
 reason = "ECO 1 adds the read-enable gate of each SRAM wrapper where a fill_8 cell stood"
 
-# Four gates, and at most two fill cells in each gap that a gate leaves in its fill_8's place
+# One gate in each of the four SRAM wrappers
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 4
 
 # The ten nets whose pins change (four read_pending, four new enables and the two test_mode nets
 # that the gates tap), and as many neighbours again that the router may move aside
