@@ -150,3 +150,107 @@ recomputed these budgets and found that they hold: the one-cycle window update a
 halos along a partition's north edge, the pin pitches at both levels, the scan shift time, and the
 wake path to the root gate (about 0.9 ns of slack). The die came out larger than the first estimate
 from the cell counts, and *Design plan*, section Floorplan and clocking, derives it.
+
+Review of ECO 1
+---------------
+
+ECO 1 holds the SRAM wrappers' read data registers in scan capture (*Interface*, section Scan and
+test). Before it was drawn, the change was reviewed by a pass that had the requirements, the plan
+and the change and no part in writing it. The pass worked functional operation, shift, capture,
+MBIST, reset and the changes between modes through the change, cycle by cycle, and reported the
+cases below. E6 to E10 are cases that it worked and found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - In the shift and capture modes ``test_mode`` is held at 1, so the read gate's enable is a
+       constant 0. A timer that then takes the gate's output for a constant leaves the 32 read data
+       registers of each wrapper unclocked. In capture that is what happens in silicon, but in shift
+       the registers still shift, and their scan-input hold checks would be lost.
+     - high
+     - None in the design. Sign-off's timer keeps the clock through the gate in every mode, so
+       the shift paths keep their hold checks. The router's timer marks the 128 registers of a
+       partition unclocked in capture only, which is true there.
+     - sign-off's constrained, clocks and slack checks of the changed partition in all four modes
+     - to be filled from the release run
+   * - E2
+     - The scan capture simulation pulsed ``clk`` once between load and unload and compared only
+       the observation flops, so it passed release 1.2 although 512 registers captured unknown
+       values, and it could not show an unknown value spreading at a second capture pulse.
+     - medium
+     - The simulation counts every register that unloads an unknown bit and fails on any, over 24
+       rounds of one, two and three capture pulses.
+     - scan capture simulation on the final netlists, and on release 1.2's as its bad input
+     - to be filled from the release run
+   * - E3
+     - The new gate's inputs swapped (``test_mode`` on the inverted input) would hold ``read_data``
+       in functional use, so every read and the memory test would fail.
+     - low
+     - The ECO script connects the pins by name, ``test_mode`` to A and ``read_pending`` to B_N.
+     - equivalence of the changed netlist with the patched RTL, and the mbist runs on the final
+       netlists
+     - to be filled from the release run
+   * - E4
+     - A gate tapping the buffered ``test_mode`` port net near the east edge would add about
+       1.3 mm of wire to a net driven by a buf_1.
+     - low
+     - Each gate takes the nearest net that carries ``test_mode`` at its own polarity and has room
+       for a load. Three gates share the net that already serves the macro enables of channels 0
+       to 2.
+     - sign-off's electrical check of the changed partition
+     - to be filled from the release run
+   * - E5
+     - The integration notes and *Interface* still tell the user to mask 512 registers, and do not
+       say what the read data registers do in capture.
+     - low
+     - Both documents give the hold, and the integration notes drop the masking.
+     - *Integration notes*, section Scan chains, and *Interface*, section Scan and test
+     - done
+   * - E6
+     - Functional operation with ``test_mode`` low.
+     - none
+     - The enable equals ``read_pending``, as in release 1.2.
+     - proof that the patched RTL equals the frozen RTL with ``test_mode`` low, and sign-off's
+       equivalence checks
+     - to be filled from the release run
+   * - E7
+     - Capture over one to three pulses, and unknown values from the clock gates' latches, the
+       macros' held outputs or the clock mux.
+     - none
+     - ``A_DOUT`` reaches only the read data registers, and every gate latch has known inputs
+       while ``clk`` is low.
+     - scan capture simulation, E2
+     - to be filled from the release run
+   * - E8
+     - MBIST, with the engine's reads through the read data registers.
+     - none
+     - ``test_mode`` is low in MBIST, so the path is unchanged.
+     - mbist runs on the final netlists, with the stuck-bit case
+     - to be filled from the release run
+   * - E9
+     - ``test_mode`` raised while samples stream or while a memory test runs, with ``scan_en``
+       low, and then dropped.
+     - none
+     - No SRAM is accessed while ``test_mode`` is high, and the design is undefined for functional
+       use until the next reset (*Interface*, section Scan and test).
+     - mbist run of the partition's bench, which counts SRAM accesses in both windows and resets
+       after each
+     - to be filled from the release run
+   * - E10
+     - Fault coverage. The macros' output nets, the read data registers' functional inputs and the
+       ``read_pending`` term of the read gate's enable are not tested by scan. A 32-bit bypass
+       multiplexer per wrapper would test the registers' inputs, but costs 512 cells in the block
+       and about 0.15 ns on the SRAM read path, which keeps about 0.27 ns after routing.
+     - medium
+     - The hold was chosen, and the memory test covers the read path (*Integration notes*,
+       section Known limitations).
+     - memory test on the final netlists
+     - to be filled from the release run

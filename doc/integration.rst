@@ -124,9 +124,16 @@ None inverts and none holds a lock-up latch. A load of the longest chain takes 3
 
 While ``scan_en`` is high every clock gate passes the clock. In ``test_mode`` the SRAMs are disabled,
 so shifting causes no memory access. Their functional input nets are observed through exclusive-OR
-trees into scan flops in the SRAM wrappers, so a capture cycle covers them as well. The SRAMs' read
-data registers take in the disabled macros' outputs at a capture edge that their clock gate passes,
-and the SRAM's model gives those as unknown, so your pattern generator must mask these registers.
+trees into scan flops in the SRAM wrappers, so a capture cycle covers them as well.
+
+The SRAMs' read data registers (32 in each of the 16 wrappers) hold in scan capture. Their clock
+gate's enable is ``read_pending`` and not ``test_mode``, so with ``test_mode`` high they are clocked
+only while ``scan_en`` is high, and a capture edge leaves them with the value that was shifted in.
+No register captures the disabled macros' unknown outputs, and you need not mask any register. The
+read data registers act as control points in capture: the logic that they feed sees the shifted
+values. Their functional inputs (the macros' ``A_DOUT`` nets) are not tested by scan, and neither
+is the ``read_pending`` term of their clock gate's enable. The memory test covers both. Release
+1.2 lacked this hold, and its patterns had to mask these 512 registers.
 
 MBIST
 -----
@@ -345,8 +352,10 @@ The test modes behind the four constraint files are described in *Test modes* ab
 Known limitations
 -----------------
 
-- The SRAMs' read data registers capture unknown values in scan capture, since the macros are
-  disabled in ``test_mode``. Mask them in your patterns.
+- Scan does not test the SRAMs' output nets (``A_DOUT``) and the functional inputs of their read
+  data registers, since the macros are disabled in ``test_mode``. The memory test covers them.
+- Leaving ``test_mode`` needs a reset. The SRAM contents and the partitions' windows and rings are
+  not defined after scan.
 - The block has no glitch-free clock switch. Hold both clocks low while ``scan_en`` or
   ``test_mode`` changes.
 - A packet that finds its lane's response queue full is dropped and counted. Keep at most four

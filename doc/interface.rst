@@ -380,6 +380,28 @@ request or MBIST is pending, and for 800 cycles after the last of these. Its ``o
 the top sleeps. Sleep is otherwise invisible at the ports: a frame after a sleep gives the same
 output as without it.
 
+SRAM use
+--------
+
+Each channel has its own 256-word SRAM. Words 0 to 247 hold the channel's samples in arrival order,
+and words 248 to 255 hold its valid ring, one bit for each of the last 256 instants. Outside a
+memory test the partition accesses a channel's SRAM only for that channel, at these times:
+
+==================================  ==============================================================
+Access                              When
+==================================  ==============================================================
+Write of a sample                   as the sample enters
+Read of the sample that leaves the  in the instant after each sample of the channel with which its
+window with the next sample         window is full
+Read of a delayed sample            once, shortly before the sample leaves the partition
+Valid ring write and read           at most one of each every 32 instants, while the partition is
+                                    awake
+==================================  ==============================================================
+
+Once the last sample of a channel has left, its sample words are therefore not read until the
+channel carries samples again, whatever the other channels carry and whatever word breaks the
+rotation.
+
 Memory test
 -----------
 
@@ -434,10 +456,17 @@ In ``test_mode`` with ``scan_en`` high, the clock mux drives every register from
 the 20 chains shift, four in each partition and four in the top. A partition's chains hold 1,301 to
 1,304 flops and the top's 608 to 611, so the chains of one level differ by at most three flops and a
 load of 1,304 bits takes 32.6 us at 40 MHz. In ``test_mode`` the SRAMs are disabled (memory enables
-held low), so shifting flops cause no accesses and no unknown read data. The SRAMs' functional
-inputs are observed in scan by four observation flops in each SRAM wrapper, which are on the chains
-like every other register and which nothing in the design reads. The clock gates pass the clock
-while ``scan_en`` is high.
+held low on both ports), so shifting flops cause no accesses and no unknown read data. This holds
+with ``scan_en`` high or low, so a capture cycle makes no access either, and a memory test that is
+running makes none while ``test_mode`` is high. The SRAMs' functional inputs are observed in scan by four observation flops in
+each SRAM wrapper, which are on the chains like every other register and which nothing in the design
+reads. The clock gates pass the clock while ``scan_en`` is high.
+
+Each wrapper's ``read_data`` register is clocked by a gate whose enable is ``read_pending`` with
+``test_mode`` low, and 0 with ``test_mode`` high. In scan capture (``test_mode`` high, ``scan_en``
+low) the register therefore holds the value shifted into it, over any number of ``clk`` pulses, and
+no register captures the disabled macro's output. With ``test_mode`` low the enable equals
+``read_pending``, so functional operation and the memory test are those of release 1.2.
 
 Each observation flop takes, at every ``clk`` edge outside reset, the parity of a group of the
 macro's functional input nets. All four reset to 0.
@@ -454,3 +483,7 @@ observe[3]     A_MEN, A_WEN and A_REN
 A capture cycle in ``test_mode`` therefore records these nets even though the macro itself is
 disabled, and a stuck pin shows as a wrong parity for any pattern that sets that pin to the other
 value.
+
+The outputs of the partition and the top have no defined value from the first edge with
+``test_mode`` high until the next reset, and a memory test that was running is lost. Apply a reset
+after scan test, before you use the design or start a memory test.

@@ -119,12 +119,15 @@ twelve runs replay lane 0 of the case files, so the partition meets the stimulus
      - Checks
    * - workload, virus, idle, resets, mbist, packets, slot_error, corners, detector, counters
      - Lane 0 of the case of the same name, with the top's ``rst_n``. The mbist run starts a memory
-       test from sleep first, and the counters run has a faulty SRAM.
+       test from sleep first, and ends with ``test_mode`` raised (``scan_en`` low) while samples
+       stream and during a memory test, each time followed by a reset. The counters run has a
+       faulty SRAM.
      - Every output word, placed 796 cycles after its sample or in the first free cycle after its
        packet, the channel flags of every instant, ``out_slot`` and ``flag_valid`` in every cycle,
-       the global requests, ``mbist_done`` and ``mbist_fail``, and ``active`` in every cycle. The
-       workload run prints ``FIGURE throughput_msps`` and ``FIGURE latency_cycles``, and the virus
-       run gives the partition's power.
+       the global requests, ``mbist_done`` and ``mbist_fail``, and ``active`` in every cycle. In
+       the mbist run, no SRAM access while ``test_mode`` is high. The workload run prints
+       ``FIGURE throughput_msps`` and ``FIGURE latency_cycles``, and the virus run gives the
+       partition's power.
    * - sleep
      - Sleep after a last sample and after a last packet, wake in every slot, resets while asleep
        and in traffic in each slot phase, a rotation error on an idle word while asleep, and a
@@ -133,10 +136,12 @@ twelve runs replay lane 0 of the case files, so the partition meets the stimulus
        accepted edge of each reset in traffic.
    * - requests
      - Every partition register, global requests answered, refused and left unanswered, six packets
-       in a row on an idle and on a streaming lane, rotation errors in every kind of word, and a
-       memory test in unbroken traffic.
+       in a row on an idle and on a streaming lane, rotation errors in every kind of word, a memory
+       test in unbroken traffic, and a quiet channel in each slot while the others stream, with a
+       rotation error after another channel's sample.
      - Response fields, order and placement, the queue of four with the drops counted, the counters,
-       and the restart at the end of the memory test with samples arriving.
+       the restart at the end of the memory test with samples arriving, and no read of a quiet
+       channel's sample words (*Interface*, section SRAM use).
 
 Coverage and mutants
 --------------------
@@ -172,10 +177,15 @@ input given in the last column.
      - Bad input
    * - Scan shift simulation (``make sim-scan``)
      - Each of the 20 chains, traced through both final netlists, carries a pattern from its
-       ``scan_in`` to its ``scan_out`` after exactly its length, and in eight capture rounds every
-       SRAM wrapper's observation flops take the parities of their macro's input nets.
-     - a partition netlist with the scan inputs of two flops of chains 1 and 2 swapped, and one
-       with an observation flop's data input tied low (``make sim-scan-faults``)
+       ``scan_in`` to its ``scan_out`` after exactly its length, and in 24 capture rounds of one,
+       two and three ``clk`` pulses every SRAM wrapper's observation flops take the parities of
+       their macro's input nets, no register captures an unknown value, and every wrapper's
+       ``read_pending`` is 1 at a capture edge of a one-pulse round and at an edge before the last
+       of a multi-pulse round.
+     - a partition netlist with the scan inputs of two flops of chains 1 and 2 swapped, one with an
+       observation flop's data input tied low, and a single capture round (``make
+       sim-scan-faults``); the netlists of release 1.2, whose 512 SRAM read data registers capture
+       unknown values that multi-pulse rounds carry on (``make sim-scan-release``)
    * - Equivalence (``make equiv``)
      - The routed netlist of each level equals the RTL with ``scan_en`` and ``test_mode`` at 0 and
        ``scan_out`` left out. The top is compared with ``imb_lane`` as a black box on both sides.
@@ -232,6 +242,25 @@ input given in the last column.
      - a partition with one SRAM turned, a north pin, a flop without scan and unbalanced chains, a
        top off 66% and 1.6:1 with a short VSS tap and a VDD tap across VSS, two wide straps 4 um
        apart, and a 40 um line (``make check-floorplan-faults check-tm2-faults``)
+
+Functional ECOs
+---------------
+
+A functional ECO is a patch against the frozen RTL in ``eco/``. ECO 1 changes the enable of the
+clock gate of the SRAM wrapper's read data registers to ``read_pending & ~test_mode``, so that scan
+capture leaves them with their shifted value.
+
+``make eco1-proof`` applies the patch (``ECO1_RTL_PATCH``, by default ``eco/eco1_rtl.patch``) to a
+copy of ``rtl/`` in ``build/eco1/rtl``, synthesizes the partition from that copy, and has the
+equivalence checker prove the netlist equal to the frozen RTL and to the patched copy, from reset
+and with ``scan_en`` and ``test_mode`` low. Together the two proofs equate the patched RTL with the
+frozen RTL at the partition's outputs and at the pins of its four SRAMs. Registers that nothing
+reads, such as the observation flops, are not compared, and test mode is not covered. The top needs
+no proof of its own, because its equivalence check holds ``imb_lane`` as a black box.
+
+``make eco1-proof-faults`` runs the proof against the frozen RTL with ``test_mode`` high, where the
+two RTLs differ. It passes only if the checker finds a difference, and finds it at the read data
+clock gates of all four SRAMs.
 
 Review cases
 ------------

@@ -77,7 +77,7 @@ synth`, `make layout`, `make cells`, `make cells-placed`, `make signoff-bench`, 
 | Check | Target | What it holds |
 |---|---|---|
 | flat timing | `make flat-timing` | both levels' final netlists with sign-off's parasitics, every mode, slow and fast, and the clock skew between the levels within 0.1 ns |
-| scan shift | `make sim-scan` | all 20 chains traced, shifted and captured on the final netlists |
+| scan shift | `make sim-scan` | all 20 chains traced, shifted and captured on the final netlists, with no register capturing an unknown value |
 | runs on the final netlists | `make sim-netlist` | the review's runs R1 to R4 and the reset benches, every register cell checked for X |
 | combined IR drop | `make ir-combined` | the top's and the partitions' grids together at 1.25 times power-virus power |
 | idle power | `make power-idle` | idle standard-cell power against the workload's, and every root gate closed |
