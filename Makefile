@@ -22,6 +22,9 @@ LANE_SIGNOFF ?= build/signoff/imb_lane-full
 TOP_SIGNOFF ?= build/signoff/imb-full
 CHECKS ?= build
 
+# Build folder of ECO 1, which the ECO's section below fills
+ECO1 := build/eco1
+
 .PHONY: FORCE
 
 # Keep every stage's input list, so that a later call compares against it rather than redoing the stage
@@ -85,7 +88,7 @@ report_stage = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(call run_sta
 
 layout: gds-imb_lane gds-imb
 pictures: build/imb_lane/place.png build/imb/place.png build/imb_lane/final.png build/imb/final.png \
-  build/imb/final_gds.png
+  build/imb/final_gds.png $(ECO1)/imb/final_gds.png
 $(foreach level,imb_lane imb,$(eval floorplan-$(level): build/$(level)/floorplan.odb))
 $(foreach level,imb_lane imb,$(eval place-$(level): build/$(level)/place.odb))
 $(foreach level,imb_lane imb,$(eval cts-$(level): build/$(level)/cts.odb))
@@ -173,7 +176,6 @@ $(LANE_VIEWS) &: build/imb_lane/abstract.sum
 # build/eco1, and flow/eco1.tcl adds the changed cells to the routed partition with every other
 # cell where it was. All four partition copies change with it. The top's database stays as
 # released, and only its GDS is merged again with the changed partition.
-ECO1 := build/eco1
 ECO1_LANE := $(ECO1)/imb_lane
 ECO1_RTL_PATCH := eco/eco1_rtl.patch
 ECO1_BENCH_PATCH := eco/eco1_bench.patch
@@ -332,6 +334,11 @@ build/%/place.png: build/%/place.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 # The top's picture from its GDS shows the partitions' cells as well
 build/%/final_gds.png: build/%/final.gds flow/gds_picture.py
+	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
+	  $(PYTHON_EXE) flow/gds_picture.py
+
+# The README's picture, from the merged GDS of release 1.3
+$(ECO1)/imb/final_gds.png: $(ECO1)/imb/final.gds flow/gds_picture.py
 	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
 	  $(PYTHON_EXE) flow/gds_picture.py
 

@@ -9,9 +9,10 @@ raised-cosine tapers, so that every sample leaves exactly 800 cycles after it en
 
 ![The top imb, routed](doc/images/imb_final.png)
 
-*The top `imb` after routing: the four partitions in a column on the west, each with its four SRAMs
-along its north edge, and the top's own logic in the strip on the east. Drawn by
-`flow/gds_picture.py` from the merged GDS of commit ea11aee.*
+*The top `imb` after routing: the four partitions (grey outlines, their cells green) in a column on
+the west, each with its four SRAMs (blue) along its north edge, and the top's own cells (orange) in
+the strip on the east and in the narrow input strip west of the column. Filler cells, routing and
+the power grid are left out. Drawn by `flow/gds_picture.py` (`make build/eco1/imb/final_gds.png`) from the merged GDS of release 1.3.
 
 ## Targets and results
 
