@@ -609,10 +609,13 @@ flat-timing: $(FINAL_NETLISTS)
 	  fi; \
 	  echo "flat timing: all $(words $(FLAT_SESSIONS)) sessions passed" | tee -a $(FLAT)/summary.txt
 
-# Show the check failing on four bad inputs, at the slow corner in the functional mode:
+# Show the check failing on five bad inputs, at the slow corner in the functional mode:
 # one copy of the partition left without its parasitics, the core clock shortened to
 # FLAT_FAULT_PERIOD, a top net renamed in the top's parasitics, and a partition netlist whose clock
-# subtrees start with a buf_1 in place of a buf_16, which clocks its registers late against the top's
+# subtrees start with a buf_1 in place of a buf_16, which clocks its registers late against the top's;
+# and in capture mode, where the read data registers are held, a partition netlist with one other
+# register's clock pin tied low
+FLAT_UNCLOCKED_FLOP := u_packet.slot_errors[0]\$$_DFFE_PN0P_
 FLAT_FAULTS := $(FLAT)/faults
 flat-timing-faults: $(FINAL_NETLISTS)
 	@$(flat_inputs)
@@ -629,21 +632,25 @@ flat-timing-faults: $(FINAL_NETLISTS)
 	sed 's/^ sg13g2_buf_16 clkbuf_0_/ sg13g2_buf_1 clkbuf_0_/' $(LANE_LAYOUT)/final.v > $(FLAT_FAULTS)/lane_weak_root.v
 	diff $(LANE_LAYOUT)/final.v $(FLAT_FAULTS)/lane_weak_root.v > $(FLAT_FAULTS)/lane_weak_root.diff || true
 	test $$(grep -c '^>' $(FLAT_FAULTS)/lane_weak_root.diff) -ge 1
-	@echo "flat timing: timing the four fault cases side by side"
+	$(call tie_pin,$(LANE_LAYOUT)/final.v,CLK,$(FLAT_UNCLOCKED_FLOP),$(FLAT_FAULTS)/lane_unclocked.v)
+	test $$(diff $(LANE_LAYOUT)/final.v $(FLAT_FAULTS)/lane_unclocked.v | grep -c '^>') -eq 1
+	@echo "flat timing: timing the five fault cases side by side"
 	@$(call flat_side_by_side, \
 	  $(call flat_session,func,slow,$(FLAT_FAULTS)/missing_copy.log,LANE_COPIES="$(filter-out u_lane3,$(FLAT_COPIES))") \
 	  $(call flat_session,func,slow,$(FLAT_FAULTS)/short_period.log,SDC=$(FLAT_FAULTS)/imb_short_period.sdc) \
 	  $(call flat_session,func,slow,$(FLAT_FAULTS)/renamed_net.log,TOP_SPEF=$(FLAT_FAULTS)/imb_renamed_net.spef) \
-	  $(call flat_session,func,slow,$(FLAT_FAULTS)/weak_root.log,LANE_NETLIST=$(FLAT_FAULTS)/lane_weak_root.v)) \
+	  $(call flat_session,func,slow,$(FLAT_FAULTS)/weak_root.log,LANE_NETLIST=$(FLAT_FAULTS)/lane_weak_root.v) \
+	  $(call flat_session,capture,slow,$(FLAT_FAULTS)/unclocked.log,LANE_NETLIST=$(FLAT_FAULTS)/lane_unclocked.v)) \
 	  && { echo "flat timing: a fault case passed"; exit 1; } || true
-	@for case in missing_copy short_period renamed_net weak_root; do \
+	@for case in missing_copy short_period renamed_net weak_root unclocked; do \
 	  grep -h "^flat timing:" $(FLAT_FAULTS)/$$case.log || { tail -n 5 $(FLAT_FAULTS)/$$case.log; }; \
 	done
 	grep -q "^flat timing: func slow .*: FAIL (.*[0-9][0-9]* loaded nets without parasitics" $(FLAT_FAULTS)/missing_copy.log
 	grep -q "^flat timing: func slow setup -[0-9.]* ns .*: FAIL (.*negative setup slack" $(FLAT_FAULTS)/short_period.log
 	grep -q "^flat timing: func slow .*: FAIL (could not read cleanly: .*_renamed" $(FLAT_FAULTS)/renamed_net.log
 	grep -q "^flat timing: func slow .*: FAIL (.*clock skew [+-][0-9.]* ns over 0.100 ns" $(FLAT_FAULTS)/weak_root.log
-	@echo "flat timing: all four fault cases failed as expected"
+	grep -q "^flat timing: capture slow .*: FAIL (.*unconstrained endpoints" $(FLAT_FAULTS)/unclocked.log
+	@echo "flat timing: all five fault cases failed as expected"
 
 # Scan chains on the final netlists
 SCAN := $(CHECKS)/scan

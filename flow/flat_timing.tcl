@@ -85,11 +85,90 @@ if {[llength $unannotated] > 0} {
   lappend failures "[llength $unannotated] loaded nets without parasitics"
 }
 
-# Check that every endpoint is constrained
+# Find the registers that the mode's case analysis holds
+# A register whose clock comes through a clock gate with its enable and test enable both held at 0
+# takes no edge in the mode, so it starts and ends no timed path there. In capture the SRAM
+# wrappers' read data registers are held so. Any other register without a clock stays a failure.
+proc clock_gate_of {clock_pin} {
+  set pin $clock_pin
+  while {1} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return $cell
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+set held {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  incr unclocked
+  set gate [clock_gate_of $pin]
+  if {$gate eq ""} {
+    continue
+  }
+  set gate_name [get_full_name $gate]
+  if {[sta::pin_sim_logic_value [get_pins $gate_name/GATE]] eq "0" \
+    && [sta::pin_sim_logic_value [get_pins $gate_name/SCE]] eq "0"} {
+    dict set held [get_full_name [get_cells -of_objects $pin]] $gate_name
+  }
+}
+puts "Registers without a clock: $unclocked, of which [dict size $held] are held by\
+  [llength [lsort -unique [dict values $held]]] clock gates with both enables at 0"
+
+# Tell whether an endpoint is on a held register, or is driven by one through buffers alone, as the
+# next flop of a scan chain is
+proc held_endpoint {pin} {
+  if {[dict exists $::held [get_full_name [get_cells -of_objects $pin]]]} {
+    return 1
+  }
+  while {1} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[dict exists $::held [get_full_name $cell]]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+      return 0
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+
+# Check that every endpoint is constrained, apart from those of held registers
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
-puts -nonewline $unconstrained
-set unconstrained_count [llength [lsearch -all -regexp [split $unconstrained \n] {^ +\S}]]
-if {[string trim $unconstrained] ne ""} {
+set unconstrained_count 0
+set held_endpoints 0
+foreach line [split $unconstrained \n] {
+  if {![regexp {^ +(\S+)$} $line -> name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 1 && [held_endpoint $pins]} {
+    incr held_endpoints
+    continue
+  }
+  incr unconstrained_count
+  if {$unconstrained_count <= 20} {
+    puts "  unconstrained endpoint $name"
+  }
+}
+puts "Unconstrained endpoints: $unconstrained_count, and $held_endpoints on held registers or driven by them"
+if {$unconstrained_count > 0} {
   lappend failures "unconstrained endpoints ($unconstrained_count listed)"
 }
 
@@ -225,7 +304,7 @@ foreach port [get_ports out_*] {
 }
 set lane_clock_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[in_partition $pin]} {
+  if {[in_partition $pin] && ![dict exists $held [get_full_name [get_cells -of_objects $pin]]]} {
     lappend lane_clock_pins $pin
   }
 }
@@ -292,9 +371,9 @@ foreach {label folder name} [list partition $lane_build $lane_master top $build 
 
 # Give the result in one line
 set result [format "flat timing: %s %s setup %s hold %s recovery %s removal %s, %d loaded nets without\
-  parasitics, %d unconstrained endpoints" $mode $corner [slack_text [dict get $worst setup]] \
+  parasitics, %d unconstrained endpoints, %d registers held" $mode $corner [slack_text [dict get $worst setup]] \
   [slack_text [dict get $worst hold]] [slack_text [dict get $worst recovery]] \
-  [slack_text [dict get $worst removal]] [llength $unannotated] $unconstrained_count]
+  [slack_text [dict get $worst removal]] [llength $unannotated] $unconstrained_count [dict size $held]]
 if {[llength $failures] > 0} {
   puts "$result: FAIL ([join [lsort -unique $failures] {, }])"
   exit 1
