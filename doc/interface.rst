@@ -468,6 +468,13 @@ low) the register therefore holds the value shifted into it, over any number of 
 no register captures the disabled macro's output. With ``test_mode`` low the enable equals
 ``read_pending``, so functional operation and the memory test are those of release 1.2.
 
+This hold is the smaller of the two known ways to keep unknown values out of capture: one gate per
+wrapper, against 32 multiplexers per wrapper for a bypass that would load the register from a known
+function of the macro's inputs. It leaves untested by scan the macro's output nets, the register's
+functional data input and the ``read_pending`` term of the enable, which a bypass would also have
+left partly untested. The memory test covers all three. The register's outputs act as control
+points in capture, and the observation flops still cover the macro's inputs.
+
 Each observation flop takes, at every ``clk`` edge outside reset, the parity of a group of the
 macro's functional input nets. All four reset to 0.
 

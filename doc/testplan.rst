@@ -262,6 +262,14 @@ no proof of its own, because its equivalence check holds ``imb_lane`` as a black
 two RTLs differ. It passes only if the checker finds a difference, and finds it at the read data
 clock gates of all four SRAMs.
 
+``make eco1-equiv`` proves the ECO's routed partition netlist equal to the patched RTL, and
+sign-off's equiv and rtl checks of ``signoff/imb_lane_eco1.toml`` prove it again against the
+synthesized patched RTL and the patched RTL. ``make signoff`` runs every own check on the ECO's
+layouts, with the ECO's benches: the bench runs and reset benches on the final netlists, MBIST with
+its stuck-bit case, the four-state runs of both benches, flat timing in every mode at both corners
+with the clock skew check, the scan simulation, the combined and idle IR maps, idle power and the
+views. ``make sim-scan-release`` runs the scan simulation on release 1.2's netlists, its bad input.
+
 Review cases
 ------------
 
