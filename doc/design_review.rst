@@ -180,7 +180,9 @@ cases below. E6 to E10 are cases that it worked and found to hold.
        the shift paths keep their hold checks. The router's timer marks the 128 registers of a
        partition unclocked in capture only, which is true there.
      - sign-off's constrained, clocks and slack checks of the changed partition in all four modes
-     - to be filled from the release run
+     - passes: sign-off's constrained, clocks and slack checks pass in all four modes; flat
+       timing lists the 512 held registers in capture and still fails on another unclocked
+       register
    * - E2
      - The scan capture simulation pulsed ``clk`` once between load and unload and compared only
        the observation flops, so it passed release 1.2 although 512 registers captured unknown
@@ -189,7 +191,8 @@ cases below. E6 to E10 are cases that it worked and found to hold.
      - The simulation counts every register that unloads an unknown bit and fails on any, over 24
        rounds of one, two and three capture pulses.
      - scan capture simulation on the final netlists, and on release 1.2's as its bad input
-     - to be filled from the release run
+     - passes: no register captures an unknown value on the ECO's netlists; release 1.2's
+       give 512, and 1,279 over one to three pulses
    * - E3
      - The new gate's inputs swapped (``test_mode`` on the inverted input) would hold ``read_data``
        in functional use, so every read and the memory test would fail.
@@ -197,7 +200,7 @@ cases below. E6 to E10 are cases that it worked and found to hold.
      - The ECO script connects the pins by name, ``test_mode`` to A and ``read_pending`` to B_N.
      - equivalence of the changed netlist with the patched RTL, and the mbist runs on the final
        netlists
-     - to be filled from the release run
+     - passes: equivalent, and MBIST passes on the final netlists
    * - E4
      - A gate tapping the buffered ``test_mode`` port net near the east edge would add about
        1.3 mm of wire to a net driven by a buf_1.
@@ -206,7 +209,7 @@ cases below. E6 to E10 are cases that it worked and found to hold.
        for a load. Three gates share the net that already serves the macro enables of channels 0
        to 2.
      - sign-off's electrical check of the changed partition
-     - to be filled from the release run
+     - passes: electrical check clean at both levels
    * - E5
      - The integration notes and *Interface* still tell the user to mask 512 registers, and do not
        say what the read data registers do in capture.
@@ -220,7 +223,7 @@ cases below. E6 to E10 are cases that it worked and found to hold.
      - The enable equals ``read_pending``, as in release 1.2.
      - proof that the patched RTL equals the frozen RTL with ``test_mode`` low, and sign-off's
        equivalence checks
-     - to be filled from the release run
+     - passes: proof equivalent from reset, and sign-off's equiv and rtl checks pass
    * - E7
      - Capture over one to three pulses, and unknown values from the clock gates' latches, the
        macros' held outputs or the clock mux.
@@ -228,13 +231,13 @@ cases below. E6 to E10 are cases that it worked and found to hold.
      - ``A_DOUT`` reaches only the read data registers, and every gate latch has known inputs
        while ``clk`` is low.
      - scan capture simulation, E2
-     - to be filled from the release run
+     - passes: 0 unknown registers in 24 rounds
    * - E8
      - MBIST, with the engine's reads through the read data registers.
      - none
      - ``test_mode`` is low in MBIST, so the path is unchanged.
      - mbist runs on the final netlists, with the stuck-bit case
-     - to be filled from the release run
+     - passes, and the stuck bit gives fail bit 9 alone
    * - E9
      - ``test_mode`` raised while samples stream or while a memory test runs, with ``scan_en``
        low, and then dropped.
@@ -243,7 +246,7 @@ cases below. E6 to E10 are cases that it worked and found to hold.
        use until the next reset (*Interface*, section Scan and test).
      - mbist run of the partition's bench, which counts SRAM accesses in both windows and resets
        after each
-     - to be filled from the release run
+     - passes: no access in either window, and the two enable mutants fail the run
    * - E10
      - Fault coverage. The macros' output nets, the read data registers' functional inputs and the
        ``read_pending`` term of the read gate's enable are not tested by scan. A 32-bit bypass
@@ -253,4 +256,4 @@ cases below. E6 to E10 are cases that it worked and found to hold.
      - The hold was chosen, and the memory test covers the read path (*Integration notes*,
        section Known limitations).
      - memory test on the final netlists
-     - to be filled from the release run
+     - passes on the final netlists

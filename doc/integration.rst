@@ -190,14 +190,16 @@ idle, clock running         4.4 mW of cells                about 4 mA
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the release 1.2 run (commit ea11aee, record *Release 1.2*).
-``make ir-combined`` solves the top's and the partitions' grids together at 1.25 times power-virus
-power. ``make ir-idle`` solves the same grids with each cell's power from the idle run of ``make
-power-idle``, also scaled by 1.25, so that the two maps compare. ``make ir-levels`` draws each level
-alone from the voltage at every cell pin that its sign-off IR check wrote, at power-virus power as
-sign-off ran it. ``make ir-pictures`` copies the maps into this document. Each analysis writes its
-figures to ``report.log`` or a level's log under ``build/ir``, ``build/ir_idle`` and
-``build/ir_levels``. Every figure counts from the tap pins, fed 1 um inside the die edge.
+The figures and maps below come from the release 1.3 run (commit 51934ce, record *Release 1.3*), on
+the ECO's layouts (``make ir-combined`` and the others with the settings of ``ECO1_CHECKS``). They
+equal release 1.2's within 0.01 mV. ``make ir-combined`` solves the top's and the partitions' grids
+together at 1.25 times power-virus power. ``make ir-idle`` solves the same grids with each cell's
+power from the idle run of ``make power-idle``, also scaled by 1.25, so that the two maps compare.
+``make ir-levels`` draws each level alone from the voltage at every cell pin that its sign-off IR
+check wrote, at power-virus power as sign-off ran it. ``make ir-pictures`` copies the maps into this
+document. Each analysis writes its figures to ``report.log`` or a level's log under ``ir``,
+``ir_idle`` and ``ir_levels`` of the build folder (``build/eco1`` for the ECO's layouts). Every
+figure counts from the tap pins, fed 1 um inside the die edge.
 
 ===================================  =====  ==================  ==================  ==================
 Analysis                             Scale  Worst on VDD        Worst on VSS        Where

@@ -35,6 +35,9 @@ release-1-1          22b0732  imb       final        +0.129    0.00       +0.093
 hotspots             ea11aee  imb       final        +0.838    0.00       +0.096    --        --     4,829,526
 release-1-2          ea11aee  imb_lane  final        +0.068    0.00       +0.070    --        0      742,301
 release-1-2          ea11aee  imb       final        +0.838    0.00       +0.096    --        0      4,829,526
+eco1                 51934ce  imb_lane  final        +0.068    0.00       +0.070    --        0      742,338
+release-1-3          51934ce  imb_lane  final        +0.068    0.00       +0.070    --        0      742,338
+release-1-3          51934ce  imb       final        +0.838    0.00       +0.096    --        0      4,829,526
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
@@ -59,3 +62,5 @@ reached. The own checks' results stand in the records. The records:
    hotspots
    release-1-1
    release-1-2
+   eco1
+   release-1-3

@@ -14,6 +14,21 @@ imb,setup_slack_ns,0.837804
 imb,synth_cells,15670
 imb,timed_endpoints,30968
 imb,wire_length_um,820050
+imb_eco1,bench_latency_cycles,800
+imb_eco1,bench_throughput_msps,640
+imb_eco1,cell_area_um2,316199
+imb_eco1,core_area_um2,5.00228e+06
+imb_eco1,die_area_um2,5.04071e+06
+imb_eco1,excepted_endpoints,5104
+imb_eco1,exceptions,13
+imb_eco1,hold_slack_ns,0.096098
+imb_eco1,max_delays_ns,31.25
+imb_eco1,period_ns,6.25
+imb_eco1,power_mw,234.678
+imb_eco1,setup_slack_ns,0.838001
+imb_eco1,synth_cells,15670
+imb_eco1,timed_endpoints,30968
+imb_eco1,wire_length_um,820050
 imb_lane,bench_latency_cycles,796
 imb_lane,bench_throughput_msps,160
 imb_lane,cell_area_um2,544347
@@ -29,3 +44,18 @@ imb_lane,setup_slack_ns,0.067873
 imb_lane,synth_cells,22133
 imb_lane,timed_endpoints,63667
 imb_lane,wire_length_um,1.7982e+06
+imb_lane_eco1,bench_latency_cycles,796
+imb_lane_eco1,bench_throughput_msps,160
+imb_lane_eco1,cell_area_um2,544384
+imb_lane_eco1,core_area_um2,1.10474e+06
+imb_lane_eco1,die_area_um2,1.12833e+06
+imb_lane_eco1,excepted_endpoints,12
+imb_lane_eco1,exceptions,8
+imb_lane_eco1,hold_slack_ns,0.069934
+imb_lane_eco1,max_delays_ns,25
+imb_lane_eco1,period_ns,6.25
+imb_lane_eco1,power_mw,54.0642
+imb_lane_eco1,setup_slack_ns,0.067929
+imb_lane_eco1,synth_cells,22058
+imb_lane_eco1,timed_endpoints,62829
+imb_lane_eco1,wire_length_um,1.79903e+06
