@@ -19,7 +19,8 @@ not applicable there, which has no lock beside it, and passes in the working rep
 
 The first four lines are the whole runs, the last two the release runs of the ECO levels, which
 compared every figure with ``runs/signoff.csv`` as the whole runs had written it. Release 1.2's
-levels gave the same figures as in its own record, byte for byte where the report prints them.
+routed DEFs came out byte for byte as in its own release run, and its levels gave the same figures.
+The ECO's partition DEF was byte for byte that of the development run before it.
 
 Sign-off of the ECO levels
 --------------------------

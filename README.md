@@ -12,7 +12,8 @@ raised-cosine tapers, so that every sample leaves exactly 800 cycles after it en
 *The top `imb` after routing: the four partitions (grey outlines, their cells green) in a column on
 the west, each with its four SRAMs (blue) along its north edge, and the top's own cells (orange) in
 the strip on the east and in the narrow input strip west of the column. Filler cells, routing and
-the power grid are left out. Drawn by `flow/gds_picture.py` (`make build/eco1/imb/final_gds.png`) from the merged GDS of release 1.3.
+the power grid are left out. Drawn by `flow/gds_picture.py` (`make build/eco1/imb/final_gds.png`)
+from the merged GDS of release 1.3.
 
 ## Targets and results
 
@@ -21,7 +22,8 @@ so no register captures an unknown value and no scan pattern needs a mask. Relea
 flow scripts are unchanged, and the ECO is a patch and a scripted stage on its routed partition
 (`eco/`, `flow/eco1.tcl`, record *ECO 1* in `runs/`). Every figure below comes from one `make
 signoff` in a clean checkout of commit 51934ce, which rebuilt release 1.2 and the ECO (record
-*Release 1.3*, figures in `runs/signoff.csv`). Setup is at the slow corner (1.08 V, 125 C) and hold
+*Release 1.3*, figures in `runs/signoff.csv`), and flat timing from its rerun in the same build at
+commit 568742f, after a fix of that check. Setup is at the slow corner (1.08 V, 125 C) and hold
 at the slow and fast corners, with 5% derates and 190 ps and 50 ps of uncertainty, in every mode.
 Sign-off times the top on the partition's views, and the flat timing of both levels together
 stands beside it.
@@ -71,15 +73,15 @@ to GDS, `signoff run --early` on each placed DEF, the floorplan and TopMetal2 ch
 the final netlists with the RTL, the four-state reset and MBIST simulations, the ECO stage with its
 equivalence and its proof against the frozen RTL, the scan simulation on the ECO's netlists and on
 release 1.2's (its bad input), flat timing on bad inputs, the hand-off views, and the own checks'
-runs on bad inputs. It takes about 27 minutes. Make `build/` a link to a scratch folder first if you want the results
-outside the checkout.
+runs on bad inputs. It takes about 17 minutes (measured at commit 1ea5b43). Make `build/` a link to a
+scratch folder first if you want the results outside the checkout.
 
 `make signoff` rebuilds both levels to GDS and applies ECO 1 (`make eco1`), runs the whole sign-off
 of release 1.2's and the ECO's configurations side by side, each partition before its top, then
 every own check on the ECO's layouts with its run on a bad input, the proof of the ECO, the idle and
 per-level IR maps, MBIST on the routed netlists, the four-state runs and `make views`. It takes
-about two and a half hours and runs outside CI. Single steps are `make
-synth`, `make layout`, `make cells`, `make cells-placed`, `make signoff-bench`, `make sim-4state`,
+about two and a half hours and runs outside CI. Single steps are `make synth`, `make layout`,
+`make eco1`, `make cells`, `make cells-placed`, `make signoff-bench`, `make sim-4state`,
 `make sim-virus`, `make equiv`, `make pictures` and `make views`, and each own check by its name:
 
 | Check | Target | What it holds |
