@@ -325,6 +325,28 @@ eco1-equiv: $(ECO1_LANE)/final.v $(ECO1_LANE)/synth.v
 	  | tee $(ECO1)/netcheck/equiv/imb_lane.log; \
 	  echo "equivalence of the ECO's partition netlist and the patched RTL passed in $$((SECONDS - start)) s"
 
+# ECO 2: spare cells
+# ECO 2 adds groups of spare cells, with their inputs tied, to release 1.3's routed partition and top
+# in the places of fill cells. The RTL stays release 1.3's, and the bench changes of ECO 2 are a
+# patch on ECO 1's bench copy, applied to a copy in build/eco2.
+ECO2 := build/eco2
+ECO2_BENCH_PATCH := eco/eco2_bench.patch
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2)/sources.done
+
+# Copy ECO 1's benches and apply ECO 2's patch
+$(ECO2)/sources.sum: $(ECO1)/sources.done FORCE
+	@$(call inputs,$@,$(sort $(wildcard tb/*)) $(ECO1_BENCH_PATCH) $(ECO2_BENCH_PATCH))
+
+$(ECO2)/sources.done: $(ECO2)/sources.sum
+	rm -rf $(ECO2)/tb
+	mkdir -p $(ECO2)/tb
+	cp $(ECO1)/tb/* $(ECO2)/tb/
+	patch -d $(ECO2) -p1 --no-backup-if-mismatch < $(ECO2_BENCH_PATCH)
+	sed -i 's#^$(ECO1)/tb/#$(ECO2)/tb/#' $(ECO2)/tb/*.f
+	touch $@
+
 # Pictures
 # The router draws no pictures, so OpenROAD draws them from the DEF.
 build/imb_lane/%.png: LANE_LEF_PICTURE :=
