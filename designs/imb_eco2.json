@@ -67,7 +67,7 @@
       "+test=mbist",
       "+test=packets",
       "+test=slot_error",
-      "+test=guards",
+      "+test=guards +pre_gaps",
       "+test=taper16",
       "+test=corners",
       "+test=detector",

@@ -48,13 +48,13 @@
       "+test=virus",
       "+test=idle",
       "+test=resets",
-      "+test=mbist",
+      "+test=mbist +awake_start",
       "+test=packets",
       "+test=slot_error",
       "+test=corners",
       "+test=detector",
       "+test=counters +sram_fault=9",
-      "+test=sleep",
+      "+test=sleep +reset_stream",
       "+test=requests"
     ],
     "timescale": "1ns/1ps"

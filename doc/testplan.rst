@@ -92,6 +92,17 @@ Test inputs that the project writes itself, such as the 16-point taper table, ar
        pre-guard of 127 with a taper of 64.
      - Model comparison of every gain, including the instants whose gain depends on the mask 191
        instants ahead.
+   * - guards +pre_gaps (release 1.4)
+     - After the guards case, the case ``pre_gaps``: idle instants of one to three inside the
+       pre-guard span of bursts, with pre-guards of 24 and 127, and three wakes from sleep a few
+       instants before a burst, in slots 0, 1 and 2.
+     - Model comparison of every gain, with the distance counted over idle instants (*Interface*,
+       section Blanking) and the dilation's look-ahead right after the top's root gate opens.
+   * - every four-state run (release 1.4)
+     - Each memory test of the run, in every partition.
+     - ``mbist_done`` rises no earlier than 2,560 edges after the partition first sees
+       ``mbist_start``, and each of its SRAMs makes the 2,560 accesses of March C- in between, as
+       the SRAM model counts them (``imb_lane_mbist_monitor``, bound through ``tb/inside.f``).
    * - taper16
      - ``TAPER_LENGTH`` 16 with a 16-point table from the taper generator, and a write above 64.
      - Sample-by-sample model comparison of the taper, and that the length reads back as 64 after the
@@ -134,6 +145,18 @@ twelve runs replay lane 0 of the case files, so the partition meets the stimulus
        memory test from sleep with ``mbist_start`` held past ``mbist_done``.
      - ``active`` to the edge, as in every run, and its fall exactly 800 edges after the first
        accepted edge of each reset in traffic.
+   * - sleep +reset_stream (release 1.4)
+     - After the sleep run, resets of 4 to 7 edges in each slot phase with a sample in every edge
+       of the reset and of the two ignored edges after it, a sample or a packet at the first
+       accepted edge, in traffic and after a sleep, and a last reset followed by idle words.
+     - No sample or packet of an ignored edge leaves, the first accepted sample leaves 796 cycles
+       later and each packet there is answered, and ``active`` falls exactly 800 edges after the
+       first accepted edge of the last reset.
+   * - mbist +awake_start (release 1.4)
+     - After the mbist run, a memory test started 200 edges after the last sample, while the
+       partition is awake and its SRAMs are quiet.
+     - The SRAM model's rule for a change of ``A_BIST_EN``, as in every run. Release 1.3 fails it,
+       a listed miss (see the testbench's README, Known failure).
    * - requests
      - Every partition register, global requests answered, refused and left unanswered, six packets
        in a row on an idle and on a streaming lane, rotation errors in every kind of word, a memory
@@ -153,6 +176,20 @@ outputs). Each level's bench meets these bars alone, ``lane_tb`` for the partiti
 mutant is answered with a better test. The runs of each bench
 together take less than 40 seconds in the two-state simulator, since the gate-level and mutant checks
 repeat them many times.
+
+Four survivors of the top's draw in release 1.3 change no port of the top in any cycle of any run:
+the top's idle count compared with a bit inverted, the dilation's pre-guard distance loaded in
+every cycle, a ``mbist_done`` of one partition that rises 3 edges after ``mbist_start``, and a
+partition's idle count whose bit 3 is held at 1, so that the partition never sleeps. Every port
+was compared in every cycle of the runs of release 1.4, with and without each of them, and was
+the same. The sign-off bench keeps to the top's ports, so they stay survivors there. The last two
+are caught where their partition's ports are seen, by ``lane_tb``'s mbist and sleep runs, and in
+the top's four-state runs by the memory test monitor (mbist run) and the sleep monitor (idle run).
+The first two are seen by no run. The top's root gate shows at no port, and the datapath holds
+constant values long before the gate closes. The pre-guard distance is read only at the edge after
+the one that loads it, and the root gate closes with a constant mask window, so loading it more
+often changes nothing. The partition's input register valid bit without its reset is likewise the
+same at every port of ``lane_tb`` in every cycle of every run, ``sleep +reset_stream`` included.
 
 Gate-level runs
 ---------------

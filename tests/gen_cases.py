@@ -325,6 +325,69 @@ def run_plusarg(run, name):
     return int(values.pop())
 
 
+# The top and the partitions sleep within this many idle edges
+SLEEP_GAP = 2400
+
+
+def sparse_stream(case, radar, first, count, idle_instants):
+    """Instants first..first+count-1 from slot 0, with the listed instants left idle."""
+    for instant in range(first, first + count):
+        if instant in idle_instants:
+            case.idle(CHANNELS)
+        else:
+            case.stream(radar, instant, 1)
+
+
+def wake_into_burst(case, radar, first, slot, count):
+    """Sleep, then instants first..first+count-1 from the given slot of the first instant."""
+    case.idle(SLEEP_GAP)
+    case.align()
+    for _ in range(slot):
+        case.edge()
+    case.stream(radar, first, count)
+
+
+def pre_gaps():
+    case = Case("pre_gaps")
+    radar = Radar(109)
+    radar.burst(200, 3)
+    radar.burst(262, 2)
+    radar.burst(406, 2)
+    radar.burst(483, 3)
+    radar.burst(640, 3)
+    radar.burst(731, 2)
+    case.reset()
+    case.idle(4)
+    case.packets([[write(model.TOP_PRE_GUARD, 24, 1), write(model.TOP_POST_GUARD, 2, 1)],
+                  [], [], []])
+    case.idle(1000)
+    case.align()
+
+    # Idle instants of one to three between the samples ahead of and between two bursts
+    case.stream(radar, 0, 120)
+    gaps = {instant for instant in range(120, 300)
+            if instant % 5 in (1, 3) or instant % 11 == 0 or 228 <= instant < 231}
+    gaps -= {200, 201, 202, 262, 263}
+    sparse_stream(case, radar, 120, 180, gaps)
+    case.stream(radar, 300, 60)
+
+    # Wake from sleep a few instants before a burst, in slot 0 and in slot 2
+    wake_into_burst(case, radar, 400, 0, 40)
+    wake_into_burst(case, radar, 476, 2, 40)
+
+    # The longest pre-guard, with idle instants across the whole span before a burst
+    case.idle(SLEEP_GAP)
+    case.packets([[write(model.TOP_PRE_GUARD, 127, 1)], [], [], []])
+    case.idle(1000)
+    case.align()
+    gaps = {instant for instant in range(520, 660) if instant % 4 == 1 or instant % 9 == 0}
+    gaps -= {640, 641, 642}
+    sparse_stream(case, radar, 520, 140, gaps)
+    wake_into_burst(case, radar, 700, 1, 60)
+    case.idle(LATENCY + 16)
+    return case
+
+
 # Flags seen one by one: with VOTE 1, no guards and no taper the gain of an instant is 0 when one
 # of its flags is raised and 1.0 otherwise
 def flag_settings():
@@ -1042,7 +1105,7 @@ def drop_packet(case):
 
 RUNS = {"workload": workload, "virus": virus, "idle": idle, "resets": resets, "mbist": mbist,
         "packets": packets, "slot_error": slot_error, "guards": guards, "taper16": taper16,
-        "corners": corners, "detector": detector, "counters": counters}
+        "corners": corners, "detector": detector, "counters": counters, "pre_gaps": pre_gaps}
 
 
 def main():
