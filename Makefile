@@ -17,6 +17,7 @@ LEVELS := imb_lane imb
 # Routed layouts that the own checks and the views read, release 1.2's unless an ECO's are named
 # The top's database is the same in both, and an ECO of the partition changes only its GDS.
 LANE_LAYOUT ?= build/imb_lane
+TOP_LAYOUT ?= build/imb
 TOP_GDS ?= build/imb/final.gds
 LANE_SIGNOFF ?= build/signoff/imb_lane-full
 TOP_SIGNOFF ?= build/signoff/imb-full
@@ -56,9 +57,9 @@ cells: build/imb_lane/synth.v build/imb/synth.v
 	  --level imb_lane=build/imb_lane/synth.v --level imb=build/imb/synth.v | tee build/synth/cells.txt
 
 # Placed cells of the routed layouts, fill, decap, tap and antenna cells apart
-cells-placed: $(LANE_LAYOUT)/final.odb build/imb/final.odb
+cells-placed: $(LANE_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
 	mkdir -p $(CHECKS)/synth
-	$(PYTHON) scripts/count_placed.py --level imb_lane=$(LANE_LAYOUT)/final.def --level imb=build/imb/final.def \
+	$(PYTHON) scripts/count_placed.py --level imb_lane=$(LANE_LAYOUT)/final.def --level imb=$(TOP_LAYOUT)/final.def \
 	  --partition imb_lane --copies 4 | tee $(CHECKS)/synth/cells_placed.txt
 
 # Layout
@@ -331,6 +332,7 @@ eco1-equiv: $(ECO1_LANE)/final.v $(ECO1_LANE)/synth.v
 # patch on ECO 1's bench copy, applied to a copy in build/eco2.
 ECO2 := build/eco2
 ECO2_BENCH_PATCH := eco/eco2_bench.patch
+ECO2_COMMA := ,
 
 .PHONY: eco2-sources
 eco2-sources: $(ECO2)/sources.done
@@ -346,6 +348,134 @@ $(ECO2)/sources.done: $(ECO2)/sources.sum
 	patch -d $(ECO2) -p1 --no-backup-if-mismatch < $(ECO2_BENCH_PATCH)
 	sed -i 's#^$(ECO1)/tb/#$(ECO2)/tb/#' $(ECO2)/tb/*.f
 	touch $@
+
+# Spare cell plan: each group's mix as role=cell:count, the groups of each level, the greatest
+# distance from a standard cell to its nearest group in um, and the fanout of a tie cell
+SPARE_CELLS := reg=sg13g2_sdfrbpq_1:1 buf=sg13g2_buf_8:1 mux2=sg13g2_mux2_1:1 xor2=sg13g2_xor2_1:1 \
+  aoi21=sg13g2_a21oi_1:1 oai21=sg13g2_o21ai_1:1 nand2=sg13g2_nand2_2:1 nor2=sg13g2_nor2_2:1 \
+  inv=sg13g2_inv_2:2 tielo=sg13g2_tielo:3 tiehi=sg13g2_tiehi:1
+spare_space := $(eval) $(eval)
+SPARE_MIX := $(subst $(spare_space),$(ECO2_COMMA),$(strip $(SPARE_CELLS)))
+SPARE_GROUPS_imb_lane := 32
+SPARE_GROUPS_imb := 18
+SPARE_DISTANCE := 200
+SPARE_TIE_FANOUT := 8
+
+ECO2_LANE := $(ECO2)/imb_lane
+ECO2_TOP := $(ECO2)/imb
+ECO2_LANE_VIEWS := $(ECO2_LANE)/imb_lane.lef \
+  $(foreach corner,slow typ fast,$(ECO2_LANE)/imb_lane_$(corner).lib $(ECO2_LANE)/imb_lane_$(corner).insertion)
+
+# Release 1.3's layouts, which ECO 2 starts from: ECO 1's partition and release 1.2's top
+eco2_start_imb_lane := $(ECO1_LANE)
+eco2_start_imb := build/imb
+eco2_release_imb_lane := imb_lane_eco1
+eco2_release_imb := imb_eco1
+eco2_spef = build/signoff/$(eco2_release_$(1))-parasitics/parasitics/$(2).spef
+
+.PHONY: eco2
+eco2: $(ECO2_LANE)/final.v $(ECO2_LANE)/final.gds $(ECO2_LANE_VIEWS) $(ECO2_TOP)/final.v $(ECO2_TOP)/final.gds
+
+# Extract release 1.3's levels with sign-off's rules, which the ECO reads its timing from
+$(ECO2)/%/parasitics.sum: FORCE
+	@$(call inputs,$@,$(eco2_start_$*)/final.def signoff/$(eco2_release_$*).toml signoff/$*.limits.toml \
+	  constraints/$*.sdc)
+
+$(call eco2_spef,imb_lane,slow_1p08V_125C) $(call eco2_spef,imb_lane,fast_1p32V_m40C) &: \
+  $(ECO2)/imb_lane/parasitics.sum $(ECO1_LANE)/final.def $(ECO1_LANE_VIEWS) $(ECO1_LANE)/final.gds
+	$(call signoff_run,imb_lane_eco1,--only parasitics,parasitics)
+
+$(call eco2_spef,imb,slow_1p08V_125C) $(call eco2_spef,imb,fast_1p32V_m40C) &: \
+  $(ECO2)/imb/parasitics.sum $(ECO1)/imb/final.def $(ECO1_LANE_VIEWS)
+	$(call signoff_run,imb_eco1,--only parasitics,parasitics)
+
+# Add the spare groups to a routed level: $(call eco2_stage,LEVEL,LANE_VIEWS)
+eco2_stage = start=$$SECONDS; \
+  $(PYTHON) flow/eco2_place.py --level $(1) --def $(eco2_start_$(1))/final.def \
+    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(addprefix --lef ,$(LAYOUT_LEFS) $(3)) \
+    --mix $(SPARE_MIX) --groups $(SPARE_GROUPS_$(1)) --out $(ECO2)/$(1)/spare_places.csv \
+    | tee $(ECO2)/$(1)/eco_place.log; \
+  $(call layout_env,$(1)) BUILD=$(ECO2)/$(1) LANE_VIEWS=$(2) \
+  RELEASE_DB=$(eco2_start_$(1))/final.odb SPEF_SLOW=$(call eco2_spef,$(1),slow_1p08V_125C) \
+  SPEF_FAST=$(call eco2_spef,$(1),fast_1p32V_m40C) SPARE_PLACES=$(ECO2)/$(1)/spare_places.csv \
+  SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) $(PNR_RUN) flow/eco2.tcl 2>&1 | tee $(ECO2)/$(1)/eco.log; \
+  echo "$(1) eco2 took $$((SECONDS - start)) s" | tee -a $(ECO2)/$(1)/eco.log
+
+# Time the changed level in every mode at both corners, one session each
+eco2_report = for session in $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode),$(corner))); do \
+    IFS=, read mode corner <<< "$$session"; \
+    $(call layout_env,$(1)) BUILD=$(ECO2)/$(1) LANE_VIEWS=$(2) STAGE=final MODE=$$mode CORNER=$$corner \
+      $(PNR_RUN) flow/eco2_report.tcl > $(ECO2)/$(1)/final_report_$${mode}_$$corner.log 2>&1 \
+      || { tail -5 $(ECO2)/$(1)/final_report_$${mode}_$$corner.log; exit 1; }; \
+    grep -h "^TIMING\|^Spare cells" $(ECO2)/$(1)/final_report_$${mode}_$$corner.log; \
+  done
+
+eco2_inputs = $(eco2_start_$(1))/final.odb $(call eco2_spef,$(1),slow_1p08V_125C) \
+  $(call eco2_spef,$(1),fast_1p32V_m40C) flow/eco2_place.py flow/def_wiring.py flow/eco2.tcl flow/eco2_report.tcl \
+  flow/settings.tcl constraints/$(1).sdc
+
+$(ECO2_LANE)/eco.sum: $(call eco2_inputs,imb_lane) FORCE
+	@$(call inputs,$@,$(call eco2_inputs,imb_lane))
+
+$(ECO2_TOP)/eco.sum: $(call eco2_inputs,imb) $(ECO2_LANE_VIEWS) FORCE
+	@$(call inputs,$@,$(call eco2_inputs,imb) $(ECO2_LANE_VIEWS))
+
+$(ECO2_LANE)/final.odb: $(ECO2_LANE)/eco.sum
+	mkdir -p $(@D)
+	$(call eco2_stage,imb_lane,)
+	$(call eco2_report,imb_lane,)
+
+$(ECO2_TOP)/final.odb: $(ECO2_TOP)/eco.sum
+	mkdir -p $(@D)
+	$(call eco2_stage,imb,$(ECO2_LANE)/imb_lane,$(ECO2_LANE)/imb_lane.lef)
+	$(call eco2_report,imb,$(ECO2_LANE)/imb_lane)
+
+$(ECO2)/%/final.def: $(ECO2)/%/final.odb ;
+
+$(ECO2)/%/final.v: $(ECO2)/%/final.odb tools/write_netlist.tcl tools/tools.mk
+	$(call write_netlist,$<,$@)
+
+# Write the changed partition's abstract and timing views, one corner a session
+$(ECO2_LANE)/abstract.sum: $(ECO2_LANE)/final.odb FORCE
+	@$(call inputs,$@,$< flow/abstract.tcl flow/settings.tcl constraints/imb_lane.sdc)
+
+$(ECO2_LANE_VIEWS) &: $(ECO2_LANE)/abstract.sum
+	$(foreach corner,slow typ fast,$(call layout_env,imb_lane) BUILD=$(ECO2_LANE) STAGE=abstract CORNER=$(corner) \
+	  $(PNR_RUN) flow/abstract.tcl > $(ECO2_LANE)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(ECO2_LANE)/abstract_$(corner).log; exit 1; };)
+	cmp $(ECO1_LANE)/imb_lane.lef $(ECO2_LANE)/imb_lane.lef \
+	  && echo "eco2: the partition's abstract is release 1.3's" \
+	  || echo "eco2: the partition's abstract differs from release 1.3's"
+
+# Stream both levels, the top with the changed partition
+$(ECO2_LANE)/final.gds: $(ECO2_LANE)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb_lane --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) 2>&1 | tee $(ECO2_LANE)/gds.log
+
+$(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(ECO2_LANE)/final.gds $(ECO2_LANE)/imb_lane.lef flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb --out $@ \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) \
+	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO2_LANE)/imb_lane.lef --block $(ECO2_LANE)/final.gds \
+	  2>&1 | tee $(ECO2_TOP)/gds.log
+
+# Settings that point the own checks at ECO 2's layouts, sign-off runs and benches
+ECO2_CHECKS := LANE_LAYOUT=$(ECO2_LANE) TOP_LAYOUT=$(ECO2_TOP) TOP_GDS=$(ECO2_TOP)/final.gds \
+  LANE_SIGNOFF=build/signoff/imb_lane_eco2-full TOP_SIGNOFF=build/signoff/imb_eco2-full CHECKS=$(ECO2) \
+  BENCH_DIR=$(ECO2)/tb
+
+# Prove ECO 2's netlists equal to release 1.3's RTL, the partition's alone and the top's with the
+# partition as a box
+.PHONY: eco2-equiv
+eco2-equiv: $(ECO2_LANE)/final.v $(ECO2_TOP)/final.v $(ECO1_LANE)/synth.v build/imb/synth.v
+	mkdir -p $(ECO2)/netcheck/equiv
+	start=$$SECONDS; \
+	  $(call check_equivalence,imb_lane,$(ECO2_LANE)/final.v,$(ECO2)/netcheck/equiv/imb_lane,$(ECO1_RTL),$(EQUIV_LIBERTY_imb_lane),$(EQUIV_CLOCKS_imb_lane),,$(ECO1_LANE)) \
+	  | tee $(ECO2)/netcheck/equiv/imb_lane.log; \
+	  echo "equivalence of ECO 2's partition netlist and release 1.3's RTL passed in $$((SECONDS - start)) s"
+	start=$$SECONDS; \
+	  $(call check_equivalence,imb,$(ECO2_TOP)/final.v,$(ECO2)/netcheck/equiv/imb,$(ECO1_RTL),$(EQUIV_LIBERTY_imb),$(EQUIV_CLOCKS_imb),$(EQUIV_BOXES_imb),build/imb) \
+	  | tee $(ECO2)/netcheck/equiv/imb.log; \
+	  echo "equivalence of ECO 2's top netlist and release 1.3's RTL passed in $$((SECONDS - start)) s"
 
 # Pictures
 # The router draws no pictures, so OpenROAD draws them from the DEF.
@@ -494,25 +624,62 @@ signoff_run = signoff run signoff/$(1).toml $(2) --out build/signoff/$(1)-$(3)
 comma := ,
 
 .PHONY: signoff-bench signoff-mutants signoff-early signoff
-# The bench of each level, release 1.2's and ECO 1's, and the mutants of ECO 1's, whose RTL and
-# bench are those handed off. Release 1.2's mutants are in its record.
-signoff-bench: $(ECO1)/sources.done
+# The bench of each level in releases 1.2, 1.3 and 1.4, and the mutants of release 1.4, whose RTL
+# and bench are those handed off. The earlier releases' mutants are in their records.
+signoff-bench: $(ECO1)/sources.done $(ECO2)/sources.done
 	$(call signoff_run,imb_lane,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb_lane_eco1,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb_eco1,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_lane_eco2,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_eco2,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-signoff-mutants: $(ECO1)/sources.done
-	$(call signoff_run,imb_lane_eco1,--only mutants,mutants)
-	$(call signoff_run,imb_eco1,--only mutants,mutants)
+signoff-mutants: $(ECO2)/sources.done
+	$(call signoff_run,imb_lane_eco2,--only mutants,mutants)
+	$(call signoff_run,imb_eco2,--only mutants,mutants)
 
-# Whole sign-off of every level from a clean checkout, and the own checks, each with its run on a
+# Whole sign-off of release 1.4 from a clean checkout, and the own checks, each with its run on a
 # bad input
-# Release 1.2's levels and ECO 1's are run side by side, each partition before its top. The own
-# checks then read the ECO's layouts, which are the ones handed off.
-OWN_CHECKS := check-floorplan check-tm2 flat-timing sim-scan sim-netlist power-idle ir-combined
+# The layouts of releases 1.2 and 1.3 are rebuilt, since ECO 2 starts from them, and ECO 2 is applied.
+# Sign-off judges ECO 2's partition and then its top, while the equivalence and simulation checks run
+# beside it. The checks that read sign-off's parasitics follow. The configurations of releases 1.2
+# and 1.3 run by name, with make signoff-earlier.
+OWN_CHECKS := check-floorplan check-tm2 check-spares flat-timing sim-scan sim-netlist power-idle ir-combined
+OWN_SIMULATIONS := sim-scan sim-netlist
+OWN_AFTER_SIGNOFF := check-floorplan check-tm2 check-spares flat-timing power-idle ir-combined
 # A level that fails does not stop the rest, so that one run shows every miss.
-signoff: layout eco1
+signoff: layout eco1 eco2 $(ECO2)/sources.done
+	status=0; \
+	  { $(call signoff_run,imb_lane_eco2,--record,full); $(call signoff_run,imb_eco2,--record,full); } \
+	    > build/signoff/eco2.log 2>&1 & eco=$$!; \
+	  { $(MAKE) equiv equiv-faults eco2-equiv || echo "own check: equivalence failed"; \
+	    for check in $(OWN_SIMULATIONS); do \
+	      $(MAKE) $$check $$check-faults $(ECO2_CHECKS) || echo "own check $$check failed"; \
+	    done; \
+	    $(MAKE) sim-scan-release || echo "own check sim-scan-release failed"; \
+	    $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO2_CHECKS) \
+	      || echo "own check sim-mbist-netlist failed"; \
+	    $(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS) \
+	      || echo "own check sim-4state failed"; \
+	  } > build/signoff/own_simulations.log 2>&1 & simulations=$$!; \
+	  wait $$eco || status=1; \
+	  wait $$simulations; \
+	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/eco2.log; \
+	  grep -h "^own check\|passed\|failed" build/signoff/own_simulations.log | grep -v "^make" | tail -40; \
+	  ! grep -q "^own check" build/signoff/own_simulations.log || status=1; \
+	  for run in imb_lane_eco2 imb_eco2; do \
+	    test -f build/signoff/$$run-full/report.json || { status=1; echo "sign-off of $$run gave no report"; }; \
+	  done; \
+	  for check in $(OWN_AFTER_SIGNOFF); do \
+	    $(MAKE) $$check $$check-faults $(ECO2_CHECKS) || { status=1; echo "own check $$check failed"; }; \
+	  done; \
+	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO2_CHECKS) || status=1; \
+	  $(MAKE) views views-faults $(ECO2_CHECKS) || status=1; \
+	  exit $$status
+
+# Whole sign-off of release 1.2's and release 1.3's levels, side by side, each partition before its
+# top
+signoff-earlier: layout eco1
 	status=0; \
 	  { $(call signoff_run,imb_lane,--record,full); $(call signoff_run,imb,--record,full); } \
 	    > build/signoff/release.log 2>&1 & release=$$!; \
@@ -521,18 +688,6 @@ signoff: layout eco1
 	  wait $$release || status=1; \
 	  wait $$eco || status=1; \
 	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/release.log build/signoff/eco1.log; \
-	  for run in imb_lane imb imb_lane_eco1 imb_eco1; do \
-	    test -f build/signoff/$$run-full/report.json || { status=1; echo "sign-off of $$run gave no report"; }; \
-	  done; \
-	  $(MAKE) equiv equiv-faults eco1-equiv eco1-proof eco1-proof-faults || status=1; \
-	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check $$check-faults $(ECO1_CHECKS) || { status=1; echo "own check $$check failed"; }; \
-	  done; \
-	  $(MAKE) sim-scan-release || status=1; \
-	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO1_CHECKS) || status=1; \
-	  $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO1_CHECKS) || status=1; \
-	  $(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS) || status=1; \
-	  $(MAKE) views views-faults $(ECO1_CHECKS) || status=1; \
 	  exit $$status
 
 signoff-early: build/imb_lane/place.odb build/imb/place.odb
@@ -547,7 +702,7 @@ signoff-early: build/imb_lane/place.odb build/imb/place.odb
 FLAT := $(CHECKS)/flat
 FLAT_LEVELS := imb_lane imb
 flat_layout_imb_lane := $(LANE_LAYOUT)
-flat_layout_imb := build/imb
+flat_layout_imb := $(TOP_LAYOUT)
 flat_signoff_imb_lane := $(LANE_SIGNOFF)
 flat_signoff_imb := $(TOP_SIGNOFF)
 FLAT_CORNERS := slow fast
@@ -600,7 +755,7 @@ flat_extract_all = echo "flat timing: $(FLAT_PARASITICS) parasitics of $(FLAT_LE
 
 # Time one mode at one corner: $(call flat_session,MODE,CORNER,LOG,SETTINGS)
 # SETTINGS replace the usual inputs, for the fault cases.
-flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) LEVEL=imb BUILD=build/imb LANE_BUILD=$(LANE_LAYOUT) \
+flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) LEVEL=imb BUILD=$(TOP_LAYOUT) LANE_BUILD=$(LANE_LAYOUT) \
   LANE_VIEWS=$(LANE_LAYOUT)/imb_lane THREADS=1 SDC=constraints/imb.sdc TOP_SPEF=$(FLAT)/imb_$(2).spef \
   LANE_SPEF=$(FLAT)/imb_lane_$(2).spef LANE_COPIES="$(FLAT_COPIES)" REPORTS=$(dir $(3))reports \
   KNOWN_WARNINGS="$(FLAT_KNOWN_WARNINGS)" $(4) $(PNR_RUN) flow/flat_timing.tcl > $(3) 2>&1'
@@ -609,7 +764,7 @@ flat_session = 'SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMI
 flat_result = grep -h "^flat timing:\|^Crossing\|^Flat against alone" $(1) \
   || { tail -n 5 $(1); echo "flat timing: no result in $(1)"; }
 
-FINAL_NETLISTS := $(LANE_LAYOUT)/final.v build/imb/final.v
+FINAL_NETLISTS := $(LANE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 
 flat-timing: $(FINAL_NETLISTS)
 	@$(flat_inputs)
@@ -676,7 +831,7 @@ flat-timing-faults: $(FINAL_NETLISTS)
 
 # Scan chains on the final netlists
 SCAN := $(CHECKS)/scan
-SCAN_TOP_NETLIST ?= build/imb/final.v
+SCAN_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
 SCAN_LANE_NETLIST ?= $(LANE_LAYOUT)/final.v
 SCAN_TIMEOUT := 1800
 
@@ -839,7 +994,7 @@ sim-scan-release:
 
 # Bench runs on the final netlists with the cell checks
 NETSIM := $(CHECKS)/netsim
-NETSIM_NETLISTS := build/imb/final.v $(LANE_LAYOUT)/final.v
+NETSIM_NETLISTS := $(TOP_LAYOUT)/final.v $(LANE_LAYOUT)/final.v
 NETSIM_RUNS := mbist idle slot_error workload
 NETSIM_TIMEOUT := 3h
 NETSIM_BINDS := $(BENCH_DIR)/netlist_binds.sv
@@ -867,11 +1022,11 @@ netsim-cells: $(FINAL_NETLISTS)
 	while read count cell; do \
 	  grep -q "^bind $$cell " $(NETSIM_BINDS) || { echo "$$cell is used but carries no check"; exit 1; }; \
 	done < $(NETSIM)/used_cells.txt
-	partitions=$$(grep -cE '^ *imb_lane ' build/imb/final.v); \
+	partitions=$$(grep -cE '^ *imb_lane ' $(TOP_LAYOUT)/final.v); \
 	  lane_registers=$$($(call count_cells,$(LANE_LAYOUT)/final.v) | grep -c df || true); \
 	  lane_latches=$$($(call count_cells,$(LANE_LAYOUT)/final.v) | grep -vc df || true); \
-	  top_registers=$$($(call count_cells,build/imb/final.v) | grep -c df || true); \
-	  top_latches=$$($(call count_cells,build/imb/final.v) | grep -vc df || true); \
+	  top_registers=$$($(call count_cells,$(TOP_LAYOUT)/final.v) | grep -c df || true); \
+	  top_latches=$$($(call count_cells,$(TOP_LAYOUT)/final.v) | grep -vc df || true); \
 	  echo "imb_lane $$lane_registers $$lane_latches" > $(NETSIM)/expected_cells.txt; \
 	  echo "imb $$((top_registers + partitions * lane_registers)) $$((top_latches + partitions * lane_latches))" \
 	    >> $(NETSIM)/expected_cells.txt; \
@@ -931,7 +1086,7 @@ sim-netlist-faults: netsim-cells
 # at the typical corner with the wires extracted from the routed databases.
 POWER := $(CHECKS)/power
 POWER_FAULTS := $(POWER)/faults
-POWER_SOURCES := rtl/imb_pkg.sv build/imb/final.v
+POWER_SOURCES := rtl/imb_pkg.sv $(TOP_LAYOUT)/final.v
 POWER_BENCH := $(BENCH_DIR)/power_dump.sv $(filter $(BENCH_DIR)/%,$(shell cat $(BENCH_DIR)/bench.f $(BENCH_DIR)/kit.f))
 
 # The specification's limit on idle standard-cell power, in percent of the sustained workload's
@@ -944,9 +1099,9 @@ IDLE_LANE_LIMIT := 1
 .PHONY: power-idle power-idle-faults
 
 # Extract each level's wires with the flow's rules
-power_layout_imb := build/imb
+power_layout_imb := $(TOP_LAYOUT)
 power_layout_imb_lane := $(LANE_LAYOUT)
-$(POWER)/imb.spef.sum: build/imb/final.odb
+$(POWER)/imb.spef.sum: $(TOP_LAYOUT)/final.odb
 $(POWER)/imb_lane.spef.sum: $(LANE_LAYOUT)/final.odb
 $(POWER)/%.spef.sum: FORCE
 	@$(call inputs,$@,$(power_layout_$*)/final.odb flow/extract.tcl flow/settings.tcl)
@@ -971,8 +1126,8 @@ power_dump = rm -f $(3).vcd $(3).window; \
 
 # Power one dumped window: $(call power_analysis,RUN,DUMP_STEM,LANE_NETLIST,STEM)
 power_analysis = echo "power: $(1) power from $(2).vcd"; start=$$SECONDS; \
-  LEVEL=imb BUILD=build/imb THREADS=$(THREADS) LANE_VIEWS=$(LANE_LAYOUT)/imb_lane RUN=$(1) \
-  VCD=$(2).vcd WINDOW=$(2).window TOP_NETLIST=build/imb/final.v LANE_NETLIST=$(3) \
+  LEVEL=imb BUILD=$(TOP_LAYOUT) THREADS=$(THREADS) LANE_VIEWS=$(LANE_LAYOUT)/imb_lane RUN=$(1) \
+  VCD=$(2).vcd WINDOW=$(2).window TOP_NETLIST=$(TOP_LAYOUT)/final.v LANE_NETLIST=$(3) \
   TOP_SPEF=$(POWER)/imb.spef LANE_SPEF=$(POWER)/imb_lane.spef SDC=constraints/imb.sdc \
   FIGURES=$(4).power REPORT=$(4).rpt INSTANCES=$(4).instances.tsv $(PNR_RUN) flow/power.tcl > $(4).power.log 2>&1 \
     || { tail -20 $(4).power.log; echo "power: the $(1) power analysis failed"; exit 1; }; \
@@ -1051,7 +1206,7 @@ IR_SUPPLY_VOLTS := 1.2
 IR_POWER_SCALE := 1.25
 IR_LIMIT_PCT := 2.0
 IR_TAPS := build/imb/taps.csv
-IR_INPUTS := build/imb/final.def $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS) \
+IR_INPUTS := $(TOP_LAYOUT)/final.def $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS) \
   $(IR_SIGNOFF_TOP)/power/instances.tsv $(IR_SIGNOFF_TOP)/report.json \
   $(IR_SIGNOFF_LANE)/power/instances.tsv $(IR_SIGNOFF_LANE)/report.json
 
@@ -1064,7 +1219,7 @@ ir_require = for file in $(1); do \
 ir_inputs = $(call ir_require,$(IR_INPUTS))
 
 # Merge the layouts with given power tables: $(call ir_merge_layouts,FOLDER,OPTIONS)
-ir_merge_layouts = $(PYTHON) flow/ir_merge.py --top-def build/imb/final.def \
+ir_merge_layouts = $(PYTHON) flow/ir_merge.py --top-def $(TOP_LAYOUT)/final.def \
   --partition-def $(LANE_LAYOUT)/final.def --master imb_lane \
   $(addprefix --lef ,$(LAYOUT_LEFS) $(LANE_LAYOUT)/imb_lane.lef) \
   --out $(1)/merged.def --power-out $(1)/power.tsv --outlines-out $(1)/outlines.csv $(2)
@@ -1137,7 +1292,7 @@ ir_level = $(PYTHON_EXE) flow/ir_levels.py --level $(1) --ir-folder $(2)/ir --po
   --picture $(IR_LEVELS)/ir_$(1).png $(3) | tee $(IR_LEVELS)/$(1).log
 
 ir-levels:
-	@$(call ir_require,$(IR_LEVEL_INPUTS) build/imb/final.def $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS))
+	@$(call ir_require,$(IR_LEVEL_INPUTS) $(TOP_LAYOUT)/final.def $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS))
 	rm -rf $(IR_LEVELS)
 	mkdir -p $(IR_LEVELS)
 	@start=$$SECONDS; \
@@ -1212,13 +1367,13 @@ view_run = mkdir -p $(VIEW_LOGS) && start=$$SECONDS && \
 
 # Layout files of each level by content, so that a view is rewritten when its layout changes
 view_build_imb_lane := $(LANE_LAYOUT)
-view_build_imb := build/imb
+view_build_imb := $(TOP_LAYOUT)
 view_gds_imb_lane := $(LANE_LAYOUT)/final.gds
 view_gds_imb := $(TOP_GDS)
 view_partition := $(LANE_LAYOUT)/imb_lane.lef $(foreach corner,slow typ fast,$(LANE_LAYOUT)/imb_lane_$(corner).lib \
   $(LANE_LAYOUT)/imb_lane_$(corner).insertion)
 view_layout_imb_lane := $(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.gds $(view_partition)
-view_layout_imb := build/imb/final.odb $(TOP_GDS) $(view_partition)
+view_layout_imb := $(TOP_LAYOUT)/final.odb $(TOP_GDS) $(view_partition)
 $(VIEWS)/inputs/imb_lane.sum: $(LANE_LAYOUT)/final.gds
 $(VIEWS)/inputs/imb.sum: $(TOP_GDS)
 $(VIEWS)/inputs/%.sum: FORCE
@@ -1333,13 +1488,15 @@ ci-function:
 	$(MAKE) signoff-mutants
 	$(MAKE) sim-4state
 	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS)
+	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS)
 
 ci-layout:
 	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults pictures
 	$(MAKE) equiv equiv-faults sim-reset sim-reset-faults sim-mbist-netlist sim-mbist-netlist-faults
 	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
-	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO1_CHECKS)
-	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO1_CHECKS)
+	$(MAKE) eco2 eco2-equiv check-spares check-spares-faults
+	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO2_CHECKS)
+	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO2_CHECKS)
 	$(MAKE) sim-scan-release
 
 # Netlist checks
@@ -1420,7 +1577,7 @@ sim-reset-faults: build/imb_lane/synth.v
 # The bench's mbist run on the synthesized netlists of both levels, or with MBIST_STAGE=final on
 # the routed ones
 MBIST_STAGE ?= synth
-MBIST_NETLISTS := build/imb/$(MBIST_STAGE).v $(if $(filter final,$(MBIST_STAGE)),$(LANE_LAYOUT),build/imb_lane)/$(MBIST_STAGE).v
+MBIST_NETLISTS := $(if $(filter final,$(MBIST_STAGE)),$(TOP_LAYOUT),build/imb)/$(MBIST_STAGE).v $(if $(filter final,$(MBIST_STAGE)),$(LANE_LAYOUT),build/imb_lane)/$(MBIST_STAGE).v
 MBIST_SOURCES := rtl/imb_pkg.sv $(MBIST_NETLISTS)
 
 sim-mbist-netlist: $(MBIST_NETLISTS)

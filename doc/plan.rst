@@ -455,3 +455,85 @@ imb       2,837.28 x 1,776.60     5.04 mm2  2,827.68 x 1,769.04     66.0% of the
 The partition column fixes the top's height, so the top's core width is solved for 66%, and the die
 lands at an aspect of 1.597, within 0.2% of 1.6:1. The partitions stand 3.78 um apart.
 
+
+Spare cells
+-----------
+
+Release 1.4 carries groups of spare cells at both levels, so that a logic fix found after tapeout can
+be drawn in the metal and via layers alone. They are added to release 1.3's routed layouts by an ECO
+(*Integration notes*, section Spare cells), which keeps every placed cell, clock tree and wire of the
+release where it was.
+
+Mix. Each group holds the cells that the fixes of this design would need. The logic is mostly
+enables, selects and counters, so a fix is most often a blocked or added term of an enable (as in
+ECO 1), a changed select, an extra pipeline stage or a re-driven net.
+
+============================  =====  ===============================================================
+Cell                          Count  Reason
+============================  =====  ===============================================================
+``sg13g2_inv_2``              2      inversions, and a pair restores polarity; drive 2 for a few loads
+``sg13g2_nand2_2``            1      gates or adds a term; drive 2 since the fixed net may fan out
+``sg13g2_nor2_2``             1      blocks an enable, as ECO 1 did; drive 2 as above
+``sg13g2_a21oi_1``            1      adds a qualified term to an existing condition (and-or)
+``sg13g2_o21ai_1``            1      qualifies a condition by one of two terms (or-and)
+``sg13g2_mux2_1``             1      selects between an old and a corrected value
+``sg13g2_xor2_1``             1      inverts a bit under a condition, or mends a compare
+``sg13g2_buf_8``              1      drives a rerouted long net or a wide enable
+``sg13g2_sdfrbpq_1``          1      the chains' register, for a state bit or a pipeline stage
+``sg13g2_tielo``              3      hold the inputs low, at most 8 loads each
+``sg13g2_tiehi``              1      a constant one for a fix that needs it
+============================  =====  ===============================================================
+
+A group is 14 cells and 54.4 um of row, 205 um2. The single-drive cells have the lowest input
+capacitance, so they slow no net they are hung on. A spare with too little drive is upsized in the
+same metal-only change only if a larger spare stands beside it, which is why the buffer is the
+largest cell of the group.
+
+Pins. Every input of a group's logic cells and register is tied to one of the group's three tie-low
+cells, at most 8 loads on each (the kit's fanout limit): 23 inputs on 8, 8 and 7. The register's
+clock is therefore held low and its reset asserted, so its output is 0 from the start of every
+simulation and it adds no sink to a clock tree. Every logic output, the register's output and the
+tie-high output are left open. A later change cuts a tie connection in the metal and joins the pin
+to the functional net.
+
+Scan. The spare registers stay off the chains. Their clock is tied, so they can't shift, and
+joining them to a chain would change the clock tree and the chains that the release froze. Chain
+lengths, the scan figures and *Interface*, section Scan and test, stand as for release 1.3, and the
+specification lists the spares as untested by scan. A spare register that a later change puts to use
+must be stitched into a chain by that change, or listed as untested.
+
+Number and pitch. The groups cover every row with logic at each level, on a grid over each region
+of standard cells:
+
+=========  ==============================================  ====================  ======  ==========
+Level      Region                                          Grid                  Groups  Pitch (um)
+=========  ==============================================  ====================  ======  ==========
+imb_lane   under the SRAM row: input stage, window         14 columns x 2 rows   28      183.1 x
+           network and arrays, delay line, packet,                                       156.1
+           register and MBIST logic
+imb_lane   west and east ends of the SRAM row              2 columns each        4       203 to 211
+imb        west strip, input repair buffers                1 column x 6 rows     6       294.8
+imb        east strip: vote, dilation, taper table and     1 column x 12 rows    12      147.4
+           multipliers, registers, lane output
+=========  ==============================================  ====================  ======  ==========
+
+With groups at the centres of the grid's cells, the greatest distance from a standard cell of
+release 1.3 to its nearest group is 166 um in the partition and 186 um at the top, measured as
+x plus y between the cell and the group's centre. The plan holds every standard cell within 200 um
+of a group, which a 200 um route on Metal2 to Metal4 (about 40 fF and 0.05 ns at the slow corner)
+meets without a repair. A partition gets 448 spare cells, 1.6% of its standard cells, and the top
+252, 1.4% of its own.
+
+Placement. Each cell of a group goes, largest first, to the free place nearest the group's centre
+that fill cells hold, and the fill cells under it are removed. No start cell moves, and the gaps
+beside the new cells are filled again. A fill cell has no shapes but its rails, so the release's
+wires may cross it on Metal1 and Metal2. A spare therefore takes only a place where no signal wire
+lies on Metal1 within the cell and its spacing, and none on Metal2 over any of its pins, so that its
+own shapes short nothing and every pin can be reached by a via from Metal2. Rows are cut around the
+macros with their halos, so no spare lands in a halo. A spare keeps clear of the grid's via
+columns, where the supply vias stack from the Metal1 rails up to TopMetal1, wherever it fits between
+two. In the partition the TopMetal1 straps are 10 um wide at a 20 um pitch, so the 16.8 um register
+always spans one column there, as every register of the release does.
+
+Routing. The tie nets are routed incrementally on the routed layout. The router may move a few
+neighbouring wires aside, and the sign-off goals bound how many.
