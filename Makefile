@@ -458,6 +458,29 @@ $(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(ECO2_LANE)/final.gds $(ECO2_LANE)
 	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO2_LANE)/imb_lane.lef --block $(ECO2_LANE)/final.gds \
 	  2>&1 | tee $(ECO2_TOP)/gds.log
 
+# The memory test started while a partition is awake and its SRAMs are quiet, a listed miss of
+# release 1.3's RTL
+# The run fails on the macro's rule for a change of A_BIST_EN until the RTL changes. While
+# signoff/pending lists it, that failure keeps the miss open and passes the target. Any other
+# failure fails it, and so does a pass while the row stands, so that the row is removed.
+.PHONY: sim-mbist-awake
+sim-mbist-awake: BENCH_DIR := $(ECO2)/tb
+sim-mbist-awake: $(ECO2)/sources.done
+	mkdir -p $(ECO2)/sim
+	status=0; \
+	  $(call simulate_4state_lane,$(ECO1_RTL),mbist +awake_start,$(ECO2)/sim) > $(ECO2)/sim/mbist_awake.log 2>&1 \
+	    || status=$$?; \
+	  listed=$$(grep -c '^sim-mbist-awake ' signoff/pending || true); \
+	  if [ $$status -eq 0 ] && tail -1 $(ECO2)/sim/mbist_awake.log | grep -qx "BENCH PASS"; then \
+	    echo "mbist +awake_start passes"; \
+	    test $$listed -eq 0 || { echo "the run passes: remove its row from signoff/pending"; exit 1; }; \
+	  else \
+	    grep -m2 "SRAM FAIL\|A_BIST_EN" $(ECO2)/sim/mbist_awake.log \
+	      || { tail -20 $(ECO2)/sim/mbist_awake.log; echo "mbist +awake_start failed for another reason"; exit 1; }; \
+	    test $$listed -eq 1 || { echo "mbist +awake_start fails and signoff/pending does not list it"; exit 1; }; \
+	    echo "OPEN sim-mbist-awake: the listed miss stands, a functional write on the last edge before A_BIST_EN rises"; \
+	  fi
+
 # Settings that point the own checks at ECO 2's layouts, sign-off runs and benches
 ECO2_CHECKS := LANE_LAYOUT=$(ECO2_LANE) TOP_LAYOUT=$(ECO2_TOP) TOP_GDS=$(ECO2_TOP)/final.gds \
   LANE_SIGNOFF=build/signoff/imb_lane_eco2-full TOP_SIGNOFF=build/signoff/imb_eco2-full CHECKS=$(ECO2) \
@@ -548,6 +571,76 @@ check-tm2-faults:
 	  then cat build/pd/tm2_wide.log; echo "The 40 um line passed the check"; exit 1; fi
 	cat build/pd/tm2_wide.log
 	grep -q "^FAIL (10.00, 20.00) to (290.00, 60.00): TopMetal2 wider than 30.0 um" build/pd/tm2_wide.log
+
+# Spare cells of ECO 2
+# Each level's final layout is checked against the groups planned for it, and the list of its spare
+# cells is written for the hand-off.
+SPARES := $(ECO2)/spares
+SPARE_LANE_DEF ?= $(ECO2)/imb_lane/final.def
+SPARE_TOP_DEF ?= $(ECO2)/imb/final.def
+SPARE_LANE_LEF ?= $(ECO2)/imb_lane/imb_lane.lef
+check_spares = $(PYTHON) scripts/check_spares.py --def $(1) \
+  $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LAYOUT_LEFS) $(2)) \
+  --mix "$(SPARE_MIX)" --groups $(3) --max-distance $(SPARE_DISTANCE) --tie-fanout $(SPARE_TIE_FANOUT) $(4)
+
+.PHONY: check-spares check-spares-faults
+
+# Check both levels, so that one run shows the faults of each
+check-spares: $(SPARE_LANE_DEF) $(SPARE_TOP_DEF) $(SPARE_LANE_LEF)
+	mkdir -p $(SPARES)
+	status=0; \
+	  $(call check_spares,$(SPARE_LANE_DEF),,$(SPARE_GROUPS_imb_lane),--list $(SPARES)/imb_lane_spares.csv) \
+	    | tee $(SPARES)/imb_lane.log || status=1; \
+	  $(call check_spares,$(SPARE_TOP_DEF),$(SPARE_LANE_LEF),$(SPARE_GROUPS_imb),--list $(SPARES)/imb_spares.csv) \
+	    | tee $(SPARES)/imb.log || status=1; \
+	  exit $$status
+
+# Show the check failing on copies of the partition's layout with one spare input open, a spare
+# output driving an input of the design, group g05 removed and a tie net with 9 loads. Each copy must
+# give its expected FAIL lines and no other FAIL line than those that the layout itself gives. The
+# removed group may also leave cells beyond the distance bound, so its distance line may fail too.
+SPARE_FAULTS := $(SPARES)/faults
+
+# Check one copy against its expected lines: $(call spare_fault,NAME[,OPTIONAL_PATTERN])
+spare_fault = if $(call check_spares,$(SPARE_FAULTS)/$(1).def,,$(SPARE_GROUPS_imb_lane)) \
+    > $(SPARE_FAULTS)/$(1).log; then tail -3 $(SPARE_FAULTS)/$(1).log; echo "spare faults: $(1) passed the check"; exit 1; fi; \
+  grep "^FAIL" $(SPARE_FAULTS)/$(1).log; \
+  absent=$$(grep -cvxF -f $(SPARE_FAULTS)/$(1).log $(SPARE_FAULTS)/$(1).expected || true); \
+  test "$$absent" -eq 0 || { echo "spare faults: $(1) lacks $$absent of its expected FAIL lines"; exit 1; }; \
+  other=$$(grep "^FAIL" $(SPARE_FAULTS)/$(1).log | grep -vxF -f $(SPARE_FAULTS)/$(1).expected \
+    | grep -vxF -f $(SPARE_FAULTS)/layout_fails.txt $(if $(2),| grep -v "$(2)") || true); \
+  test -z "$$other" || { echo "spare faults: $(1) fails beyond its expected lines: $$other"; exit 1; }
+
+check-spares-faults: $(SPARE_LANE_DEF)
+	mkdir -p $(SPARE_FAULTS)
+	$(call check_spares,$(SPARE_LANE_DEF),,$(SPARE_GROUPS_imb_lane)) > $(SPARE_FAULTS)/layout.log || true
+	grep "^FAIL" $(SPARE_FAULTS)/layout.log | sed 's/^/spare faults: the layout itself gives /' || true
+	grep "^FAIL" $(SPARE_FAULTS)/layout.log > $(SPARE_FAULTS)/layout_fails.txt || true
+	grep -q "^[0-9]* passed, [0-9]* failed in " $(SPARE_FAULTS)/layout.log \
+	  || { tail -5 $(SPARE_FAULTS)/layout.log; echo "spare faults: the layout itself could not be checked"; exit 1; }
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/open_input.def \
+	  --open-input spare_g00_nand20/B
+	echo "FAIL inputs: 1 of 736 spare inputs off their group's tie nets, first spare_g00_nand20/B open" \
+	  > $(SPARE_FAULTS)/open_input.expected
+	@$(call spare_fault,open_input)
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/loaded_output.def \
+	  --load-output spare_g01_buf0/X $(addprefix --lef ,$(LAYOUT_LEFS))
+	echo "FAIL outputs: 1 of 352 spare outputs loaded, first spare_g01_buf0/X with 1 load" \
+	  > $(SPARE_FAULTS)/loaded_output.expected
+	@$(call spare_fault,loaded_output)
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/removed_group.def \
+	  --remove-group 05
+	printf '%s\n' "FAIL groups: 31 groups, 32 planned, g00 to g31 found, 1 missing, first g05" \
+	  "FAIL count: 434 spare cells, 32 groups of 14 planned" \
+	  "FAIL mix: 1 of 32 groups off the mix of 14 cells in 11 roles, first g05 with 0 of its 14 cells" \
+	  > $(SPARE_FAULTS)/removed_group.expected
+	@$(call spare_fault,removed_group,^FAIL distance: .* at most $(SPARE_DISTANCE) um)
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/tie_fanout.def \
+	  --overload spare_g00_low0 --loads 9
+	echo "FAIL tie fanout: 1 of 96 tie nets over 8 loads, first spare_g00_low0 with 9" \
+	  > $(SPARE_FAULTS)/tie_fanout.expected
+	@$(call spare_fault,tie_fanout)
+	@echo "spare faults: the open input, the loaded output, the removed group and the overloaded tie net failed"
 
 # Reference model and simulation
 .PHONY: model-test cases sim-4state
@@ -646,6 +739,7 @@ signoff-mutants: $(ECO2)/sources.done
 # and 1.3 run by name, with make signoff-earlier.
 OWN_CHECKS := check-floorplan check-tm2 check-spares flat-timing sim-scan sim-netlist power-idle ir-combined
 OWN_SIMULATIONS := sim-scan sim-netlist
+OWN_MISSES := sim-mbist-awake
 OWN_AFTER_SIGNOFF := check-floorplan check-tm2 check-spares flat-timing power-idle ir-combined
 # A level that fails does not stop the rest, so that one run shows every miss.
 signoff: layout eco1 eco2 $(ECO2)/sources.done
@@ -661,6 +755,7 @@ signoff: layout eco1 eco2 $(ECO2)/sources.done
 	      || echo "own check sim-mbist-netlist failed"; \
 	    $(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS) \
 	      || echo "own check sim-4state failed"; \
+	    $(MAKE) $(OWN_MISSES) || echo "own check $(OWN_MISSES) failed"; \
 	  } > build/signoff/own_simulations.log 2>&1 & simulations=$$!; \
 	  wait $$eco || status=1; \
 	  wait $$simulations; \
@@ -1379,10 +1474,29 @@ $(VIEWS)/inputs/imb.sum: $(TOP_GDS)
 $(VIEWS)/inputs/%.sum: FORCE
 	@$(call inputs,$@,$(view_layout_$*)) || { echo "views: the routed layout of $* is incomplete"; exit 1; }
 
-views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)))
+# The hand-off views are release 1.4's, with the lists of spare cells, unless the command line
+# names other layouts
+VIEW_SPARES := $(VIEWS)/imb_lane/imb_lane_spares.csv $(VIEWS)/imb/imb_spares.csv
+ifeq ($(origin CHECKS),file)
+views:
+	$(MAKE) views $(ECO2_CHECKS)
+else
+views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))) $(if $(filter $(ECO2),$(CHECKS)),$(VIEW_SPARES))
 	@cd $(VIEWS) && ls -l $(VIEW_LEVELS)
 	@sizes=$$(cd $(VIEWS) && du -sh $(VIEW_LEVELS) | awk '{ printf "%s %s, ", $$2, $$1 }'); \
 	  echo "views: $(words $^) files in $(VIEWS), $${sizes%, }"
+endif
+
+# Lists of the spare cells, written by the spare check of each level
+$(VIEWS)/imb_lane/imb_lane_spares.csv: $(VIEWS)/inputs/imb_lane.sum scripts/check_spares.py
+	mkdir -p $(@D)
+	@$(call view_run,$(VIEW_LOGS)/imb_lane_spares.log,spare cells of imb_lane,\
+	  $(call check_spares,$(LANE_LAYOUT)/final.def,,$(SPARE_GROUPS_imb_lane),--list $@))
+
+$(VIEWS)/imb/imb_spares.csv: $(VIEWS)/inputs/imb.sum scripts/check_spares.py
+	mkdir -p $(@D)
+	@$(call view_run,$(VIEW_LOGS)/imb_spares.log,spare cells of imb,\
+	  $(call check_spares,$(TOP_LAYOUT)/final.def,$(LANE_LAYOUT)/imb_lane.lef,$(SPARE_GROUPS_imb),--list $@))
 
 # Rules common to both levels: $(call level_views,LEVEL)
 define level_views

@@ -152,11 +152,12 @@ twelve runs replay lane 0 of the case files, so the partition meets the stimulus
      - No sample or packet of an ignored edge leaves, the first accepted sample leaves 796 cycles
        later and each packet there is answered, and ``active`` falls exactly 800 edges after the
        first accepted edge of the last reset.
-   * - mbist +awake_start (release 1.4)
+   * - mbist +awake_start (release 1.4, ``make sim-mbist-awake``)
      - After the mbist run, a memory test started 200 edges after the last sample, while the
        partition is awake and its SRAMs are quiet.
      - The SRAM model's rule for a change of ``A_BIST_EN``, as in every run. Release 1.3 fails it,
-       a listed miss (see the testbench's README, Known failure).
+       a listed miss kept outside sign-off's list of runs (see the testbench's README, Known
+       failure).
    * - requests
      - Every partition register, global requests answered, refused and left unanswered, six packets
        in a row on an idle and on a streaming lane, rotation errors in every kind of word, a memory
@@ -279,6 +280,16 @@ input given in the last column.
      - a partition with one SRAM turned, a north pin, a flop without scan and unbalanced chains, a
        top off 66% and 1.6:1 with a short VSS tap and a VDD tap across VSS, two wide straps 4 um
        apart, and a 40 um line (``make check-floorplan-faults check-tm2-faults``)
+   * - Spare cells (``make check-spares``)
+     - Each level's final layout of ECO 2 holds its planned groups of spare cells (32 in the
+       partition, 18 at the top), each with the mix of ``SPARE_MIX``. Every spare input is on one of
+       its own group's three tie-low nets, no tie net has more than 8 loads, and every spare output
+       but the tie-low cells' is unloaded. Every spare sits on a row's sites, outside the fence
+       regions of which it is no member and clear of other cells. No standard cell lies more than
+       200 um from the centre of a group, measured as x plus y from its own centre. The check writes
+       the list of spare cells for the hand-off views.
+     - a partition layout with one spare input open, a spare output driving an input of the design,
+       group g05 removed, and a tie net with 9 loads (``make check-spares-faults``)
 
 Functional ECOs
 ---------------
