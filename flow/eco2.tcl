@@ -62,8 +62,27 @@ while {[gets $handle line] >= 0} {
   $inst setPlacementStatus PLACED
   dict lappend groups $group $inst
   lappend new_cells $inst
+
+  # Make a spare inside a fence a member of it, as the fence's own cells are
+  foreach fence [$block getGroups] {
+    set region [$fence getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $fence addInst $inst
+      }
+    }
+  }
 }
 close $handle
+foreach fence [$block getGroups] {
+  set members [llength [lsearch -all -glob [lmap inst [$fence getInsts] {$inst getName}] spare_g*]]
+  if {$members > 0} {
+    puts "Spare cells in the fence [$fence getName]: $members"
+  }
+}
 puts "Spare cells read: [llength $new_cells] in [dict size $groups] groups, for [llength $removed_fill] fill cells"
 
 # Tie every input of each group's logic and register to its tie-low cells, a fanout each at most
@@ -80,7 +99,7 @@ dict for {group members} $groups {
       continue
     }
     foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       if {$net eq "NULL" || $loads == $tie_fanout} {

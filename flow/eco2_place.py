@@ -7,6 +7,14 @@ import sys
 
 from def_wiring import entry_name, parse_wiring, read_layers, read_rules, split_sections
 
+# A cell goes clear of the grid's via columns if that place is at most this much farther, in um
+COLUMN_DETOUR = 50.0
+
+# Whether a spare's pins must lie clear of the release's Metal2 wires. The top's strips are crossed
+# by Metal2 nearly everywhere, so there the groups would spread over hundreds of um, and the router
+# moves the few wires that lie over a spare's pins aside instead.
+METAL2_CLEAR = {"imb_lane": True, "imb": False}
+
 # Grid of groups over each region of standard cells, as columns and rows
 REGIONS = {
     "imb_lane": [("logic", 14, 2), ("west_end", 2, 1), ("east_end", 2, 1)],
@@ -167,7 +175,7 @@ def main():
     def clear_of_wires(y, x0, x1, pins):
         if overlaps(blocked.get(y // row_height, []), x0, x1):
             return False
-        return not any(overlaps(above.get(y // row_height, []), x0 + left, x0 + right) for left, right in pins)
+        return not METAL2_CLEAR[args.level] or not any(overlaps(above.get(y // row_height, []), x0 + left, x0 + right) for left, right in pins)
 
     def clear_of_columns(x0, x1):
         return not overlaps(columns, x0 - site, x1 + site)
@@ -251,12 +259,14 @@ def main():
         prefix = f"spare_g{group:02d}"
         spans = []
         for width, role, master, pins in mix:
-            place = nearest(anchor_x, anchor_y, width, pins, True)
+            place = nearest(anchor_x, anchor_y, width, pins, False)
             if place is None:
-                place = nearest(anchor_x, anchor_y, width, pins, False)
-                if place is None:
-                    sys.exit(f"place: no free place for {prefix}_{role} near "
-                             f"({anchor_x / units:.2f}, {anchor_y / units:.2f})")
+                sys.exit(f"place: no free place for {prefix}_{role} near "
+                         f"({anchor_x / units:.2f}, {anchor_y / units:.2f})")
+            clear = nearest(anchor_x, anchor_y, width, pins, True)
+            if clear is not None and clear[0] <= place[0] + COLUMN_DETOUR * units:
+                place = clear
+            else:
                 print(f"place: {prefix}_{role} ({master}) spans a via column")
             _, y, x = place
             removed = take(y, x, width)

@@ -69,17 +69,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
 
+
 [power]
 workload = "test=virus"
 
 # Release 1.3's routed partition, changed in place
-# The spares take the places of fill cells. No start cell moves, no register joins a clock tree,
-# and the grid above the signal layers is not touched.
+# The spares take the places of fill cells. No start cell moves and the grid above the signal
+# layers is not touched. The frozen check counts every added register as a change of the clock
+# tree, though each spare register's clock is tied low and no clock net reaches it.
 [frozen]
 start = "build/eco1/imb_lane/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_g*_reg0"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "ECO 2 adds 32 spare groups of 14 cells in the places of fill cells"
+reason = "ECO 2 adds 32 spare groups of 14 cells in the places of fill cells, their registers with the clock tied low"
 
 # 32 groups of 14 cells, as planned
 [[goal]]
