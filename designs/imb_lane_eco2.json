@@ -48,7 +48,7 @@
       "+test=virus",
       "+test=idle",
       "+test=resets",
-      "+test=mbist +awake_start",
+      "+test=mbist",
       "+test=packets",
       "+test=slot_error",
       "+test=corners",

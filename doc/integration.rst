@@ -351,6 +351,54 @@ File                                           Contents
 
 The test modes behind the four constraint files are described in *Test modes* above.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix found after tapeout can be drawn in the
+metal and via layers alone. The partition holds 32 groups and the top 18, each group of 14 cells in
+the places of fill cells, with no group more than 200 um (x plus y) from any standard cell.
+*Design plan*, section Spare cells, gives the mix and the reasons for it. The views
+``imb_lane_spares.csv`` and ``imb_spares.csv`` list every spare with its cell, its place in um, its
+orientation and its group. Every group has the same cells:
+
+=====================  ======  =============  ===========================================
+Cell                   Count   Names          Pins as delivered
+=====================  ======  =============  ===========================================
+``sg13g2_sdfrbpq_1``   1       ``reg0``       every input on tie-low, ``Q`` open
+``sg13g2_buf_8``       1       ``buf0``       ``A`` on tie-low, ``X`` open
+``sg13g2_mux2_1``      1       ``mux20``      every input on tie-low, ``X`` open
+``sg13g2_xor2_1``      1       ``xor20``      every input on tie-low, ``X`` open
+``sg13g2_a21oi_1``     1       ``aoi210``     every input on tie-low, ``Y`` open
+``sg13g2_o21ai_1``     1       ``oai210``     every input on tie-low, ``Y`` open
+``sg13g2_nand2_2``     1       ``nand20``     every input on tie-low, ``Y`` open
+``sg13g2_nor2_2``      1       ``nor20``      every input on tie-low, ``Y`` open
+``sg13g2_inv_2``       2       ``inv0``,      ``A`` on tie-low, ``Y`` open
+                               ``inv1``
+``sg13g2_tielo``       3       ``tielo0`` to  drive the nets ``low0`` to ``low2``, at most 8
+                               ``tielo2``     loads each
+``sg13g2_tiehi``       1       ``tiehi0``     ``L_HI`` open
+=====================  ======  =============  ===========================================
+
+A spare's instance name is ``spare_gNN_`` followed by the name above, with ``NN`` the group from
+``00``, and in the top's netlist a partition's spares sit under ``u_lane0`` to ``u_lane3``. The
+spare register's clock is held low and its reset asserted, so its output is 0 in every simulation
+and no clock tree reaches it. It is on no scan chain.
+
+To make a metal-only change with a group:
+
+1. Pick the group nearest the logic to be changed from the list, and take the cells it needs.
+2. Write the change as a script on the routed database of the level. Disconnect each spare input
+   that the change uses from its tie-low net, connect it and the spare's output to the functional
+   nets, and route the changed nets incrementally, as ``flow/eco2.tcl`` routes the tie nets. Leave
+   every cell where it is, so no base layer changes.
+3. To use the register, connect its ``CLK`` to a leaf of the clock tree near the group and its
+   ``RESET_B`` to the reset tree. Then the clock tree gains a sink. Add the register to a scan
+   chain in the same change, or list it as untested by scan.
+4. Sign the change off with a configuration of its own whose ``[frozen]`` table starts from the
+   released layout and keeps ``base_layers`` (every cell in its place, fill included), ``pins``,
+   ``pin_order`` and ``outline``, and the grid's layers above the signal layers. Give goals for the
+   nets rerouted. ``signoff/imb_lane_eco2.toml`` shows the form.
+
 Known limitations
 -----------------
 
@@ -364,6 +412,12 @@ Known limitations
   packets unanswered on a lane.
 - Samples that arrive during an MBIST run are dropped and counted, and the outputs carry no sample
   for 800 cycles after the run.
+- A memory test started while a partition is awake and its SRAMs are quiet can give a macro a
+  functional write as its last clock edge before ``A_BIST_EN`` rises, since the wrapper's clock
+  gate skips the idle edge that the engine leaves. The macro's datasheet allows no access in the
+  cycle before the select changes. The partition bench's ``mbist +awake_start`` run shows it, and
+  fails, for starts 101 to 375 and 485 to 488 idle cycles after 400 cycles of samples. No run of the
+  top's bench starts a memory test in that state, and they pass. A change of the RTL that opens the gate for that edge is needed to remove it.
 - The block's IR drop figures are static. Dynamic drop was not analysed.
 - The partitions' clock tree scales by 2.1 between the fast and slow corners and the top's by 2.3, so
   the top's output port registers lie up to about 0.09 ns from the partitions' registers. The
