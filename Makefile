@@ -89,7 +89,7 @@ report_stage = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(call run_sta
 
 layout: gds-imb_lane gds-imb
 pictures: build/imb_lane/place.png build/imb/place.png build/imb_lane/final.png build/imb/final.png \
-  build/imb/final_gds.png $(ECO1)/imb/final_gds.png
+  build/imb/final_gds.png $(ECO2)/imb/final_gds.png
 $(foreach level,imb_lane imb,$(eval floorplan-$(level): build/$(level)/floorplan.odb))
 $(foreach level,imb_lane imb,$(eval place-$(level): build/$(level)/place.odb))
 $(foreach level,imb_lane imb,$(eval cts-$(level): build/$(level)/cts.odb))
@@ -512,10 +512,15 @@ build/%/final_gds.png: build/%/final.gds flow/gds_picture.py
 	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
 	  $(PYTHON_EXE) flow/gds_picture.py
 
-# The README's picture, from the merged GDS of release 1.3
-$(ECO1)/imb/final_gds.png: $(ECO1)/imb/final.gds flow/gds_picture.py
+# The README's picture, from the merged GDS of release 1.4, with the spare groups marked
+$(ECO2)/imb/final_gds.png: $(ECO2)/imb/final.gds flow/gds_picture.py $(ECO2)/spares/imb_lane_spares.csv \
+  $(ECO2)/spares/imb_spares.csv
 	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
+	  SPARES="imb_lane=$(ECO2)/spares/imb_lane_spares.csv imb=$(ECO2)/spares/imb_spares.csv" \
 	  $(PYTHON_EXE) flow/gds_picture.py
+
+$(ECO2)/spares/imb_lane_spares.csv $(ECO2)/spares/imb_spares.csv &: $(ECO2)/imb_lane/final.def $(ECO2)/imb/final.def
+	$(MAKE) check-spares
 
 build/%/final.png: build/%/final.def flow/picture.tcl
 	DEF=build/$*/final.def PICTURE=$@ LANE_LEF=$(LANE_LEF_PICTURE) PICTURE_LAYERS= \

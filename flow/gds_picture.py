@@ -21,6 +21,10 @@ PARTITION_FRAME = 0xd0d0d0
 PARTITION_CELLS = (0x1f5a44, 0x5fb48a)
 MACRO_AREA = 0xa9c8ff
 MACRO_BODY = 0x4a7cc8
+SPARE_GROUP = 0xff40ff
+
+# Margin around the cells of a spare group, in um, so that a group shows at the picture's scale
+SPARE_MARGIN = 6.0
 
 gds = os.environ["GDS"]
 picture = os.environ["PICTURE"]
@@ -77,6 +81,28 @@ for macro, _ in macros:
     placed = len(list(macro.each_parent_inst()))
     print(f"picture: macro {macro.name}, placed {placed} times in its parent")
 
+# Spare groups, marked in the cell that holds them from the lists of spare cells
+# Each list names the level's cell on its first line, and a partition's groups show in every copy.
+spare_layer = layout.layer(db.LayerInfo("spares"))
+for listing in os.environ.get("SPARES", "").split():
+    level, path = listing.split("=", 1)
+    holder = layout.cell(level)
+    if holder is None:
+        raise SystemExit(f"picture: no cell {level} for {path}")
+    boxes = {}
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split(",") for line in handle if not line.startswith("#")]
+    header = rows.pop(0)
+    for row in rows:
+        entry = dict(zip(header, row))
+        cell = layout.cell(entry["cell"])
+        x, y = float(entry["x_um"]), float(entry["y_um"])
+        box = db.DBox(x, y, x + cell.dbbox().width(), y + cell.dbbox().height())
+        boxes[entry["group"]] = boxes.get(entry["group"], db.DBox()) + box
+    for box in boxes.values():
+        holder.shapes(spare_layer).insert(box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
+    print(f"picture: {len(boxes)} spare groups in {level} from {path}")
+
 # Fillers left out
 # Filler cells would close every row, so only the placed logic shows.
 for cell in layout.each_cell():
@@ -106,6 +132,7 @@ draw(f"{kit_layers['GatPoly.drawing']} #1..2", TOP_CELLS[1])
 draw("macros", MACRO_AREA)
 for depth in sorted({depth for _, depth in macros}):
     draw(f"{kit_layers['Metal4.drawing']} #{depth + 1}..*", MACRO_BODY)
+draw("spares", SPARE_GROUP)
 
 # Picture
 view.set_config("background-color", f"#{BACKGROUND:06x}")
