@@ -996,6 +996,18 @@ sim-scan-faults: $(FINAL_NETLISTS)
 	  $(call swap_pins,$(SCAN_LANE_NETLIST),SCD,$$first,$$second,$(SCAN_FAULTS)/lane_swapped.v)
 	diff $(SCAN_LANE_NETLIST) $(SCAN_FAULTS)/lane_swapped.v | tee $(SCAN_FAULTS)/lane_swapped.diff || true
 	test $$(grep -c '^>' $(SCAN_FAULTS)/lane_swapped.diff) -eq 2
+	@if grep -q 'spare_g00_reg0 (' $(SCAN_LANE_NETLIST); then \
+	  echo "scan faults: clocking the first spare register from clk"; \
+	  sed 's/sg13g2_sdfrbpq_1 spare_g00_reg0 (.CLK(spare_g00_low2)/sg13g2_sdfrbpq_1 spare_g00_reg0 (.CLK(clk)/' \
+	    $(SCAN_LANE_NETLIST) > $(SCAN_FAULTS)/lane_spare_clocked.v; \
+	  mkdir -p $(SCAN_FAULTS)/spare; \
+	  if $(call trace_scan,$(SCAN_TOP_NETLIST),$(SCAN_FAULTS)/lane_spare_clocked.v,$(SCAN_FAULTS)/spare) \
+	    > $(SCAN_FAULTS)/spare/chains.log; then echo "scan faults: the clocked spare register passed the trace"; exit 1; fi; \
+	  grep -m1 "spare register u_lane0/spare_g00_reg0 is on a chain or not held" $(SCAN_FAULTS)/spare/chains.log \
+	    || { tail -5 $(SCAN_FAULTS)/spare/chains.log; echo "scan faults: the clocked spare register was not named"; exit 1; }; \
+	else \
+	  echo "scan faults: these netlists hold no spare register, so the clocked spare case is not run"; \
+	fi
 
 # Trace the swapped chains
 	mkdir -p $(SCAN_FAULTS)/swapped

@@ -12,6 +12,9 @@ DECLARATIONS = DIRECTIONS | {"wire", "tri", "supply0", "supply1", "reg"}
 # Cell roles of the kit
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
+# Spare registers of ECO 2 and the tie-low nets that hold their inputs
+SPARE_REGISTER = re.compile(r"(^|/)spare_g\d\d_reg\d+$")
+SPARE_TIE = re.compile(r"spare_g\d\d_low\d+")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
@@ -543,8 +546,19 @@ def main():
               f"last {flops[-1][0]}", flush=True)
 
     # Find flops on no chain
+    # A spare register stays off the chains with its clock and reset on its group's tie-low net, so
+    # it is set apart, and one that is clocked or on a chain is a fault.
     flops = dict(all_flops(modules, arguments.top))
-    missing = [name for name in flops if name not in on_chain]
+    spares = [name for name in flops if SPARE_REGISTER.search(name)]
+    for name in spares:
+        pins = flops[name].connections
+        held = all(len(pins.get(pin) or []) == 1 and SPARE_TIE.fullmatch(pins[pin][0].strip("\\ "))
+                   for pin in ("CLK", "RESET_B"))
+        if name in on_chain or not held:
+            tracer.errors.append(f"spare register {name} is on a chain or not held by its tie-low net")
+    if spares:
+        print(f"scan chains: {len(spares)} spare registers off the chains, clock and reset on tie-low nets")
+    missing = [name for name in flops if name not in on_chain and name not in spares]
     plain = [name for name, instance in flops.items() if PLAIN_FLOP.match(instance.kind)]
     if plain:
         tracer.errors.append(f"{len(plain)} flops without scan, first {plain[0]}")
