@@ -289,9 +289,9 @@ from the taps and not by a local hot spot. At 25% of the limit it leaves the SoC
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels, ``imb`` and ``imb_lane``, into ``build/views/imb/``
-and ``build/views/imb_lane/``, from the routed layouts, which it builds first if they are out of
-date. The block that you place is ``imb``. Its netlists and GDS
+``make views`` writes the views of release 1.4 at both levels, ``imb`` and ``imb_lane``, into
+``build/eco2/views/imb/`` and ``build/eco2/views/imb_lane/``, from the layouts after ECO 2, which it
+builds first if they are out of date. The block that you place is ``imb``. Its netlists and GDS
 contain the four copies of ``imb_lane``, whose views are the ones that the top was built and timed
 on. In the file names below, ``LEVEL`` stands for ``imb`` or ``imb_lane``.
 
@@ -339,6 +339,10 @@ File                                           Contents
                                                top's files cover its own nets up to the partitions'
                                                pins. Sign-off times the slow corner with 12% more
                                                and the fast corner with 12% less capacitance.
+``LEVEL_spares.csv``                           List of the level's spare cells, one row each with
+                                               the instance, cell, lower-left corner in um,
+                                               orientation and group, written by the spare check
+                                               (*Spare cells* below).
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,       Constraints of that mode as they are timed once the
 ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``     clock tree stands: propagated clocks, the case
                                                analysis of the test pins, exceptions, derates,

@@ -491,6 +491,11 @@ A capture cycle in ``test_mode`` therefore records these nets even though the ma
 disabled, and a stuck pin shows as a wrong parity for any pattern that sets that pin to the other
 value.
 
+The spare registers of release 1.4 (*Integration notes*, section Spare cells), 32 in each partition
+and 18 at the top, are on no chain. Their clock and reset are held low by tie cells, so their
+outputs are 0 in every mode, and scan tests neither them nor the other spare cells. The chain
+lengths above count no spare register.
+
 The outputs of the partition and the top have no defined value from the first edge with
 ``test_mode`` high until the next reset, and a memory test that was running is lost. Apply a reset
 after scan test, before you use the design or start a memory test.
