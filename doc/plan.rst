@@ -484,7 +484,7 @@ Cell                          Count  Reason
 ``sg13g2_tiehi``              1      a constant one for a fix that needs it
 ============================  =====  ===============================================================
 
-A group is 14 cells and 54.4 um of row, 205 um2. The single-drive cells have the lowest input
+A group is 14 cells and 53.76 um of row, 203.2 um2. The single-drive cells have the lowest input
 capacitance, so they slow no net they are hung on. A spare with too little drive is upsized in the
 same metal-only change only if a larger spare stands beside it, which is why the buffer is the
 largest cell of the group.

@@ -153,7 +153,11 @@ if {$level eq "imb_lane"} {
   }
 }
 check_placement
-puts "Spare cells placed: [llength $new_cells] in [dict size $groups] groups, $moved moved by the legalizer"
+if {$level eq "imb_lane"} {
+  puts "Spare cells placed: [llength $new_cells] in [dict size $groups] groups, $moved moved by the legalizer"
+} else {
+  puts "Spare cells placed: [llength $new_cells] in [dict size $groups] groups, not legalized, placement check passed"
+}
 
 # Route the tie nets from their global routes
 global_route -end_incremental
@@ -191,7 +195,7 @@ write_def $build/final.def
 # Report both corners' slack of the merged modes on extracted wires
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_design_area
-puts "Setup and hold after the ECO, both corners:"
+puts "Setup and hold after the ECO, both corners, on the router's own extraction:"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

@@ -10,6 +10,10 @@ from def_wiring import entry_name, parse_wiring, read_layers, read_rules, split_
 # A cell goes clear of the grid's via columns if that place is at most this much farther, in um
 COLUMN_DETOUR = 50.0
 
+# Farthest place of a group's cell from its anchor, x plus y in um, so that a group stays in its
+# region and its tie nets stay short
+MEMBER_REACH = 150.0
+
 # Whether a spare's pins must lie clear of the release's Metal2 wires. The top's strips are crossed
 # by Metal2 nearly everywhere, so there the groups would spread over hundreds of um, and the router
 # moves the few wires that lie over a spare's pins aside instead.
@@ -260,8 +264,8 @@ def main():
         spans = []
         for width, role, master, pins in mix:
             place = nearest(anchor_x, anchor_y, width, pins, False)
-            if place is None:
-                sys.exit(f"place: no free place for {prefix}_{role} near "
+            if place is None or place[0] > MEMBER_REACH * units:
+                sys.exit(f"place: no free place for {prefix}_{role} within {MEMBER_REACH:.0f} um of "
                          f"({anchor_x / units:.2f}, {anchor_y / units:.2f})")
             clear = nearest(anchor_x, anchor_y, width, pins, True)
             if clear is not None and clear[0] <= place[0] + COLUMN_DETOUR * units:

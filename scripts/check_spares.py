@@ -6,6 +6,8 @@ import re
 import sys
 import time
 
+import numpy
+
 TIE_ROLE = "tielo"
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
@@ -494,6 +496,21 @@ def main():
     if spans:
         widest = max(sorted(spans), key=lambda group: max(spans[group]))
         print(f"spares: widest group g{widest}, {spans[widest][0]:.1f} by {spans[widest][1]:.1f} um over its cells")
+
+    # Show, for each cell of the mix, the greatest distance from a standard cell to the nearest spare
+    # of that cell, which a change that needs that cell would route
+    by_cell = {}
+    for name in spares:
+        if layout.components[name]["placed"]:
+            by_cell.setdefault(layout.components[name]["master"], []).append(centre(layout.components[name]))
+    reaches = []
+    cells = numpy.array([centre(standard[name]) for name in others])
+    for master, points in sorted(by_cell.items()):
+        spots = numpy.array(points)
+        reach = numpy.abs(cells[:, None, :] - spots[None, :, :]).sum(axis=2).min(axis=1).max()
+        reaches.append(f"{master} {reach:.1f}")
+    if reaches and others:
+        print(f"spares: greatest distance to the nearest spare of each cell, um: {', '.join(reaches)}")
 
     share = 100 * len(spares) / len(logic) if logic else 0.0
     print(f"spares: {layout.design} has {len(spares)} spare cells in {len(groups)} groups, {share:.2f}% of its "

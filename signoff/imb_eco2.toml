@@ -83,14 +83,15 @@ sources.VSS = [["TopMetal2", 501.08, 1775.60], ["TopMetal2", 1443.64, 1775.60], 
 start = "build/eco1/imb/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_g*_reg0"]
-layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 adds 18 spare groups of 14 cells in the places of fill cells, their registers with the clock tied low"
 
-# 18 groups of 14 cells, as planned
+# 18 groups of 14 cells, as planned, less the 18 registers that the frozen check counts under
+# its exceptions rather than as added cells
 [[goal]]
 figure = "cells_added"
-min = 252
-max = 252
+min = 234
+max = 234
 
 # The 54 tie nets, three a group, and as many neighbours again that the router may move aside
 [[goal]]

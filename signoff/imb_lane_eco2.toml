@@ -84,11 +84,12 @@ except = ["spare_g*_reg0"]
 layers = ["TopVia1", "TopMetal1"]
 reason = "ECO 2 adds 32 spare groups of 14 cells in the places of fill cells, their registers with the clock tied low"
 
-# 32 groups of 14 cells, as planned
+# 32 groups of 14 cells, as planned, less the 32 registers that the frozen check counts under
+# its exceptions rather than as added cells
 [[goal]]
 figure = "cells_added"
-min = 448
-max = 448
+min = 416
+max = 416
 
 # The 96 tie nets, three a group, and as many neighbours again that the router may move aside
 [[goal]]
