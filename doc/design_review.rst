@@ -257,3 +257,103 @@ cases below. E6 to E10 are cases that it worked and found to hold.
        section Known limitations).
      - memory test on the final netlists
      - passes on the final netlists
+
+Review of ECO 2
+---------------
+
+ECO 2 adds groups of spare cells to both levels (*Design plan*, section Spare cells). The plan and
+the change, as committed at 12534a9 and drawn once in a development build, were reviewed by a pass
+that had the requirements, the plan and the change and no part in writing them, before the release
+run that draws release 1.4. The pass worked placement, ties, the unknown-value checks, scan,
+equivalence, the grid and a later metal-only change through the development layouts and reported
+the cases below. It found no overlap, no spare off a site or in a halo, no start cell moved, every
+tie net within 8 loads of its own group, every spare on both rails, spare registers that read 0
+from time 0 in the four-state simulator, and leakage of about 2.9 nW a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - No spare register has its ``CLK`` connected. The tie loop took only pins of signal type
+       ``SIGNAL`` and the clock pin is ``CLOCK``, so each group tied 22 inputs, and the input
+       floats in silicon.
+     - high
+     - The tie loop takes clock pins too, so each group ties 23 inputs on 8, 8 and 7 loads.
+     - ``make check-spares`` (every spare input on its group's tie nets), sign-off's structure and
+       constrained checks
+     - passes: 0 of 736 and 0 of 414 inputs open; structure and constrained pass
+   * - S2
+     - The top's groups are split across the die: the west strip's multiplexers sit in the east
+       strip and the east strip's exclusive-ORs in the west strip, 2.6 mm from their groups, with a
+       tie net of 3,855 um. The placement takes the nearest place clear of the grid's via columns
+       anywhere on the die.
+     - high
+     - A cell keeps clear of a via column only when that costs at most 50 um, the top's pins may lie
+       under Metal2, and the placement stops when a cell finds no place within 150 um of its
+       group's anchor.
+     - ``make check-spares`` (distance to the group's centre, widest group), the release's
+       placement log
+     - passes: widest group 102.7 by 128.5 um in the partition and 101.3 by 124.7 um at the top
+   * - S3
+     - ``make signoff`` and CI call ``check-spares``, which the commit lacks.
+     - high
+     - The check and its faults were committed with the ECO.
+     - CI
+     - passes
+   * - S4
+     - The scan trace fails on the 146 spare registers, which are on no chain.
+     - high
+     - The trace sets apart registers named as spares whose clock and reset are on their group's
+       tie-low net, and fails on a spare register that is clocked or on a chain.
+     - ``make sim-scan``, and a spare register clocked from ``clk`` in ``make sim-scan-faults``
+     - passes on the ECO's netlists; the clocked spare fails the trace
+   * - S5
+     - *Interface*, section Scan and test, does not say that the spares are on no chain.
+     - medium
+     - A paragraph names the spare registers, off the chains, and untested by scan.
+     - reading of the section
+     - done
+   * - S6
+     - The nearest spare of one kind can lie farther than the 200 um that the plan gives for a
+       group, up to 224.8 um for an exclusive-OR in the partition.
+     - medium
+     - The plan gives the distance to each kind as measured, and the spare check prints it.
+     - ``make check-spares`` (greatest distance for each cell of the mix)
+     - reported: at most 224.8 um in the partition and 235.2 um at the top
+   * - S7
+     - The spare registers of the top's west strip are about 2.6 mm from the nearest clock leaf, so a
+       metal-only change can't clock them without a long route.
+     - medium
+     - None in the layout, since every group keeps the same mix. The integration notes say that a
+       change that needs a register near the input strip takes one from the east strip's groups,
+       or routes the clock about 2.6 mm.
+     - the integration notes' section Spare cells
+     - documented
+   * - S8
+     - The plan gives a group as 54.4 um of row and 205 um2. The cells add to 53.76 um and
+       203.2 um2.
+     - low
+     - Corrected.
+     - reading of the plan
+     - done
+   * - S9
+     - The top's frozen table leaves out TopVia1, which the top's grid uses.
+     - low
+     - Added.
+     - sign-off's frozen check of ``imb_eco2``
+     - passes: no change on TopVia1
+   * - S10
+     - The top's log says "0 moved by the legalizer" though the top is not legalized, and the
+       slack before the ECO is on sign-off's parasitics while the slack after is on the router's.
+     - low
+     - The top's log says that its cells are not legalized, and the slack after the ECO is labelled
+       as the router's extraction. The record compares sign-off's figures before and after.
+     - the ECO's log
+     - done

@@ -397,7 +397,10 @@ To make a metal-only change with a group:
    every cell where it is, so no base layer changes.
 3. To use the register, connect its ``CLK`` to a leaf of the clock tree near the group and its
    ``RESET_B`` to the reset tree. Then the clock tree gains a sink. Add the register to a scan
-   chain in the same change, or list it as untested by scan.
+   chain in the same change, or list it as untested by scan. The top's input strip holds no
+   register of the release, so its spare registers lie about 2.6 mm from the nearest clock leaf.
+   A change there takes a register from the east strip's groups, or routes the
+   clock that far.
 4. Sign the change off with a configuration of its own whose ``[frozen]`` table starts from the
    released layout and keeps ``base_layers`` (every cell in its place, fill included), ``pins``,
    ``pin_order`` and ``outline``, and the grid's layers above the signal layers. Give goals for the

@@ -520,20 +520,31 @@ imb        east strip: vote, dilation, taper table and     1 column x 12 rows   
 With groups at the centres of the grid's cells, the greatest distance from a standard cell of
 release 1.3 to its nearest group is 166 um in the partition and 186 um at the top, measured as
 x plus y between the cell and the group's centre. The plan holds every standard cell within 200 um
-of a group, which a 200 um route on Metal2 to Metal4 (about 40 fF and 0.05 ns at the slow corner)
-meets without a repair. A partition gets 448 spare cells, 1.6% of its standard cells, and the top
-252, 1.4% of its own.
+of a group's centre, which a 200 um route on Metal2 to Metal4 (about 40 fF and 0.05 ns at the slow
+corner) meets without a repair. A partition gets 448 spare cells, 1.6% of its standard cells, and
+the top 252, 1.4% of its own. The top's west strip holds only input buffers and no register, so its
+groups' registers are about 2.6 mm from the nearest clock leaf. The same mix is kept there so that
+every group can serve any fix, and a fix that needs a register near the strip takes one from the
+east strip.
 
-Placement. Each cell of a group goes, largest first, to the free place nearest the group's centre
+Placement. Each cell of a group goes, largest first, to the free place nearest the group's anchor
 that fill cells hold, and the fill cells under it are removed. No start cell moves, and the gaps
 beside the new cells are filled again. A fill cell has no shapes but its rails, so the release's
 wires may cross it on Metal1 and Metal2. A spare therefore takes only a place where no signal wire
-lies on Metal1 within the cell and its spacing, and none on Metal2 over any of its pins, so that its
-own shapes short nothing and every pin can be reached by a via from Metal2. Rows are cut around the
-macros with their halos, so no spare lands in a halo. A spare keeps clear of the grid's via
-columns, where the supply vias stack from the Metal1 rails up to TopMetal1, wherever it fits between
-two. In the partition the TopMetal1 straps are 10 um wide at a 20 um pitch, so the 16.8 um register
-always spans one column there, as every register of the release does.
+lies on Metal1 within the cell and its spacing, so that its own shapes short nothing. In the
+partition none may lie on Metal2 over any of its pins either, so that the tie nets route without
+moving the partition's clock and port nets, whose wires fix its abstract. The top's strips are
+crossed by Metal2 nearly everywhere, so there the router moves the few wires over a spare's pins
+aside. Rows are cut around the macros with their halos, so no spare lands in a halo, and a spare in
+the top's input strip joins the strip's fence as its buffers do. A spare keeps clear of the grid's
+via columns, where the supply vias stack from the Metal1 rails up to TopMetal1, where that costs at
+most 50 um. In the partition the TopMetal1 straps are 10 um wide at a 20 um pitch, so the 16.8 um
+register always spans one column there, as every register of the release does. No cell of a group
+may lie more than 150 um from the group's anchor, so a group stays in its region. At the densest
+places a group's cells spread over about 100 by 130 um, and the nearest spare of one kind can then
+lie farther than 200 um from a cell: ``make check-spares`` prints that distance for each cell of
+the mix.
 
 Routing. The tie nets are routed incrementally on the routed layout. The router may move a few
-neighbouring wires aside, and the sign-off goals bound how many.
+neighbouring wires aside, and the sign-off goals bound how many. *ECO 2* in the run records gives
+the figures of release 1.4.
