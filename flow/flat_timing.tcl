@@ -64,6 +64,12 @@ foreach line [split $annotation \n] {
   if {![regexp {^ +(\S+)$} $line -> driver]} {
     continue
   }
+  # A spare cell's open output has no net at all
+  set pins [get_pins -quiet $driver]
+  if {[llength $pins] == 1 && [llength [get_nets -quiet -of_objects $pins]] == 0} {
+    lappend unloaded $driver
+    continue
+  }
   with_output_to_variable net_report {report_net $driver}
   if {![regexp {Number of loads: ([0-9]+)} $net_report -> loads]} {
     error "no load count for the net of $driver"
@@ -78,7 +84,7 @@ puts "Drivers without parasitics: [llength $unannotated] loaded, [llength $unloa
 foreach driver [lrange $unannotated 0 19] {
   puts "  loaded net without parasitics at $driver"
 }
-foreach driver $unloaded {
+foreach driver [lrange $unloaded 0 19] {
   puts "  net without loads or wires at $driver"
 }
 if {[llength $unannotated] > 0} {
@@ -302,12 +308,20 @@ foreach port [get_ports out_*] {
     set pin [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
   }
 }
+# A spare register's clock pin is tied, so it takes no edge and has no arrival to compare
 set lane_clock_pins {}
+set tied_clock_pins 0
 foreach pin [all_registers -clock_pins] {
-  if {[in_partition $pin] && ![dict exists $held [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend lane_clock_pins $pin
+  if {![in_partition $pin] || [dict exists $held [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
   }
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied_clock_pins
+    continue
+  }
+  lappend lane_clock_pins $pin
 }
+puts "Partition registers in the clock balance: [llength $lane_clock_pins], and $tied_clock_pins with a tied clock"
 if {[llength $port_clock_pins] == 0 || [llength $lane_clock_pins] == 0} {
   lappend failures "no registers for the clock balance"
 } else {
