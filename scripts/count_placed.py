@@ -10,15 +10,19 @@ KINDS = (("fill", r"sg13g2_fill_"), ("decap", r"sg13g2_decap_"), ("tap", r"sg13g
          ("antenna", r"sg13g2_antenna"))
 
 
+# Spare cells of ECO 2, by instance name
+SPARE = re.compile(r"spare_g\d\d_")
+
+
 def read_components(path):
-    """Masters of the placed components of a DEF."""
+    """Masters of the placed components of a DEF, the spare cells counted under "spare"."""
     text = open(path).read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         sys.exit(f"cells: {path} has no COMPONENTS section")
     masters = collections.Counter()
     for found in re.finditer(r"^\s*- (\S+) (\S+)", section.group(1), re.M):
-        masters[found.group(2)] += 1
+        masters["spare" if SPARE.match(found.group(1)) else found.group(2)] += 1
     return masters
 
 
@@ -36,14 +40,15 @@ def main():
         print(f"cells: reading {path}", flush=True)
         kinds = collections.Counter()
         for master, count in read_components(path).items():
-            kind = next((name for name, pattern in KINDS if re.match(pattern, master)), None)
+            kind = "spare" if master == "spare" else next(
+                (name for name, pattern in KINDS if re.match(pattern, master)), None)
             if kind is None:
                 kind = "macro" if master.startswith("RM_") or master == args.partition else "logic"
             kinds[kind] += count
         counts[level] = kinds
 
     # Show the levels and the whole block
-    names = ["logic"] + [name for name, _ in KINDS] + ["macro"]
+    names = ["logic", "spare"] + [name for name, _ in KINDS] + ["macro"]
     print(f"{'Level':<10}" + "".join(f"{name:>10}" for name in names))
     for level, kinds in counts.items():
         print(f"{level:<10}" + "".join(f"{kinds[name]:>10}" for name in names))
@@ -55,7 +60,9 @@ def main():
     block["macro"] = args.copies * counts[args.partition]["macro"]
     print(f"{'block':<10}" + "".join(f"{block[name]:>10}" for name in names))
     print(f"cells: {block['logic']} placed standard cells in the block, {counts[args.partition]['logic']} a "
-          f"partition and {counts[top]['logic']} at the top, without fill, decap, tap and antenna cells")
+          f"partition and {counts[top]['logic']} at the top, without spare, fill, decap, tap and antenna cells")
+    print(f"cells: {block['spare']} spare cells in the block, {counts[args.partition]['spare']} a partition "
+          f"and {counts[top]['spare']} at the top")
     return 0
 
 
