@@ -15,7 +15,7 @@ RTL := rtl/imb_pkg.sv $(filter-out rtl/imb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LEVELS := imb_lane imb
 
 # Routed layouts that the own checks and the views read, release 1.2's unless an ECO's are named
-# The top's database is the same in both, and an ECO of the partition changes only its GDS.
+# ECO 1 changed only the partition, so its top shares release 1.2's database; ECO 2 changes both.
 LANE_LAYOUT ?= build/imb_lane
 TOP_LAYOUT ?= build/imb
 TOP_GDS ?= build/imb/final.gds
@@ -23,8 +23,9 @@ LANE_SIGNOFF ?= build/signoff/imb_lane-full
 TOP_SIGNOFF ?= build/signoff/imb-full
 CHECKS ?= build
 
-# Build folder of ECO 1, which the ECO's section below fills
+# Build folders of ECO 1 and ECO 2, which the ECOs' sections below fill
 ECO1 := build/eco1
+ECO2 := build/eco2
 
 .PHONY: FORCE
 
@@ -330,7 +331,6 @@ eco1-equiv: $(ECO1_LANE)/final.v $(ECO1_LANE)/synth.v
 # ECO 2 adds groups of spare cells, with their inputs tied, to release 1.3's routed partition and top
 # in the places of fill cells. The RTL stays release 1.3's, and the bench changes of ECO 2 are a
 # patch on ECO 1's bench copy, applied to a copy in build/eco2.
-ECO2 := build/eco2
 ECO2_BENCH_PATCH := eco/eco2_bench.patch
 ECO2_COMMA := ,
 
