@@ -377,7 +377,9 @@ eco2_spef = build/signoff/$(eco2_release_$(1))-parasitics/parasitics/$(2).spef
 eco2: $(ECO2_LANE)/final.v $(ECO2_LANE)/final.gds $(ECO2_LANE_VIEWS) $(ECO2_TOP)/final.v $(ECO2_TOP)/final.gds
 
 # Extract release 1.3's levels with sign-off's rules, which the ECO reads its timing from
-$(ECO2)/%/parasitics.sum: FORCE
+$(ECO2)/imb_lane/parasitics.sum: $(ECO1_LANE)/final.def FORCE
+$(ECO2)/imb/parasitics.sum: build/imb/final.def $(ECO1)/imb/final.def FORCE
+$(ECO2)/%/parasitics.sum:
 	@$(call inputs,$@,$(eco2_start_$*)/final.def signoff/$(eco2_release_$*).toml signoff/$*.limits.toml \
 	  constraints/$*.sdc)
 
@@ -1622,10 +1624,10 @@ ci-function:
 	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS)
 
 ci-layout:
-	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults pictures
+	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults
 	$(MAKE) equiv equiv-faults sim-reset sim-reset-faults sim-mbist-netlist sim-mbist-netlist-faults
 	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
-	$(MAKE) eco2 eco2-equiv check-spares check-spares-faults
+	$(MAKE) eco2 eco2-equiv check-spares check-spares-faults pictures
 	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO2_CHECKS)
 	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO2_CHECKS)
 	$(MAKE) sim-scan-release
