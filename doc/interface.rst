@@ -374,11 +374,15 @@ stage, slot counter and ``out_slot``, ``out_valid`` and ``out_type`` registers a
 After a reset with no word or event to hold the gate open, ``active`` falls at edge r + 802, 800
 edges after the first accepted edge r + 2 (see Reset).
 
-The top has its own root gate for its datapath, open while any partition is active, a global
-request or MBIST is pending, and for 800 cycles after the last of these. Its ``out_slot``,
-``out_valid`` and ``out_type`` registers are on the ungated branch, so only ``out_data`` holds while
-the top sleeps. Sleep is otherwise invisible at the ports: a frame after a sleep gives the same
-output as without it.
+The top has its own root gate for its datapath. It is open during reset, while a global request or
+MBIST is pending, in each cycle that follows a cycle with a partition's ``active`` high, and for 800
+cycles after the last of these. Because the top registers ``active`` before its gate, the datapath
+is clocked from the second edge after a partition's ``active`` rises up to the 801st edge after the
+last ``active`` falls. The registered ``active`` is still low in the cycle after the synchronizer
+releases, so the datapath misses edge r + 2 although every partition is active, and it is clocked
+again from edge r + 3. Its ``out_slot``, ``out_valid`` and ``out_type`` registers are on the
+ungated branch, so only ``out_data`` holds while the top sleeps. Sleep is otherwise invisible at
+the ports: a frame after a sleep gives the same output as without it.
 
 SRAM use
 --------

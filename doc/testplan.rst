@@ -103,6 +103,15 @@ Test inputs that the project writes itself, such as the 16-point taper table, ar
      - ``mbist_done`` rises no earlier than 2,560 edges after the partition first sees
        ``mbist_start``, and each of its SRAMs makes the 2,560 accesses of March C- in between, as
        the SRAM model counts them (``imb_lane_mbist_monitor``, bound through ``tb/inside.f``).
+   * - every four-state run of ``imb_tb`` (release 1.4)
+     - Every cycle outside test mode, as a probe in the clock gate cell of ``u_root_gate`` sees its
+       enable.
+     - The enable equals the one that *Interface*, section Sleep and wake, gives, including the
+       closed cycle after the synchronizer releases, and each run of mismatching cycles counts as
+       one error. The run prints its closings after activity and after reset release, at least 5
+       after activity in the idle run (``imb_root_gate_monitor``, bound through ``tb/inside.f``).
+       The request and MBIST terms never decide an edge in these runs (*Testbench*, section
+       Known weakness).
    * - taper16
      - ``TAPER_LENGTH`` 16 with a 16-point table from the taper generator, and a write above 64.
      - Sample-by-sample model comparison of the taper, and that the length reads back as 64 after the
