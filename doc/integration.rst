@@ -190,9 +190,9 @@ idle, clock running         4.4 mW of cells                about 4 mA
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the release 1.3 run (commit 51934ce, record *Release 1.3*), on
-the ECO's layouts (``make ir-combined`` and the others with the settings of ``ECO1_CHECKS``). They
-equal release 1.2's within 0.01 mV. ``make ir-combined`` solves the top's and the partitions' grids
+The figures and maps below come from the release 1.4 run (commit a1faf5f, record *Release 1.4*), on
+release 1.4's layouts (``make ir-combined`` and the others with the settings of ``ECO2_CHECKS``).
+They equal release 1.3's within 0.01 mV, since the spare cells draw only leakage. ``make ir-combined`` solves the top's and the partitions' grids
 together at 1.25 times power-virus power. ``make ir-idle`` solves the same grids with each cell's
 power from the idle run of ``make power-idle``, also scaled by 1.25, so that the two maps compare.
 ``make ir-levels`` draws each level alone from the voltage at every cell pin that its sign-off IR
@@ -204,7 +204,7 @@ figure counts from the tap pins, fed 1 um inside the die edge.
 ===================================  =====  ==================  ==================  ==================
 Analysis                             Scale  Worst on VDD        Worst on VSS        Where
 ===================================  =====  ==================  ==================  ==================
-both levels, power virus, 293.3 mW   1.25   6.08 mV (0.51%)     5.80 mV (0.48%)     top's east strip,
+both levels, power virus, 293.4 mW   1.25   6.08 mV (0.51%)     5.81 mV (0.48%)     top's east strip,
                                                                                     x = 2,614 um and
                                                                                     at the clock root
 both levels, idle, 5.5 mW            1.25   0.94 mV (0.08%)     0.76 mV (0.06%)     top's east strip,
@@ -249,7 +249,7 @@ VDD   6.00 mV   (2,819.9, 882.6)     top clock tree                  ``clkbuf_0_
 VDD   5.90 mV   (2,804.8, 882.6)     top clock tree                  ``_4553_``
 VDD   5.83 mV   (2,623.3, 459.3)     top ``g_lane[2]``               ``g_lane[2].gain_q[4]``
 VDD   5.83 mV   (2,593.1, 655.8)     ``u_lane2`` root clock gate     ``u_root_gate.u_cell``
-VSS   5.80 mV   (2,819.9, 878.9)     top clock tree                  ``clkbuf_0__1696_``
+VSS   5.81 mV   (2,819.9, 878.9)     top clock tree                  ``clkbuf_0__1696_``
 VSS   5.68 mV   (2,804.8, 878.9)     top clock tree                  ``_3308_``
 VSS   5.51 mV   (2,608.2, 455.5)     top clock tree                  ``FILLER_119_5423``
 VSS   5.48 mV   (0.0, 939.3)         top glue logic                  ``FILLER_248_0``
@@ -360,7 +360,7 @@ Spare cells
 
 Both levels carry groups of spare cells, so that a logic fix found after tapeout can be drawn in the
 metal and via layers alone. The partition holds 32 groups and the top 18, each group of 14 cells in
-the places of fill cells, with no group more than 200 um (x plus y) from any standard cell.
+the places of fill cells, with every standard cell within 200 um (x plus y) of a group's centre.
 *Design plan*, section Spare cells, gives the mix and the reasons for it. The views
 ``imb_lane_spares.csv`` and ``imb_spares.csv`` list every spare with its cell, its place in um, its
 orientation and its group. Every group has the same cells:

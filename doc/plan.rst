@@ -35,9 +35,10 @@ planned 117,000 cells: the window costs about 288 cells for each entry of its fo
 the block has 103,070 cells (run record *First synthesis*). At 16 the cell count drops by about 40%
 (estimate) and the throughput is unchanged.
 
-As placed and routed, release 1.3 holds 126,224 standard cells, 27,109 in each partition and
-17,788 at the top, without fill and antenna cells (``make cells-placed``, run record *Release 1.3*).
-ECO 1 added four of them to each partition.
+As placed and routed, release 1.4 holds 126,224 standard cells, 27,109 in each partition and
+17,788 at the top, without spare, fill and antenna cells, and 2,044 spare cells (``make
+cells-placed``, run record *Release 1.4*). ECO 1 added four cells to each partition, and ECO 2
+the spare cells.
 The planned 117,000 counted synthesized cells. The clock tree, the planned reset and scan enable
 trees, the hold buffers and timing repair add about 22% in a partition and 14% at the top, so the
 block as placed is about 126,000 cells, 8% over the plan at the same window length.

@@ -195,8 +195,10 @@ was compared in every cycle of the runs of release 1.4, with and without each of
 the same. The sign-off bench keeps to the top's ports, so they stay survivors there. The last two
 are caught where their partition's ports are seen, by ``lane_tb``'s mbist and sleep runs, and in
 the top's four-state runs by the memory test monitor (mbist run) and the sleep monitor (idle run).
-The first two are seen by no run. The top's root gate shows at no port, and the datapath holds
-constant values long before the gate closes. The pre-guard distance is read only at the edge after
+The top's root gate shows at no port, and the datapath holds constant values long before the
+gate closes, so the first is caught only inside, by the root gate monitor of the top's four-state
+runs, which fails all 12 of them with the bit inverted. The second is seen by no run. The
+pre-guard distance is read only at the edge after
 the one that loads it, and the root gate closes with a constant mask window, so loading it more
 often changes nothing. The partition's input register valid bit without its reset is likewise the
 same at every port of ``lane_tb`` in every cycle of every run, ``sleep +reset_stream`` included.

@@ -38,6 +38,10 @@ release-1-2          ea11aee  imb       final        +0.838    0.00       +0.096
 eco1                 51934ce  imb_lane  final        +0.068    0.00       +0.070    --        0      742,338
 release-1-3          51934ce  imb_lane  final        +0.068    0.00       +0.070    --        0      742,338
 release-1-3          51934ce  imb       final        +0.838    0.00       +0.096    --        0      4,829,526
+eco2                 a1faf5f  imb_lane  final        +0.068    0.00       +0.070    --        0      748,840
+eco2                 a1faf5f  imb       final        +0.822    0.00       +0.098    --        0      4,833,184
+release-1-4          a1faf5f  imb_lane  final        +0.068    0.00       +0.070    --        0      748,840
+release-1-4          a1faf5f  imb       final        +0.822    0.00       +0.098    --        0      4,833,184
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
@@ -64,3 +68,5 @@ reached. The own checks' results stand in the records. The records:
    release-1-2
    eco1
    release-1-3
+   eco2
+   release-1-4

@@ -29,6 +29,21 @@ imb_eco1,setup_slack_ns,0.838001
 imb_eco1,synth_cells,15670
 imb_eco1,timed_endpoints,30968
 imb_eco1,wire_length_um,820050
+imb_eco2,bench_latency_cycles,800
+imb_eco2,bench_throughput_msps,640
+imb_eco2,cell_area_um2,319857
+imb_eco2,core_area_um2,5.00228e+06
+imb_eco2,die_area_um2,5.04071e+06
+imb_eco2,excepted_endpoints,5104
+imb_eco2,exceptions,13
+imb_eco2,hold_slack_ns,0.097588
+imb_eco2,max_delays_ns,31.25
+imb_eco2,period_ns,6.25
+imb_eco2,power_mw,234.724
+imb_eco2,setup_slack_ns,0.821998
+imb_eco2,synth_cells,15670
+imb_eco2,timed_endpoints,30968
+imb_eco2,wire_length_um,824358
 imb_lane,bench_latency_cycles,796
 imb_lane,bench_throughput_msps,160
 imb_lane,cell_area_um2,544347
@@ -59,3 +74,18 @@ imb_lane_eco1,setup_slack_ns,0.067929
 imb_lane_eco1,synth_cells,22058
 imb_lane_eco1,timed_endpoints,62829
 imb_lane_eco1,wire_length_um,1.79903e+06
+imb_lane_eco2,bench_latency_cycles,796
+imb_lane_eco2,bench_throughput_msps,160
+imb_lane_eco2,cell_area_um2,550886
+imb_lane_eco2,core_area_um2,1.10474e+06
+imb_lane_eco2,die_area_um2,1.12833e+06
+imb_lane_eco2,excepted_endpoints,12
+imb_lane_eco2,exceptions,8
+imb_lane_eco2,hold_slack_ns,0.06997
+imb_lane_eco2,max_delays_ns,25
+imb_lane_eco2,period_ns,6.25
+imb_lane_eco2,power_mw,54.0742
+imb_lane_eco2,setup_slack_ns,0.067583
+imb_lane_eco2,synth_cells,22058
+imb_lane_eco2,timed_endpoints,62829
+imb_lane_eco2,wire_length_um,1.80756e+06
