@@ -128,10 +128,11 @@ changing during closure, each change with its reason.
 
 ## Closed and open
 
-Release 1.4 is ECO 2 on release 1.3. Both its levels pass sign-off, and one own test stands open as a listed miss (below). One `make signoff` in a clean
-checkout of commit a1faf5f gave SIGNOFF PASS for `imb_lane_eco2` (29 checks) and `imb_eco2` (30),
-and `signoff run --release` then passed for both, with 30 and 31 checks (record *Release 1.4*). The configurations of
-releases 1.2 and 1.3 were not run there: they run by name with `make signoff-earlier`, and their
+Release 1.4 is ECO 2 on release 1.3. Both its levels pass sign-off, and one own test stands open
+as a listed miss (below). One `make signoff` in a clean checkout of commit a1faf5f gave SIGNOFF PASS
+for `imb_lane_eco2` (29 checks) and `imb_eco2` (30), and `signoff run --release` then passed for
+both, with 30 and 31 checks (record *Release 1.4*). The configurations of releases 1.2 and 1.3 were
+not run there: they run by name with `make signoff-earlier`, and their
 last whole runs are in record *Release 1.3*. Every own check passed with its run on a bad input, but
 for the listed miss below. Two own checks were changed after that run and were run again in the same
 build at commit 2f41ec8 (record *Release 1.4*): the placed cell count, which now counts the spares
@@ -152,11 +153,13 @@ it. *Integration notes*, section Spare cells, tells how a metal-only change uses
 The benches gained tests for the mutants that survived release 1.3: pre-guard gaps in the top's
 guards run, streaming through reset and a packet at the first accepted edge in the partition's
 sleep run, a check of each memory test's length, and a four-state monitor of the top's root gate to
-the edge. The partition's bench catches the top's survivors in the memory test's done condition and
-the partition's idle count reset. The four-state monitor catches the inverted bit of the top's idle
-count. Sign-off's mutant draw of the top still lists those three, and the valid condition of the
-dilation's pre-guard distance, the input register's valid bit without reset and the others: each
-changes nothing at the ports in any cycle of any run, as *Test plan* records.
+the edge, for which *Interface*, section Sleep and wake, now gives the top's gate edge by edge. The
+partition's bench catches the top's survivors in the memory test's done condition and in a bit of
+the partition's idle count held at 1. The four-state monitor catches the inverted bit of the top's
+idle count. Sign-off's draws still list those three among the top's survivors, with the valid
+condition of the dilation's pre-guard distance, and the partition's four, among them the input
+register's valid bit without reset: each changes nothing at the ports in any cycle of any run, as
+*Test plan* records.
 
 Open, as written down in `signoff/pending` and the documents:
 
