@@ -77,7 +77,7 @@ and TopMetal2 checks, equivalence of the final netlists with the RTL, the four-s
 simulations, ECO 1 with its equivalence and its proof against the frozen RTL, ECO 2 with its
 equivalence and the spare cell check, the scan simulation on release 1.4's netlists and on release
 1.2's (its bad input), flat timing on bad inputs, the hand-off views and pictures, and the own
-checks' runs on bad inputs. It takes about 27 minutes (measured at commit 2f41ec8, with another run sharing the machine). Make `build/`
+checks' runs on bad inputs. It takes about 26 minutes (measured at commit f07f961). Make `build/`
 a link to a scratch folder first if you want the results outside the checkout.
 
 `make signoff` rebuilds both levels to GDS, applies ECO 1 and ECO 2 (`make eco1 eco2`), and runs
