@@ -427,6 +427,30 @@ samples leave the top for the last time at edge m + 4, and the engine takes the 
 Samples that entered shortly before edge m still update the windows but never leave. The partition
 restarts one edge after it raises ``mbist_done``. A write of 1 while a run is on has no effect.
 
+Each SRAM sees the edges below at the start and the end of a run, counted from edge m. Edge e is
+the last BIST access, e = m + 2568. A_BIST_EN is the engine's select, and an idle edge is one with
+neither A_MEN nor A_BIST_MEN asserted. The SRAM allows no access at the last edge before A_BIST_EN
+changes or at the first edge after it, and the idle edges at m + 7, m + 8, e + 5 and e + 6 serve
+that rule.
+
+=================  =========  =======================================================================
+Edge               A_BIST_EN  Access
+=================  =========  =======================================================================
+m + 1 to m + 5     low        functional accesses already requested, or no edge where there are none
+m + 6              low        the delay line's last functional access, or idle
+m + 7              low        idle, at every SRAM in every case
+m + 8              high       idle
+m + 9 to e         high       the 2,560 March C- accesses, one at each edge
+e + 1 to e + 5     high       idle
+e + 6              low        idle, and ``mbist_done`` rises
+=================  =========  =======================================================================
+
+The edges at m + 6 and m + 7 come from the memory test owning the SRAMs from edge m + 5, which
+opens each SRAM's clock gate. Before release 1.5 the gate stayed shut at m + 6 and m + 7 when no
+access was requested there, and an SRAM whose last access fell between m + 1 and m + 5 then saw
+that access as its last edge before A_BIST_EN rose. After e + 6 an SRAM sees no edge until the
+delay line next accesses it.
+
 Where requests meet
 -------------------
 
