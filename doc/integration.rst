@@ -342,7 +342,10 @@ File                                           Contents
 ``LEVEL_spares.csv``                           List of the level's spare cells, one row each with
                                                the instance, cell, lower-left corner in um,
                                                orientation and group, written by the spare check
-                                               (*Spare cells* below).
+                                               (*Spare cells* below). The last column, ``used``,
+                                               names the SRAM (``SRAM 0`` to ``SRAM 3``) or the
+                                               ``branch`` that a metal-only change uses the cell
+                                               for, and is empty for a spare still tied.
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,       Constraints of that mode as they are timed once the
 ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``     clock tree stands: propagated clocks, the case
                                                analysis of the test pins, exceptions, derates,
@@ -401,7 +404,13 @@ To make a metal-only change with a group:
    register of the release, so its spare registers lie about 2.6 mm from the nearest clock leaf.
    A change there takes a register from the east strip's groups, or routes the
    clock that far.
-4. Sign the change off with a configuration of its own whose ``[frozen]`` table starts from the
+4. Have the change write a list with one ``used`` line for each spare it takes, as
+   ``flow/eco3.tcl`` does, and check the changed partition against it with ``make
+   check-spares-used SPARE_LANE_DEF=... SPARE_USED=...``. Every input of a used spare must be on a
+   net of the design with one driver, every output of it must have a load, and every spare the
+   list does not name must keep its ties. The check also traces ECO 3's change at each SRAM clock
+   gate, so a different change needs its own trace in ``scripts/check_spares.py``.
+5. Sign the change off with a configuration of its own whose ``[frozen]`` table starts from the
    released layout and keeps ``base_layers`` (every cell in its place, fill included), ``pins``,
    ``pin_order`` and ``outline``, and the grid's layers above the signal layers. Give goals for the
    nets rerouted. ``signoff/imb_lane_eco2.toml`` shows the form.

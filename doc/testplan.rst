@@ -301,6 +301,17 @@ input given in the last column.
        the list of spare cells for the hand-off views.
      - a partition layout with one spare input open, a spare output driving an input of the design,
        group g05 removed, and a tie net with 9 loads (``make check-spares-faults``)
+   * - Spares used by a metal-only change (``make check-spares-used``)
+     - The partition's layout is checked with the change list of the ECO that made it
+       (``SPARE_USED``). Every input of a listed spare is on a net of the design with exactly one
+       driver and no tie cell, and every output of it has a load. Each SRAM clock gate's ``GATE`` is
+       driven by a listed ``inv_2`` whose input comes from a listed ``nor2_2`` of the same group. One
+       input of that ``nor2_2`` is on the branch from the memory test's ownership register, through
+       the listed ``buf_8`` if there is one, and the other on a net driven by a cell of the design.
+       Every spare the list does not name is held to the checks above. With no change list, as for
+       release 1.4, the check is the partition's part of ``make check-spares``.
+     - ECO 3's layout with the ``A`` input of the first listed ``nor2_2`` open, or with no change list
+       the ``A`` input of g00's ``nor2_2`` (``make check-spares-used-faults``)
 
 Functional ECOs
 ---------------

@@ -15,6 +15,14 @@ TURNED = {"E", "W", "FE", "FW"}
 # Orientations that keep a cell's rails on those of a row of each orientation
 ROW_ORIENTS = {"N": {"N", "FN"}, "FS": {"FS", "S"}, "S": {"S", "FS"}, "FN": {"FN", "N"}}
 
+# Cells and instances of the SRAM clock gates' change
+OR_CELL = "sg13g2_nor2_2"
+INVERTER_CELL = "sg13g2_inv_2"
+BUFFER_CELL = "sg13g2_buf_8"
+GATE_PATTERN = r"u_delay\.channel\[(\d+)\]\.u_sram\.u_gate\.u_cell"
+OWNER_PATTERN = r"u_mbist\.owns_memory.*"
+DRIVES = ("OUTPUT", "INOUT", "PORT")
+
 
 def unescape(name):
     return name.replace("\\", "")
@@ -219,6 +227,193 @@ def read_mix(text):
     return mix
 
 
+def read_used(path):
+    """Spares that a change list names as used, each with its cell, group, place in um and purpose."""
+    used = {}
+    problems = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0] != "used":
+            continue
+        found = re.fullmatch(r"used (\S+) (\S+) group (\d+) at (-?[\d.]+) (-?[\d.]+) "
+                             r"for (?:SRAM (\d+)|the ownership branch)", " ".join(words))
+        if not found:
+            problems.append(f"line {number} unreadable")
+            continue
+        name, master, group, x, y, channel = found.groups()
+        if name in used:
+            problems.append(f"{name} listed twice")
+        used[name] = {"master": master, "group": int(group), "x": float(x), "y": float(y),
+                      "purpose": f"SRAM {channel}" if channel is not None else "branch"}
+    return used, problems
+
+
+def check_change(checker, layout, library, used, group_of, tie_nets, mix):
+    """Hold the used spares to the change: each SRAM clock gate's enable ORed with the ownership branch."""
+    net_of = layout.net_of
+    tie_cells = {cell for role, (cell, _) in mix.items() if role.startswith("tie")}
+
+    def master(name):
+        return layout.components[name]["master"]
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "PORT"
+        item = library.macros[master(inst)]["pins"].get(pin) if inst in layout.components else None
+        return item["direction"] if item else None
+
+    def drivers(net):
+        return [term for term in layout.nets.get(net, []) if direction(*term) in DRIVES]
+
+    def is_tie(net):
+        return (net in tie_nets or re.fullmatch(r"spare_g\d+_low\d+", net) is not None
+                or any(inst in layout.components and master(inst) in tie_cells for inst, _ in drivers(net)))
+
+    def source(inst, pin):
+        net = net_of.get((inst, pin))
+        if net is None:
+            return None, f"{inst}/{pin} open"
+        found = drivers(net)
+        if len(found) != 1:
+            return None, f"{inst}/{pin} on {net} with {len(found)} drivers"
+        return found[0], None
+
+    names = sorted(used, key=natural)
+    present = [name for name in names if name in layout.components]
+
+    # Inputs of the used spares on nets of the design with one driver, none tied
+    off = [f"{name} missing" for name in names if name not in layout.components]
+    for name in present:
+        for pin in library.pins(master(name), "INPUT"):
+            net = net_of.get((name, pin))
+            _, problem = source(name, pin)
+            if net is not None and is_tie(net):
+                problem = f"{name}/{pin} on the tie net {net}"
+            if problem:
+                off.append(problem)
+                break
+    checker.check("used inputs", bool(used) and not off,
+                  f"{len(off)} of the {len(used)} used spares with an input open, tied or on a net without "
+                  f"exactly one driver" + (f", first {off[0]}" if off else "" if used else ", none listed"))
+
+    # Outputs of the used spares each with a load
+    unloaded = [f"{name} missing" for name in names if name not in layout.components]
+    for name in present:
+        for pin in library.pins(master(name), "OUTPUT"):
+            net = net_of.get((name, pin))
+            loads = [term for term in layout.nets.get(net, []) if term != (name, pin)
+                     and direction(*term) not in ("OUTPUT", None)]
+            if not loads:
+                unloaded.append(f"{name}/{pin} " + (f"on {net} without a load" if net else "open"))
+                break
+    checker.check("used outputs", bool(used) and not unloaded,
+                  f"{len(unloaded)} of the {len(used)} used spares with an output open or without a load"
+                  + (f", first {unloaded[0]}" if unloaded else "" if used else ", none listed"))
+
+    # Clock gates and the ownership register, found by name as the change found them
+    gates = {}
+    for name in layout.components:
+        found = re.fullmatch(GATE_PATTERN, name)
+        if found:
+            gates[int(found.group(1))] = name
+    owners = sorted(name for name in layout.components if re.fullmatch(OWNER_PATTERN, name))
+
+    # Ownership branch, from the register's Q directly or through one used buffer
+    reached = {}
+    branch = None
+    branch_problem = None
+    buffers = [name for name in present if master(name) == BUFFER_CELL]
+    if len(owners) != 1:
+        branch_problem = f"{len(owners)} registers named {OWNER_PATTERN.replace('.*', '*')}"
+    elif net_of.get((owners[0], "Q")) is None:
+        branch_problem = f"{owners[0]}/Q open"
+    elif len(buffers) > 1:
+        branch_problem = f"{len(buffers)} used {BUFFER_CELL} cells, at most one allowed"
+    elif buffers:
+        buffer = buffers[0]
+        reached[buffer] = "branch"
+        owner_net = net_of[(owners[0], "Q")]
+        if net_of.get((buffer, "A")) != owner_net:
+            branch_problem = (f"{buffer}/A on {net_of.get((buffer, 'A')) or 'no net'}, "
+                              f"not on {owners[0]}/Q's net {owner_net}")
+        elif used[buffer]["purpose"] != "branch":
+            branch_problem = f"{buffer} listed for {used[buffer]['purpose']}, drives the ownership branch"
+        elif net_of.get((buffer, "X")) is None:
+            branch_problem = f"{buffer}/X open"
+        else:
+            branch = net_of[(buffer, "X")]
+            print(f"spares: ownership branch {branch} from {owners[0]} through {buffer}")
+    else:
+        branch = net_of[(owners[0], "Q")]
+        print(f"spares: ownership branch {branch} straight from {owners[0]}")
+
+    # Each gate's enable through a used nor2 and inverter of one group, the nor2 on its old enable
+    # and on the ownership branch
+    def trace(channel, gate):
+        driver, problem = source(gate, "GATE")
+        if problem:
+            return problem
+        inverter = driver[0]
+        if inverter not in used or inverter not in group_of or master(inverter) != INVERTER_CELL:
+            return f"{gate}/GATE driven by {'/'.join(driver)}, not by a used {INVERTER_CELL}"
+        driver, problem = source(inverter, "A")
+        if problem:
+            return problem
+        nor = driver[0]
+        if nor not in used or nor not in group_of or master(nor) != OR_CELL:
+            return f"{inverter}/A driven by {'/'.join(driver)}, not by a used {OR_CELL}"
+        for cell in (nor, inverter):
+            if cell in reached:
+                return f"{cell} serves {reached[cell]} as well"
+            reached[cell] = f"SRAM {channel}"
+        if group_of[nor] != group_of[inverter]:
+            return f"{nor} of g{group_of[nor]} drives {inverter} of g{group_of[inverter]}"
+        for cell in (nor, inverter):
+            if used[cell]["purpose"] != f"SRAM {channel}":
+                return f"{cell} listed for {used[cell]['purpose']}"
+        if branch_problem:
+            return branch_problem
+        on_branch = []
+        enable = None
+        for pin in library.pins(OR_CELL, "INPUT"):
+            net = net_of.get((nor, pin))
+            if net is None:
+                return f"{nor}/{pin} open"
+            if net == branch:
+                on_branch.append(pin)
+                continue
+            driver, problem = source(nor, pin)
+            if problem:
+                return problem
+            if driver[0] == "PIN" or driver[0].startswith("spare_"):
+                return f"{nor}/{pin} on {net}, driven by {'/'.join(driver)}, not by a cell of the design"
+            if net == net_of[(owners[0], "Q")]:
+                return f"{nor}/{pin} on the ownership register's own net {net}"
+            enable = (net, driver)
+        if len(on_branch) != 1:
+            return f"{nor} with {len(on_branch)} inputs on the ownership branch {branch}"
+        if enable[0] in enables:
+            return f"{nor} on {enable[0]}, the enable of {enables[enable[0]]} as well"
+        enables[enable[0]] = f"SRAM {channel}"
+        print(f"spares: SRAM {channel} clock gate enabled by {enable[0]} (from {'/'.join(enable[1])}) or {branch}, "
+              f"through {nor} and {inverter}")
+        return None
+
+    enables = {}
+    gate_faults = []
+    if not gates:
+        gate_faults.append("no SRAM clock gate found")
+    for channel, gate in sorted(gates.items()):
+        problem = trace(channel, gate)
+        if problem:
+            gate_faults.append(f"SRAM {channel}: {problem}")
+    outside = [f"{name} outside the change" for name in present if name not in reached]
+    faults = gate_faults + outside
+    checker.check("change", bool(used) and not faults,
+                  f"{len(gate_faults)} of {len(gates)} SRAM clock gates off the change and {len(outside)} of the "
+                  f"{len(used)} used spares outside it" + (f", first {faults[0]}" if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the level")
@@ -229,19 +424,25 @@ def main():
                         help="greatest distance in um from a standard cell to the nearest group's centre")
     parser.add_argument("--tie-fanout", type=int, required=True, help="most loads on a tie net")
     parser.add_argument("--list", help="CSV file for the list of spare cells")
+    parser.add_argument("--used", help="change list of a metal-only ECO, whose used spares are held to the "
+                        "change and the others to their ties")
     args = parser.parse_args()
     start = time.time()
     mix = read_mix(args.mix)
     group_size = sum(count for _, count in mix.values())
     checker = Checker()
+    used, used_problems = {}, []
 
-    # Read the views and the layout
+    # Read the views, the layout and the change list
     try:
         library = Library(args.lef)
         checker.check("lef", not library.problems, f"{len(library.macros)} macros from {len(args.lef)} files"
                       + "".join(f", {problem}" for problem in library.problems[:3]))
         print(f"Reading {args.def_path}", flush=True)
         layout = Layout(args.def_path)
+        if args.used:
+            print(f"Reading {args.used}", flush=True)
+            used, used_problems = read_used(args.used)
     except OSError as error:
         checker.check("inputs", False, f"cannot read {error.filename}: {error.strerror}")
         return 1
@@ -295,7 +496,9 @@ def main():
                   + (f", g{numbers[0]} to g{numbers[-1]} found" if numbers else "")
                   + (f", {len(missing)} missing, first {missing[0]}" if missing else ""))
     checker.check("count", len(spares) == args.groups * group_size,
-                  f"{len(spares)} spare cells, {args.groups} groups of {group_size} planned")
+                  f"{len(spares)} spare cells, {args.groups} groups of {group_size} planned"
+                  + (f", {len(set(used) & spares)} used by the change and {len(spares - set(used))} tied"
+                     if args.used else ""))
     checker.check("names", not strangers, f"{len(strangers)} cells named spare_ outside the plan"
                   + (f", first {sorted(strangers, key=natural)[0]}" if strangers else ""))
     off_mix = []
@@ -311,6 +514,31 @@ def main():
             off_mix.append(f"{wrong[0][0]} is {wrong[0][1]}, not {wrong[0][2]}")
     checker.check("mix", not off_mix, f"{len(off_mix)} of {args.groups} groups off the mix of {group_size} cells "
                   f"in {len(mix)} roles" + (f", first {off_mix[0]}" if off_mix else ""))
+
+    # Used spares of the change list against the layout
+    if args.used:
+        listed = []
+        for name, entry in sorted(used.items(), key=lambda pair: natural(pair[0])):
+            item = layout.components.get(name)
+            if name not in spares:
+                listed.append(f"{name} is no spare of the plan")
+            elif item["master"] != entry["master"]:
+                listed.append(f"{name} is {item['master']}, listed as {entry['master']}")
+            elif int(group_of[name]) != entry["group"]:
+                listed.append(f"{name} is in g{group_of[name]}, listed in group {entry['group']}")
+            elif not item["placed"] or max(abs(item["x"] / units - entry["x"]),
+                                           abs(item["y"] / units - entry["y"])) > 0.005:
+                listed.append(f"{name} at ({item['x'] / units:.2f}, {item['y'] / units:.2f}), "
+                              f"listed at ({entry['x']:.2f}, {entry['y']:.2f})")
+        cells = {}
+        for entry in used.values():
+            cells[entry["master"]] = cells.get(entry["master"], 0) + 1
+        kinds = ", ".join(f"{count} {master.removeprefix('sg13g2_')}" for master, count in sorted(cells.items()))
+        faults = used_problems + (["no used spares listed"] if not used else []) + listed
+        checker.check("used", not faults, f"{len(used)} spares used by {args.used} ({kinds or 'none'}), "
+                      f"{len(faults)} off their listed cell, group and place"
+                      + (f", first {faults[0]}" if faults else ""))
+    tied = spares - set(used)
 
     def pins(name, direction):
         return library.pins(layout.components[name]["master"], direction)
@@ -358,16 +586,20 @@ def main():
           f"{len(tie_faults)} faults of their {TIE_ROLE} drivers and loads")
 
     # Inputs of every spare on its own group's tie nets
-    inputs = [(name, pin) for name in sorted(spares, key=natural) for pin in pins(name, "INPUT")]
+    inputs = [(name, pin) for name in sorted(tied, key=natural) for pin in pins(name, "INPUT")]
     open_inputs = []
     for name, pin in inputs:
         net = layout.net_of.get((name, pin))
         if tie_nets.get(net) != group_of[name]:
             open_inputs.append(f"{name}/{pin} " + (f"on {net}" if net else "open"))
-    judge("inputs", open_inputs, f"{len(open_inputs)} of {len(inputs)} spare inputs off their group's tie nets")
+    if args.used:
+        judge("inputs", open_inputs, f"{len(open_inputs)} of {len(inputs)} inputs of the {len(tied)} tied spares "
+              f"off their group's tie nets, the {len(used)} used spares apart")
+    else:
+        judge("inputs", open_inputs, f"{len(open_inputs)} of {len(inputs)} spare inputs off their group's tie nets")
 
     # Outputs of the spares unloaded, the tielo cells' apart
-    outputs = [(name, pin) for name in sorted(spares, key=natural) if role_of[name] != TIE_ROLE
+    outputs = [(name, pin) for name in sorted(tied, key=natural) if role_of[name] != TIE_ROLE
                for pin in pins(name, "OUTPUT")]
     loaded = []
     for name, pin in outputs:
@@ -375,7 +607,14 @@ def main():
         others = [term for term in layout.nets.get(net, []) if term != (name, pin)]
         if others:
             loaded.append(f"{name}/{pin} with {len(others)} " + ("load" if len(others) == 1 else "loads"))
-    judge("outputs", loaded, f"{len(loaded)} of {len(outputs)} spare outputs loaded")
+    if args.used:
+        judge("outputs", loaded, f"{len(loaded)} of {len(outputs)} outputs of the {len(tied)} tied spares loaded, "
+              f"the {TIE_ROLE} cells' and the {len(used)} used spares' apart")
+    else:
+        judge("outputs", loaded, f"{len(loaded)} of {len(outputs)} spare outputs loaded")
+
+    if args.used:
+        check_change(checker, layout, library, used, group_of, tie_nets, mix)
 
     # Loads of each tie net
     fanout = {net: sum(1 for term in layout.nets[net] if direction(*term) not in ("OUTPUT", "INOUT", "PORT"))
@@ -477,14 +716,17 @@ def main():
     if args.list:
         with open(args.list, "w", newline="") as handle:
             handle.write(f"# Spare cells of {layout.design}, written by scripts/check_spares.py from "
-                         f"{args.def_path}; x and y give the lower-left corner\n")
+                         f"{args.def_path}" + (f" and {args.used}" if args.used else "")
+                         + "; x and y give the lower-left corner, and used names what a change uses the cell for\n")
             writer = csv.writer(handle, lineterminator="\n")
-            writer.writerow(["instance", "cell", "x_um", "y_um", "orientation", "group"])
+            writer.writerow(["instance", "cell", "x_um", "y_um", "orientation", "group", "used"])
             for name in sorted(spares, key=lambda name: (group_of[name], name)):
                 item = layout.components[name]
                 writer.writerow([name, item["master"], f"{item['x'] / units:.3f}", f"{item['y'] / units:.3f}",
-                                 item["orient"] or "UNPLACED", f"g{group_of[name]}"])
-        print(f"Wrote {len(spares)} spare cells to {args.list}")
+                                 item["orient"] or "UNPLACED", f"g{group_of[name]}",
+                                 used[name]["purpose"] if name in used else ""])
+        print(f"Wrote {len(spares)} spare cells to {args.list}"
+              + (f", {len(spares & set(used))} of them marked used" if args.used else ""))
 
     # Show the widest group, which the distance to its centre does not show
     spans = {}

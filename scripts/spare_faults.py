@@ -71,11 +71,14 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the pin directions")
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--open-input", metavar="INSTANCE/PIN", help="take a spare input off its tie net")
+    fault.add_argument("--open-used", metavar="INSTANCE/PIN",
+                       help="take an input of a spare that the change list uses off its net")
     fault.add_argument("--load-output", metavar="INSTANCE/PIN",
                        help="move an input of the design onto a spare output")
     fault.add_argument("--remove-group", metavar="NN", help="remove a group's cells and tie nets")
     fault.add_argument("--overload", metavar="NET", help="move loads of its group's other tie nets onto a tie net")
     parser.add_argument("--loads", type=int, default=9, help="loads of the overloaded tie net")
+    parser.add_argument("--used", help="change list of the ECO, for --open-used")
     args = parser.parse_args()
 
     print(f"spare faults: reading {args.def_path}", flush=True)
@@ -88,6 +91,19 @@ def main():
         inst, pin = args.open_input.split("/")
         net, _ = take_term(nets, inst, pin)
         print(f"spare faults: {inst}/{pin} taken off {net}")
+
+    # Open one input of a used spare, which must be listed as used and be off the tie nets
+    if args.open_used:
+        if not args.used:
+            sys.exit("spare faults: --open-used needs the change list")
+        inst, pin = args.open_used.split("/")
+        listed = [line.split() for line in open(args.used) if line.startswith("used ")]
+        if inst not in [words[1] for words in listed]:
+            sys.exit(f"spare faults: {args.used} does not list {inst} as used")
+        net, _ = take_term(nets, inst, pin)
+        if re.fullmatch(r"spare_g\d+_low\d+", net):
+            sys.exit(f"spare faults: {inst}/{pin} is on the tie net {net}, not on a net of the change")
+        print(f"spare faults: {inst}/{pin} of a used spare taken off {net}")
 
     # Give a spare output a load of the design, from a net that keeps another load
     if args.load_output:
