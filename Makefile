@@ -23,9 +23,10 @@ LANE_SIGNOFF ?= build/signoff/imb_lane-full
 TOP_SIGNOFF ?= build/signoff/imb-full
 CHECKS ?= build
 
-# Build folders of ECO 1 and ECO 2, which the ECOs' sections below fill
+# Build folders of ECO 1 to ECO 3, which the ECOs' sections below fill
 ECO1 := build/eco1
 ECO2 := build/eco2
+ECO3 := build/eco3
 
 .PHONY: FORCE
 
@@ -90,7 +91,7 @@ report_stage = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(call run_sta
 
 layout: gds-imb_lane gds-imb
 pictures: build/imb_lane/place.png build/imb/place.png build/imb_lane/final.png build/imb/final.png \
-  build/imb/final_gds.png $(ECO2)/imb/final_gds.png
+  build/imb/final_gds.png $(ECO2)/imb/final_gds.png $(ECO3)/imb/final_gds.png
 $(foreach level,imb_lane imb,$(eval floorplan-$(level): build/$(level)/floorplan.odb))
 $(foreach level,imb_lane imb,$(eval place-$(level): build/$(level)/place.odb))
 $(foreach level,imb_lane imb,$(eval cts-$(level): build/$(level)/cts.odb))
@@ -460,33 +461,253 @@ $(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(ECO2_LANE)/final.gds $(ECO2_LANE)
 	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO2_LANE)/imb_lane.lef --block $(ECO2_LANE)/final.gds \
 	  2>&1 | tee $(ECO2_TOP)/gds.log
 
-# The memory test started while a partition is awake and its SRAMs are quiet, a listed miss of
-# release 1.3's RTL
-# The run fails on the macro's rule for a change of A_BIST_EN until the RTL changes. While
-# signoff/pending lists it, that failure keeps the miss open and passes the target. Any other
-# failure fails it, and so does a pass while the row stands, so that the row is removed.
+# ECO 3: metal-only fix of the memory test's start
+# ECO 3 gives each SRAM an idle edge before the memory test's select rises. The RTL change is a
+# patch on release 1.4's RTL (ECO 1's copy), and the bench changes a patch on ECO 2's bench copy,
+# both applied to copies in build/eco3. flow/eco3.tcl builds the new logic from release 1.4's spare
+# cells in the routed partition and redraws only metal and vias. The top's layout stays release
+# 1.4's, and its GDS is merged again with the changed partition.
+ECO3_RTL_PATCH := eco/eco3_rtl.patch
+ECO3_BENCH_PATCH := eco/eco3_bench.patch
+ECO3_RTL := $(patsubst rtl/%,$(ECO3)/rtl/%,$(RTL))
+ECO3_LANE := $(ECO3)/imb_lane
+ECO3_TOP := $(ECO3)/imb
+ECO3_LANE_VIEWS := $(ECO3_LANE)/imb_lane.lef \
+  $(foreach corner,slow typ fast,$(ECO3_LANE)/imb_lane_$(corner).lib $(ECO3_LANE)/imb_lane_$(corner).insertion)
+
+# Drive the ownership branch to the four gates through a spare buffer beside the register (engine),
+# or from the register alone (none)
+ECO3_BUFFER := engine
+
+.PHONY: eco3 eco3-sources
+eco3: $(ECO3_LANE)/final.v $(ECO3_LANE)/final.gds $(ECO3_LANE_VIEWS) $(ECO3_LANE)/synth.v \
+  $(ECO3_TOP)/final.v $(ECO3_TOP)/final.def $(ECO3_TOP)/final.gds
+eco3-sources: $(ECO3)/sources.done
+
+# Copy release 1.4's RTL and benches and apply ECO 3's patches
+$(ECO3)/sources.sum: $(ECO1)/sources.done $(ECO2)/sources.done FORCE
+	@$(call inputs,$@,$(RTL) $(sort $(wildcard tb/*)) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) \
+	  $(ECO2_BENCH_PATCH) $(ECO3_RTL_PATCH) $(wildcard $(ECO3_BENCH_PATCH)))
+
+$(ECO3)/sources.done: $(ECO3)/sources.sum
+	rm -rf $(ECO3)/rtl $(ECO3)/tb
+	mkdir -p $(ECO3)/rtl $(ECO3)/tb
+	cp $(ECO1)/rtl/* $(ECO3)/rtl/
+	cp $(ECO2)/tb/* $(ECO3)/tb/
+	patch -d $(ECO3) -p1 --no-backup-if-mismatch < $(ECO3_RTL_PATCH)
+	$(if $(wildcard $(ECO3_BENCH_PATCH)),patch -d $(ECO3) -p1 --no-backup-if-mismatch < $(ECO3_BENCH_PATCH))
+	sed -i 's#^$(ECO2)/tb/#$(ECO3)/tb/#' $(ECO3)/tb/*.f
+	touch $@
+
+$(ECO3_RTL): $(ECO3)/sources.done ;
+
+# Synthesize the patched partition, the reference for the ECO's equivalence
+$(ECO3_LANE)/synth.sum: $(ECO3)/sources.done FORCE
+	@$(call inputs,$@,$(ECO3_RTL) constraints/imb_lane.sdc tools/synth_imb_lane.tcl tools/tools.mk)
+
+$(ECO3_LANE)/synth.v: $(ECO3_LANE)/synth.sum
+	mkdir -p $(ECO3_LANE)/synth
+	$(call synthesize,imb_lane,$@,$(ECO3_LANE)/synth,$(ECO3_RTL)) 2>&1 | tee $(ECO3_LANE)/synth/synth.log
+
+# Extract release 1.4's partition with sign-off's rules, which the ECO reads its timing from
+eco3_spef = build/signoff/imb_lane_eco2-parasitics/parasitics/$(1).spef
+
+$(ECO3)/parasitics.sum: $(ECO2_LANE)/final.def FORCE
+	@$(call inputs,$@,$(ECO2_LANE)/final.def signoff/imb_lane_eco2.toml signoff/imb_lane.limits.toml \
+	  constraints/imb_lane.sdc)
+
+$(call eco3_spef,slow_1p08V_125C) $(call eco3_spef,fast_1p32V_m40C) &: \
+  $(ECO3)/parasitics.sum $(ECO2_LANE)/final.def $(ECO2_LANE_VIEWS) $(ECO2_LANE)/final.gds
+	$(call signoff_run,imb_lane_eco2,--only parasitics,parasitics)
+
+eco3_inputs := $(ECO2_LANE)/final.odb $(call eco3_spef,slow_1p08V_125C) $(call eco3_spef,fast_1p32V_m40C) \
+  flow/eco3.tcl flow/eco3_report.tcl flow/settings.tcl constraints/imb_lane.sdc
+
+$(ECO3_LANE)/eco.sum: $(eco3_inputs) FORCE
+	@$(call inputs,$@,$(eco3_inputs))
+	@echo "ECO3_BUFFER=$(ECO3_BUFFER)" >> $@
+
+# Change the routed partition, then time it in every mode at both corners, one session each
+$(ECO3_LANE)/final.odb: $(ECO3_LANE)/eco.sum
+	mkdir -p $(@D)
+	start=$$SECONDS; $(call layout_env,imb_lane) BUILD=$(ECO3_LANE) RELEASE_DB=$(ECO2_LANE)/final.odb \
+	  SPEF_SLOW=$(call eco3_spef,slow_1p08V_125C) SPEF_FAST=$(call eco3_spef,fast_1p32V_m40C) \
+	  ECO3_BUFFER=$(ECO3_BUFFER) $(PNR_RUN) flow/eco3.tcl 2>&1 | tee $(ECO3_LANE)/eco.log; \
+	  echo "imb_lane eco3 took $$((SECONDS - start)) s" | tee -a $(ECO3_LANE)/eco.log
+	for session in $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode),$(corner))); do \
+	  IFS=, read mode corner <<< "$$session"; \
+	  $(call layout_env,imb_lane) BUILD=$(ECO3_LANE) STAGE=final MODE=$$mode CORNER=$$corner \
+	    $(PNR_RUN) flow/eco3_report.tcl > $(ECO3_LANE)/final_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO3_LANE)/final_report_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^TIMING\|^ENABLE\|^Spare cells" $(ECO3_LANE)/final_report_$${mode}_$$corner.log; \
+	done
+
+$(ECO3_LANE)/final.def: $(ECO3_LANE)/final.odb ;
+
+$(ECO3_LANE)/final.v: $(ECO3_LANE)/final.odb tools/write_netlist.tcl tools/tools.mk
+	$(call write_netlist,$<,$@)
+
+# Write the changed partition's abstract and timing views, one corner a session
+$(ECO3_LANE)/abstract.sum: $(ECO3_LANE)/final.odb FORCE
+	@$(call inputs,$@,$< flow/abstract.tcl flow/settings.tcl constraints/imb_lane.sdc)
+
+$(ECO3_LANE_VIEWS) &: $(ECO3_LANE)/abstract.sum
+	$(foreach corner,slow typ fast,$(call layout_env,imb_lane) BUILD=$(ECO3_LANE) STAGE=abstract CORNER=$(corner) \
+	  $(PNR_RUN) flow/abstract.tcl > $(ECO3_LANE)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(ECO3_LANE)/abstract_$(corner).log; exit 1; };)
+	cmp $(ECO2_LANE)/imb_lane.lef $(ECO3_LANE)/imb_lane.lef
+	@echo "eco3: the partition's abstract is release 1.4's, byte for byte"
+
+# Stream the partition
+$(ECO3_LANE)/final.gds: $(ECO3_LANE)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb_lane --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) 2>&1 | tee $(ECO3_LANE)/gds.log
+
+# Keep release 1.4's top, and merge its GDS again with the changed partition
+$(ECO3_TOP)/final.def: $(ECO2_TOP)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+	cmp $< $@ && echo "eco3: the top's layout is release 1.4's, byte for byte"
+
+$(ECO3_TOP)/final.v: $(ECO2_TOP)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO3_TOP)/final.gds: $(ECO3_TOP)/final.def $(ECO3_LANE)/final.gds $(ECO3_LANE)/imb_lane.lef flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb --out $@ \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) \
+	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO3_LANE)/imb_lane.lef --block $(ECO3_LANE)/final.gds \
+	  2>&1 | tee $(ECO3_TOP)/gds.log
+
+# Prove ECO 3's partition netlist equal to the patched RTL
+.PHONY: eco3-equiv
+eco3-equiv: $(ECO3_LANE)/final.v $(ECO3_LANE)/synth.v
+	mkdir -p $(ECO3)/netcheck/equiv
+	start=$$SECONDS; \
+	  $(call check_equivalence,imb_lane,$(ECO3_LANE)/final.v,$(ECO3)/netcheck/equiv/imb_lane,$(ECO3_RTL),$(EQUIV_LIBERTY_imb_lane),$(EQUIV_CLOCKS_imb_lane),,$(ECO3_LANE)) \
+	  | tee $(ECO3)/netcheck/equiv/imb_lane.log; \
+	  echo "equivalence of ECO 3's partition netlist and release 1.5's RTL passed in $$((SECONDS - start)) s"
+
+# Prove that ECO 3's RTL patch changes nothing but the SRAMs' idle edges
+# The proof compares the two SRAM wrappers from reset with every input free and the macro pins as
+# outputs. ECO3_FAULTS pairs each patch in formal/faults, made on release 1.5's
+# copy, with the check that must fail on it.
+ECO3_FAULTS := select_hold_replaced:edges_kept read_gate_term:read_gate_equal \
+  select_widened:edge_pins_equal
+ECO3_PROOF_FILES := formal/eco3.sby formal/eco3_harness.sv formal/sram_macro_stub.sv \
+  formal/clock_gate_cell.sv formal/proof_clock.v
+SBY ?= sby
+
+.PHONY: eco3-proof eco3-proof-faults
+
+# Rename release 1.4's wrapper, so that both releases elaborate in one design
+$(ECO3)/release14/sram_256x32_release14.sv: $(ECO1)/rtl/sram_256x32.sv
+	mkdir -p $(@D)
+	sed 's/^module sram_256x32 (/module sram_256x32_release14 (/' $< > $@
+	grep -q '^module sram_256x32_release14 (' $@
+
+# Run one task of the proof on a copy of release 1.5's RTL and show its progress:
+# $(call eco3_sby,RTL,FOLDER,TASK)
+eco3_sby = RELEASE14=$(ECO3)/release14 RELEASE15=$(1) $(SBY) -f formal/eco3.sby -d $(2) $(3) 2>&1 \
+  | tee $(2).log | grep --line-buffered -E "Trying induction|Reached cover|returned|successful|failed assertion|counterexample|DONE" \
+  | sed -u "s/^SBY [0-9:]* \[[^]]*\] /eco3 $(3): /" || true
+
+# Check that the releases differ in the wrapper and in the delay line's new port connection alone
+eco3-proof: $(ECO3)/sources.done $(ECO3)/release14/sram_256x32_release14.sv $(ECO3_PROOF_FILES)
+	mkdir -p $(ECO3)/proof
+	@changed=$$({ diff -rq $(ECO1)/rtl $(ECO3)/rtl || true; } | sed 's#^Files .*/\([^/ ]*\) differ$$#\1#' | sort | xargs); \
+	  test "$$changed" = "lane_delay.sv sram_256x32.sv" \
+	  || { echo "eco3 proof: the releases differ in $$changed"; exit 1; }
+	@diff $(ECO1)/rtl/lane_delay.sv $(ECO3)/rtl/lane_delay.sv | grep '^[<>]' > $(ECO3)/proof/lane_delay.diff || true
+	@test "$$(cat $(ECO3)/proof/lane_delay.diff)" = ">       .bist_owns_memory(mbist_owns_memory)," \
+	  || { cat $(ECO3)/proof/lane_delay.diff; echo "eco3 proof: the delay line changes beyond the port connection"; exit 1; }
+	@echo "eco3 proof: the releases differ in the SRAM wrapper and in one port connection of the delay line"
+	@for task in prove cover; do \
+	  echo "eco3 proof: $$task, release 1.5's SRAM wrapper against release 1.4's"; start=$$SECONDS; \
+	  $(call eco3_sby,$(ECO3)/rtl,$(ECO3)/proof/$$task,$$task); \
+	  grep -q "\] DONE (PASS, rc=0)$$" $(ECO3)/proof/$$task.log \
+	    || { tail -5 $(ECO3)/proof/$$task.log; echo "eco3 proof: $$task did not pass"; exit 1; }; \
+	  echo "eco3 proof: $$task passed in $$((SECONDS - start)) s"; \
+	done
+	@grep -q "successful proof by k-induction" $(ECO3)/proof/prove.log \
+	  || { echo "eco3 proof: the proof is not by induction"; exit 1; }
+	@echo "eco3 proof: PASS, release 1.5's SRAM wrapper equals release 1.4's in every port and register, and its macro gets only extra idle edges with A_BIST_EN low"
+
+# Show the proof failing with a counterexample on each fault, at the check named for it
+# Putting the new term in place of select_hold drops the idle edge after each change of the select,
+# the term in the read data gate reloads read_data at the hand-over, and the term in A_BIST_EN selects
+# the BIST port two edges early. A term added to the macro's gate alone cannot fail the proof,
+# because it opens the gate only where release 1.4's enable is low, and there neither port is
+# enabled and the select is low.
+eco3-proof-faults: $(ECO3)/sources.done $(ECO3)/release14/sram_256x32_release14.sv $(ECO3_PROOF_FILES) \
+  $(foreach fault,$(ECO3_FAULTS),formal/faults/$(firstword $(subst :, ,$(fault))).patch)
+	mkdir -p $(ECO3)/faults
+	@for fault in $(ECO3_FAULTS); do \
+	  name=$${fault%%:*}; check=$${fault##*:}; \
+	  rm -rf $(ECO3)/faults/$$name; mkdir -p $(ECO3)/faults/$$name; \
+	  cp -r $(ECO3)/rtl $(ECO3)/faults/$$name/rtl; \
+	  patch -d $(ECO3)/faults/$$name -p1 --no-backup-if-mismatch -s < formal/faults/$$name.patch; \
+	  echo "eco3 faults: $$name, expecting $$check to fail"; start=$$SECONDS; \
+	  $(call eco3_sby,$(ECO3)/faults/$$name/rtl,$(ECO3)/faults/$$name/proof,prove); \
+	  echo "eco3 faults: $$name ended in $$((SECONDS - start)) s"; \
+	  grep -q "\] DONE (FAIL, rc=2)$$" $(ECO3)/faults/$$name/proof.log \
+	    && grep -q "counterexample trace" $(ECO3)/faults/$$name/proof.log \
+	    || { tail -5 $(ECO3)/faults/$$name/proof.log; echo "eco3 faults: $$name did not fail with a counterexample"; exit 1; }; \
+	  grep -q "failed assertion eco3_harness\.$$check " $(ECO3)/faults/$$name/proof.log \
+	    || { echo "eco3 faults: $$name failed, but not at $$check"; exit 1; }; \
+	done
+	@echo "eco3 faults: every fault fails the proof with a counterexample at its check"
+
+ # Pictures
+ # The router draws no pictures, so OpenROAD draws them from the DEF.
+# The memory test started while the partitions are awake and their SRAMs are quiet
+# Release 1.5's RTL and final netlists must pass the partition's and the top's runs. Release 1.4's
+# RTL is the bad input: each bench must stop on the SRAM's rule for a change of A_BIST_EN there, and
+# a pass or any other failure fails the target. Run it with ECO 3's layouts named, as make signoff
+# does, so that the netlist runs take release 1.5's partition.
+AWAKE := $(ECO3)/awake
+awake_rtl = $(call $(if $(filter lane,$(2)),simulate_4state_lane,simulate_4state),$(1),mbist +awake_start,$(AWAKE))
+
 .PHONY: sim-mbist-awake
-sim-mbist-awake: BENCH_DIR := $(ECO2)/tb
-sim-mbist-awake: $(ECO2)/sources.done
-	mkdir -p $(ECO2)/sim
-	status=0; \
-	  $(call simulate_4state_lane,$(ECO1_RTL),mbist +awake_start,$(ECO2)/sim) > $(ECO2)/sim/mbist_awake.log 2>&1 \
-	    || status=$$?; \
-	  listed=$$(grep -c '^sim-mbist-awake ' signoff/pending || true); \
-	  if [ $$status -eq 0 ] && tail -1 $(ECO2)/sim/mbist_awake.log | grep -qx "BENCH PASS"; then \
-	    echo "mbist +awake_start passes"; \
-	    test $$listed -eq 0 || { echo "the run passes: remove its row from signoff/pending"; exit 1; }; \
+sim-mbist-awake: BENCH_DIR := $(ECO3)/tb
+sim-mbist-awake: $(ECO3)/sources.done netsim-cells
+	mkdir -p $(AWAKE)
+	for level in lane top; do \
+	  echo "awake start, $$level bench, release 1.5's RTL"; \
+	  if [ $$level = lane ]; then \
+	    $(call awake_rtl,$(ECO3_RTL),lane) > $(AWAKE)/$${level}_rtl_1_5.log 2>&1 || true; \
 	  else \
-	    grep -m2 "SRAM FAIL\|A_BIST_EN" $(ECO2)/sim/mbist_awake.log \
-	      || { tail -20 $(ECO2)/sim/mbist_awake.log; echo "mbist +awake_start failed for another reason"; exit 1; }; \
-	    test $$listed -eq 1 || { echo "mbist +awake_start fails and signoff/pending does not list it"; exit 1; }; \
-	    echo "OPEN sim-mbist-awake: the listed miss stands, a functional write on the last edge before A_BIST_EN rises"; \
-	  fi
+	    $(call awake_rtl,$(ECO3_RTL),top) > $(AWAKE)/$${level}_rtl_1_5.log 2>&1 || true; \
+	  fi; \
+	  tail -1 $(AWAKE)/$${level}_rtl_1_5.log | grep -qx "BENCH PASS" \
+	    || { tail -20 $(AWAKE)/$${level}_rtl_1_5.log; echo "awake start: the $$level bench fails on release 1.5's RTL"; exit 1; }; \
+	  grep -h "^scoreboard: mbist_done\|^mbist: " $(AWAKE)/$${level}_rtl_1_5.log | tail -2; \
+	  echo "awake start, $$level bench, release 1.4's RTL, which must fail"; \
+	  if [ $$level = lane ]; then \
+	    $(call awake_rtl,$(ECO1_RTL),lane) > $(AWAKE)/$${level}_rtl_1_4.log 2>&1 || true; \
+	  else \
+	    $(call awake_rtl,$(ECO1_RTL),top) > $(AWAKE)/$${level}_rtl_1_4.log 2>&1 || true; \
+	  fi; \
+	  ! tail -1 $(AWAKE)/$${level}_rtl_1_4.log | grep -qx "BENCH PASS" \
+	    || { echo "awake start: the $$level bench passes on release 1.4's RTL"; exit 1; }; \
+	  grep -m1 "^SRAM FAIL.*the last edge before A_BIST_EN rose" $(AWAKE)/$${level}_rtl_1_4.log \
+	    || { tail -20 $(AWAKE)/$${level}_rtl_1_4.log; echo "awake start: release 1.4's RTL failed for another reason"; exit 1; }; \
+	done
+	$(call netsim_run,lane_awake,rtl/imb_pkg.sv $(LANE_LAYOUT)/final.v -f $(BENCH_DIR)/lane_bench.f,lane_tb,+test=mbist +awake_start +period_ns=6.25,BENCH PASS,imb_lane)
+	$(call netsim_run,top_awake,rtl/imb_pkg.sv $(NETSIM_NETLISTS) -f $(BENCH_DIR)/bench.f,imb_tb,+test=mbist +awake_start +period_ns=6.25,BENCH PASS,imb)
+	@echo "awake start: both benches pass on release 1.5's RTL and on the netlists of $(LANE_LAYOUT) and $(TOP_LAYOUT), and stop on release 1.4's RTL at the SRAM's select rule"
 
 # Settings that point the own checks at ECO 2's layouts, sign-off runs and benches
 ECO2_CHECKS := LANE_LAYOUT=$(ECO2_LANE) TOP_LAYOUT=$(ECO2_TOP) TOP_GDS=$(ECO2_TOP)/final.gds \
   LANE_SIGNOFF=build/signoff/imb_lane_eco2-full TOP_SIGNOFF=build/signoff/imb_eco2-full CHECKS=$(ECO2) \
   BENCH_DIR=$(ECO2)/tb
+
+# Settings that point the own checks at ECO 3's layouts, sign-off runs and benches
+# The top's layout is release 1.4's, and its GDS is merged with ECO 3's partition.
+ECO3_CHECKS := LANE_LAYOUT=$(ECO3_LANE) TOP_LAYOUT=$(ECO2_TOP) TOP_GDS=$(ECO3_TOP)/final.gds \
+  LANE_SIGNOFF=build/signoff/imb_lane_eco3-full TOP_SIGNOFF=build/signoff/imb_eco3-full CHECKS=$(ECO3) \
+  BENCH_DIR=$(ECO3)/tb SPARE_LANE_DEF=$(ECO3_LANE)/final.def SPARE_LANE_LEF=$(ECO3_LANE)/imb_lane.lef \
+  SPARE_USED=$(ECO3_LANE)/eco_changes.txt
 
 # Prove ECO 2's netlists equal to release 1.3's RTL, the partition's alone and the top's with the
 # partition as a box
@@ -514,7 +735,7 @@ build/%/final_gds.png: build/%/final.gds flow/gds_picture.py
 	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
 	  $(PYTHON_EXE) flow/gds_picture.py
 
-# The README's picture, from the merged GDS of release 1.4, with the spare groups marked
+# The picture of release 1.4, from its merged GDS, with the spare groups marked
 $(ECO2)/imb/final_gds.png: $(ECO2)/imb/final.gds flow/gds_picture.py $(ECO2)/spares/imb_lane_spares.csv \
   $(ECO2)/spares/imb_spares.csv
 	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
@@ -522,7 +743,17 @@ $(ECO2)/imb/final_gds.png: $(ECO2)/imb/final.gds flow/gds_picture.py $(ECO2)/spa
 	  $(PYTHON_EXE) flow/gds_picture.py
 
 $(ECO2)/spares/imb_lane_spares.csv $(ECO2)/spares/imb_spares.csv &: $(ECO2)/imb_lane/final.def $(ECO2)/imb/final.def
-	$(MAKE) check-spares
+	$(MAKE) check-spares $(ECO2_CHECKS)
+
+# The README's picture of release 1.5, with the spare groups that ECO 3 took cells from in yellow
+$(ECO3)/imb/final_gds.png: $(ECO3)/imb/final.gds flow/gds_picture.py $(ECO3)/spares/imb_lane_spares.csv \
+  $(ECO3)/spares/imb_spares.csv
+	GDS=$< LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp PICTURE=$@ WIDTH=900 HEIGHT=570 \
+	  SPARES="imb_lane=$(ECO3)/spares/imb_lane_spares.csv imb=$(ECO3)/spares/imb_spares.csv" \
+	  $(PYTHON_EXE) flow/gds_picture.py
+
+$(ECO3)/spares/imb_lane_spares.csv $(ECO3)/spares/imb_spares.csv &: $(ECO3)/imb_lane/final.def $(ECO2)/imb/final.def
+	$(MAKE) check-spares $(ECO3_CHECKS)
 
 build/%/final.png: build/%/final.def flow/picture.tcl
 	DEF=build/$*/final.def PICTURE=$@ LANE_LEF=$(LANE_LEF_PICTURE) PICTURE_LAYERS= \
@@ -582,10 +813,15 @@ check-tm2-faults:
 # Spare cells of ECO 2
 # Each level's final layout is checked against the groups planned for it, and the list of its spare
 # cells is written for the hand-off.
-SPARES := $(ECO2)/spares
+SPARES := $(CHECKS)/spares
 SPARE_LANE_DEF ?= $(ECO2)/imb_lane/final.def
 SPARE_TOP_DEF ?= $(ECO2)/imb/final.def
 SPARE_LANE_LEF ?= $(ECO2)/imb_lane/imb_lane.lef
+
+# Change list of the ECO that used spares in the partition, empty while every spare is tied
+# The spares that it lists must form that change, and every other spare keeps its ties.
+SPARE_USED ?=
+spare_used_option = $(if $(SPARE_USED),--used $(SPARE_USED))
 check_spares = $(PYTHON) scripts/check_spares.py --def $(1) \
   $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LAYOUT_LEFS) $(2)) \
   --mix "$(SPARE_MIX)" --groups $(3) --max-distance $(SPARE_DISTANCE) --tie-fanout $(SPARE_TIE_FANOUT) $(4)
@@ -593,20 +829,23 @@ check_spares = $(PYTHON) scripts/check_spares.py --def $(1) \
 .PHONY: check-spares check-spares-faults
 
 # Check both levels, so that one run shows the faults of each
-check-spares: $(SPARE_LANE_DEF) $(SPARE_TOP_DEF) $(SPARE_LANE_LEF)
+check-spares: $(SPARE_LANE_DEF) $(SPARE_TOP_DEF) $(SPARE_LANE_LEF) $(SPARE_USED)
 	mkdir -p $(SPARES)
 	status=0; \
-	  $(call check_spares,$(SPARE_LANE_DEF),,$(SPARE_GROUPS_imb_lane),--list $(SPARES)/imb_lane_spares.csv) \
-	    | tee $(SPARES)/imb_lane.log || status=1; \
+	  $(call check_spares,$(SPARE_LANE_DEF),,$(SPARE_GROUPS_imb_lane),--list $(SPARES)/imb_lane_spares.csv \
+	    $(spare_used_option)) | tee $(SPARES)/imb_lane.log || status=1; \
 	  $(call check_spares,$(SPARE_TOP_DEF),$(SPARE_LANE_LEF),$(SPARE_GROUPS_imb),--list $(SPARES)/imb_spares.csv) \
 	    | tee $(SPARES)/imb.log || status=1; \
 	  exit $$status
 
-# Show the check failing on copies of the partition's layout with one spare input open, a spare
-# output driving an input of the design, group g05 removed and a tie net with 9 loads. Each copy must
-# give its expected FAIL lines and no other FAIL line than those that the layout itself gives. The
-# removed group may also leave cells beyond the distance bound, so its distance line may fail too.
+# Show the check failing on copies of release 1.4's partition layout, where every spare is tied, with
+# one spare input open, a spare output driving an input of the design, group g05 removed and a tie
+# net with 9 loads. With a change list, a copy of the changed layout with one input of a used spare
+# open must fail too. Each copy must give its expected FAIL lines and no other FAIL line than those
+# that its layout itself gives. The removed group may also leave cells beyond the distance bound, so
+# its distance line may fail too.
 SPARE_FAULTS := $(SPARES)/faults
+SPARE_TIED_DEF := $(ECO2)/imb_lane/final.def
 
 # Check one copy against its expected lines: $(call spare_fault,NAME[,OPTIONAL_PATTERN])
 spare_fault = if $(call check_spares,$(SPARE_FAULTS)/$(1).def,,$(SPARE_GROUPS_imb_lane)) \
@@ -618,36 +857,62 @@ spare_fault = if $(call check_spares,$(SPARE_FAULTS)/$(1).def,,$(SPARE_GROUPS_im
     | grep -vxF -f $(SPARE_FAULTS)/layout_fails.txt $(if $(2),| grep -v "$(2)") || true); \
   test -z "$$other" || { echo "spare faults: $(1) fails beyond its expected lines: $$other"; exit 1; }
 
-check-spares-faults: $(SPARE_LANE_DEF)
+check-spares-faults: $(SPARE_TIED_DEF) $(SPARE_LANE_DEF) $(SPARE_USED)
 	mkdir -p $(SPARE_FAULTS)
-	$(call check_spares,$(SPARE_LANE_DEF),,$(SPARE_GROUPS_imb_lane)) > $(SPARE_FAULTS)/layout.log || true
+	$(call check_spares,$(SPARE_TIED_DEF),,$(SPARE_GROUPS_imb_lane)) > $(SPARE_FAULTS)/layout.log || true
 	grep "^FAIL" $(SPARE_FAULTS)/layout.log | sed 's/^/spare faults: the layout itself gives /' || true
 	grep "^FAIL" $(SPARE_FAULTS)/layout.log > $(SPARE_FAULTS)/layout_fails.txt || true
 	grep -q "^[0-9]* passed, [0-9]* failed in " $(SPARE_FAULTS)/layout.log \
 	  || { tail -5 $(SPARE_FAULTS)/layout.log; echo "spare faults: the layout itself could not be checked"; exit 1; }
-	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/open_input.def \
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_TIED_DEF) --out $(SPARE_FAULTS)/open_input.def \
 	  --open-input spare_g00_nand20/B
 	echo "FAIL inputs: 1 of 736 spare inputs off their group's tie nets, first spare_g00_nand20/B open" \
 	  > $(SPARE_FAULTS)/open_input.expected
 	@$(call spare_fault,open_input)
-	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/loaded_output.def \
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_TIED_DEF) --out $(SPARE_FAULTS)/loaded_output.def \
 	  --load-output spare_g01_buf0/X $(addprefix --lef ,$(LAYOUT_LEFS))
 	echo "FAIL outputs: 1 of 352 spare outputs loaded, first spare_g01_buf0/X with 1 load" \
 	  > $(SPARE_FAULTS)/loaded_output.expected
 	@$(call spare_fault,loaded_output)
-	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/removed_group.def \
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_TIED_DEF) --out $(SPARE_FAULTS)/removed_group.def \
 	  --remove-group 05
 	printf '%s\n' "FAIL groups: 31 groups, 32 planned, g00 to g31 found, 1 missing, first g05" \
 	  "FAIL count: 434 spare cells, 32 groups of 14 planned" \
 	  "FAIL mix: 1 of 32 groups off the mix of 14 cells in 11 roles, first g05 with 0 of its 14 cells" \
 	  > $(SPARE_FAULTS)/removed_group.expected
 	@$(call spare_fault,removed_group,^FAIL distance: .* at most $(SPARE_DISTANCE) um)
-	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/tie_fanout.def \
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_TIED_DEF) --out $(SPARE_FAULTS)/tie_fanout.def \
 	  --overload spare_g00_low0 --loads 9
 	echo "FAIL tie fanout: 1 of 96 tie nets over 8 loads, first spare_g00_low0 with 9" \
 	  > $(SPARE_FAULTS)/tie_fanout.expected
 	@$(call spare_fault,tie_fanout)
 	@echo "spare faults: the open input, the loaded output, the removed group and the overloaded tie net failed"
+ifneq ($(SPARE_USED),)
+	$(call check_spares,$(SPARE_LANE_DEF),,$(SPARE_GROUPS_imb_lane),--used $(SPARE_USED)) \
+	  > $(SPARE_FAULTS)/used_layout.log || true
+	grep "^FAIL" $(SPARE_FAULTS)/used_layout.log > $(SPARE_FAULTS)/used_layout_fails.txt || true
+	grep -q "^[0-9]* passed, [0-9]* failed in " $(SPARE_FAULTS)/used_layout.log \
+	  || { tail -5 $(SPARE_FAULTS)/used_layout.log; echo "spare faults: the changed layout could not be checked"; exit 1; }
+	nor=$$(awk '$$1 == "used" && $$3 == "sg13g2_nor2_2" { print $$2; exit }' $(SPARE_USED)); \
+	  test -n "$$nor" || { echo "spare faults: $(SPARE_USED) lists no used nor2_2"; exit 1; }; \
+	  channel=$$(awk -v nor=$$nor '$$1 == "used" && $$2 == nor && $$(NF - 1) == "SRAM" { print $$NF }' $(SPARE_USED)); \
+	  test -n "$$channel" || { echo "spare faults: $(SPARE_USED) gives $$nor no SRAM"; exit 1; }; \
+	  used=$$(grep -c "^used " $(SPARE_USED)); \
+	  $(PYTHON) scripts/spare_faults.py --def $(SPARE_LANE_DEF) --out $(SPARE_FAULTS)/open_used.def \
+	    --open-used $$nor/A --used $(SPARE_USED); \
+	  printf '%s\n' "FAIL used inputs: 1 of the $$used used spares with an input open, tied or on a net without exactly one driver, first $$nor/A open" \
+	    "FAIL change: 1 of 4 SRAM clock gates off the change and 0 of the $$used used spares outside it, first SRAM $$channel: $$nor/A open" \
+	    > $(SPARE_FAULTS)/open_used.expected
+	@if $(call check_spares,$(SPARE_FAULTS)/open_used.def,,$(SPARE_GROUPS_imb_lane),--used $(SPARE_USED)) \
+	    > $(SPARE_FAULTS)/open_used.log; then tail -3 $(SPARE_FAULTS)/open_used.log; echo "spare faults: open_used passed the check"; exit 1; fi; \
+	  grep "^FAIL" $(SPARE_FAULTS)/open_used.log; \
+	  absent=$$(grep -cvxF -f $(SPARE_FAULTS)/open_used.log $(SPARE_FAULTS)/open_used.expected || true); \
+	  test "$$absent" -eq 0 || { echo "spare faults: open_used lacks $$absent of its expected FAIL lines"; exit 1; }; \
+	  other=$$(grep "^FAIL" $(SPARE_FAULTS)/open_used.log | grep -vxF -f $(SPARE_FAULTS)/open_used.expected \
+	    | grep -vxF -f $(SPARE_FAULTS)/used_layout_fails.txt || true); \
+	  test -z "$$other" || { echo "spare faults: open_used fails beyond its expected lines: $$other"; exit 1; }
+	@echo "spare faults: a used spare with an open input failed"
+endif
 
 # Reference model and simulation
 .PHONY: model-test cases sim-4state
@@ -723,67 +988,75 @@ sim-virus-faults: sim-virus
 signoff_run = signoff run signoff/$(1).toml $(2) --out build/signoff/$(1)-$(3)
 comma := ,
 
-.PHONY: signoff-bench signoff-mutants signoff-early signoff
-# The bench of each level in releases 1.2, 1.3 and 1.4, and the mutants of release 1.4, whose RTL
-# and bench are those handed off. The earlier releases' mutants are in their records.
-signoff-bench: $(ECO1)/sources.done $(ECO2)/sources.done
+.PHONY: signoff-bench signoff-bench-earlier signoff-mutants signoff-early signoff
+# The bench of each level in releases 1.4 and 1.5, and the mutants of release 1.5, whose RTL and
+# bench are those handed off. The benches of releases 1.2 and 1.3 run with make signoff-earlier, and
+# the earlier releases' mutants are in their records.
+signoff-bench: $(ECO2)/sources.done $(ECO3)/sources.done
+	$(call signoff_run,imb_lane_eco2,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_eco2,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_lane_eco3,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_run,imb_eco3,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
+
+signoff-bench-earlier: $(ECO1)/sources.done
 	$(call signoff_run,imb_lane,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb_lane_eco1,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 	$(call signoff_run,imb_eco1,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
-	$(call signoff_run,imb_lane_eco2,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
-	$(call signoff_run,imb_eco2,--only lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-signoff-mutants: $(ECO2)/sources.done
-	$(call signoff_run,imb_lane_eco2,--only mutants,mutants)
-	$(call signoff_run,imb_eco2,--only mutants,mutants)
+signoff-mutants: $(ECO3)/sources.done
+	$(call signoff_run,imb_lane_eco3,--only mutants,mutants)
+	$(call signoff_run,imb_eco3,--only mutants,mutants)
 
-# Whole sign-off of release 1.4 from a clean checkout, and the own checks, each with its run on a
+# Whole sign-off of release 1.5 from a clean checkout, and the own checks, each with its run on a
 # bad input
-# The layouts of releases 1.2 and 1.3 are rebuilt, since ECO 2 starts from them, and ECO 2 is applied.
-# Sign-off judges ECO 2's partition and then its top, while the equivalence and simulation checks run
-# beside it. The checks that read sign-off's parasitics follow. The configurations of releases 1.2
-# and 1.3 run by name, with make signoff-earlier.
+# The layouts of releases 1.2 to 1.4 are rebuilt, since each ECO starts from the one before, and
+# ECO 1 to ECO 3 are applied. Sign-off judges ECO 3's partition and then its top, while the
+# equivalence and simulation checks run beside it. The checks that read sign-off's parasitics
+# follow. The configurations of releases 1.2 to 1.4 run by name, with make signoff-earlier.
 OWN_CHECKS := check-floorplan check-tm2 check-spares flat-timing sim-scan sim-netlist power-idle ir-combined
 OWN_SIMULATIONS := sim-scan sim-netlist
-OWN_MISSES := sim-mbist-awake
 OWN_AFTER_SIGNOFF := check-floorplan check-tm2 check-spares flat-timing power-idle ir-combined
 # A level that fails does not stop the rest, so that one run shows every miss.
-signoff: layout eco1 eco2 $(ECO2)/sources.done
+signoff: layout eco1 eco2 eco3 $(ECO3)/sources.done
 	status=0; \
-	  { $(call signoff_run,imb_lane_eco2,--record,full); $(call signoff_run,imb_eco2,--record,full); } \
-	    > build/signoff/eco2.log 2>&1 & eco=$$!; \
-	  { $(MAKE) equiv equiv-faults eco2-equiv || echo "own check: equivalence failed"; \
+	  { $(call signoff_run,imb_lane_eco3,--record,full); $(call signoff_run,imb_eco3,--record,full); } \
+	    > build/signoff/eco3.log 2>&1 & eco=$$!; \
+	  { $(MAKE) equiv equiv-faults eco3-equiv eco3-proof eco3-proof-faults || echo "own check: equivalence failed"; \
 	    for check in $(OWN_SIMULATIONS); do \
-	      $(MAKE) $$check $$check-faults $(ECO2_CHECKS) || echo "own check $$check failed"; \
+	      $(MAKE) $$check $$check-faults $(ECO3_CHECKS) || echo "own check $$check failed"; \
 	    done; \
 	    $(MAKE) sim-scan-release || echo "own check sim-scan-release failed"; \
-	    $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO2_CHECKS) \
+	    $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO3_CHECKS) \
 	      || echo "own check sim-mbist-netlist failed"; \
-	    $(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS) \
+	    $(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco3 $(ECO3_CHECKS) \
 	      || echo "own check sim-4state failed"; \
-	    $(MAKE) $(OWN_MISSES) || echo "own check $(OWN_MISSES) failed"; \
+	    $(MAKE) sim-mbist-awake $(ECO3_CHECKS) || echo "own check sim-mbist-awake failed"; \
 	  } > build/signoff/own_simulations.log 2>&1 & simulations=$$!; \
 	  wait $$eco || status=1; \
 	  wait $$simulations; \
-	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/eco2.log; \
-	  grep -h "^own check\|passed\|failed" build/signoff/own_simulations.log | grep -v "^make" | tail -40; \
+	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/eco3.log; \
+	  grep -h "^own check\|^OPEN\|passed\|failed\|^awake start: both" build/signoff/own_simulations.log \
+	    | grep -v "^make" | tail -40; \
 	  ! grep -q "^own check" build/signoff/own_simulations.log || status=1; \
-	  for run in imb_lane_eco2 imb_eco2; do \
+	  for run in imb_lane_eco3 imb_eco3; do \
 	    test -f build/signoff/$$run-full/report.json || { status=1; echo "sign-off of $$run gave no report"; }; \
 	  done; \
 	  for check in $(OWN_AFTER_SIGNOFF); do \
-	    $(MAKE) $$check $$check-faults $(ECO2_CHECKS) || { status=1; echo "own check $$check failed"; }; \
+	    $(MAKE) $$check $$check-faults $(ECO3_CHECKS) || { status=1; echo "own check $$check failed"; }; \
 	  done; \
-	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO2_CHECKS) || status=1; \
-	  $(MAKE) views views-faults $(ECO2_CHECKS) || status=1; \
+	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO3_CHECKS) || status=1; \
+	  $(MAKE) views views-faults $(ECO3_CHECKS) || status=1; \
 	  exit $$status
 
-# Whole sign-off of release 1.2's and release 1.3's levels, side by side, each partition before its
-# top
-signoff-earlier: layout eco1
+# Whole sign-off of the levels of releases 1.2, 1.3 and 1.4, two releases side by side, each
+# partition before its top
+signoff-earlier: layout eco1 eco2 $(ECO2)/sources.done
+	$(MAKE) signoff-bench-earlier sim-4state
+	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS)
 	status=0; \
-	  { $(call signoff_run,imb_lane,--record,full); $(call signoff_run,imb,--record,full); } \
+	  { $(call signoff_run,imb_lane,--record,full); $(call signoff_run,imb,--record,full); \
+	    $(call signoff_run,imb_lane_eco2,--record,full); $(call signoff_run,imb_eco2,--record,full); } \
 	    > build/signoff/release.log 2>&1 & release=$$!; \
 	  { $(call signoff_run,imb_lane_eco1,--record,full); $(call signoff_run,imb_eco1,--record,full); } \
 	    > build/signoff/eco1.log 2>&1 & eco=$$!; \
@@ -1493,24 +1766,24 @@ $(VIEWS)/inputs/imb.sum: $(TOP_GDS)
 $(VIEWS)/inputs/%.sum: FORCE
 	@$(call inputs,$@,$(view_layout_$*)) || { echo "views: the routed layout of $* is incomplete"; exit 1; }
 
-# The hand-off views are release 1.4's, with the lists of spare cells, unless the command line
+# The hand-off views are release 1.5's, with the lists of spare cells, unless the command line
 # names other layouts
 VIEW_SPARES := $(VIEWS)/imb_lane/imb_lane_spares.csv $(VIEWS)/imb/imb_spares.csv
 ifeq ($(origin CHECKS),file)
 views:
-	$(MAKE) views $(ECO2_CHECKS)
+	$(MAKE) views $(ECO3_CHECKS)
 else
-views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))) $(if $(filter $(ECO2),$(CHECKS)),$(VIEW_SPARES))
+views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))) $(if $(filter $(ECO2) $(ECO3),$(CHECKS)),$(VIEW_SPARES))
 	@cd $(VIEWS) && ls -l $(VIEW_LEVELS)
 	@sizes=$$(cd $(VIEWS) && du -sh $(VIEW_LEVELS) | awk '{ printf "%s %s, ", $$2, $$1 }'); \
 	  echo "views: $(words $^) files in $(VIEWS), $${sizes%, }"
 endif
 
 # Lists of the spare cells, written by the spare check of each level
-$(VIEWS)/imb_lane/imb_lane_spares.csv: $(VIEWS)/inputs/imb_lane.sum scripts/check_spares.py
+$(VIEWS)/imb_lane/imb_lane_spares.csv: $(VIEWS)/inputs/imb_lane.sum scripts/check_spares.py $(SPARE_USED)
 	mkdir -p $(@D)
 	@$(call view_run,$(VIEW_LOGS)/imb_lane_spares.log,spare cells of imb_lane,\
-	  $(call check_spares,$(LANE_LAYOUT)/final.def,,$(SPARE_GROUPS_imb_lane),--list $@))
+	  $(call check_spares,$(LANE_LAYOUT)/final.def,,$(SPARE_GROUPS_imb_lane),--list $@ $(spare_used_option)))
 
 $(VIEWS)/imb/imb_spares.csv: $(VIEWS)/inputs/imb.sum scripts/check_spares.py
 	mkdir -p $(@D)
@@ -1619,17 +1892,18 @@ ci:
 
 ci-function:
 	$(MAKE) signoff-mutants
-	$(MAKE) sim-4state
-	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS)
 	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS)
+	$(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco3 $(ECO3_CHECKS)
 
 ci-layout:
 	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults
 	$(MAKE) equiv equiv-faults sim-reset sim-reset-faults sim-mbist-netlist sim-mbist-netlist-faults
 	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
-	$(MAKE) eco2 eco2-equiv check-spares check-spares-faults pictures
-	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO2_CHECKS)
-	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO2_CHECKS)
+	$(MAKE) eco2 eco2-equiv
+	$(MAKE) eco3 eco3-equiv eco3-proof eco3-proof-faults pictures
+	$(MAKE) check-spares check-spares-faults sim-mbist-awake $(ECO3_CHECKS)
+	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO3_CHECKS)
+	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO3_CHECKS)
 	$(MAKE) sim-scan-release
 
 # Netlist checks

@@ -23,7 +23,7 @@
    end
  
 -  // clock the macro and its output register only around accesses
-+  // Clock the macro and its output register around accesses, and through the engine's hand-over.
++  // Clock the macro around its accesses, and through the memory test's hand-over of the SRAM.
 +  // The engine owns the memory from two edges before the BIST select rises, so the macro's last
 +  // edge before A_BIST_EN rises is an idle one even where the delay line's last access precedes it.
    clock_gate u_gate (

@@ -22,6 +22,7 @@ PARTITION_CELLS = (0x1f5a44, 0x5fb48a)
 MACRO_AREA = 0xa9c8ff
 MACRO_BODY = 0x4a7cc8
 SPARE_GROUP = 0xff40ff
+USED_SPARE_GROUP = 0xffff40
 
 # Margin around the cells of a spare group, in um, so that a group shows at the picture's scale
 SPARE_MARGIN = 6.0
@@ -84,12 +85,14 @@ for macro, _ in macros:
 # Spare groups, marked in the cell that holds them from the lists of spare cells
 # Each list names the level's cell on its first line, and a partition's groups show in every copy.
 spare_layer = layout.layer(db.LayerInfo("spares"))
+used_layer = layout.layer(db.LayerInfo("spares_used"))
 for listing in os.environ.get("SPARES", "").split():
     level, path = listing.split("=", 1)
     holder = layout.cell(level)
     if holder is None:
         raise SystemExit(f"picture: no cell {level} for {path}")
     boxes = {}
+    used = set()
     with open(path) as handle:
         rows = [line.rstrip("\n").split(",") for line in handle if not line.startswith("#")]
     header = rows.pop(0)
@@ -99,9 +102,14 @@ for listing in os.environ.get("SPARES", "").split():
         x, y = float(entry["x_um"]), float(entry["y_um"])
         box = db.DBox(x, y, x + cell.dbbox().width(), y + cell.dbbox().height())
         boxes[entry["group"]] = boxes.get(entry["group"], db.DBox()) + box
-    for box in boxes.values():
-        holder.shapes(spare_layer).insert(box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
-    print(f"picture: {len(boxes)} spare groups in {level} from {path}")
+        if entry.get("used"):
+            used.add(entry["group"])
+
+    # Draw a group that a change took cells from in a colour of its own
+    for group, box in boxes.items():
+        layer = used_layer if group in used else spare_layer
+        holder.shapes(layer).insert(box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
+    print(f"picture: {len(boxes)} spare groups in {level} from {path}, {len(used)} of them used")
 
 # Fillers left out
 # Filler cells would close every row, so only the placed logic shows.
@@ -133,6 +141,7 @@ draw("macros", MACRO_AREA)
 for depth in sorted({depth for _, depth in macros}):
     draw(f"{kit_layers['Metal4.drawing']} #{depth + 1}..*", MACRO_BODY)
 draw("spares", SPARE_GROUP)
+draw("spares_used", USED_SPARE_GROUP)
 
 # Picture
 view.set_config("background-color", f"#{BACKGROUND:06x}")
