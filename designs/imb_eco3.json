@@ -64,7 +64,7 @@
       "+test=virus",
       "+test=idle",
       "+test=resets",
-      "+test=mbist",
+      "+test=mbist +awake_start",
       "+test=packets",
       "+test=slot_error",
       "+test=guards +pre_gaps",

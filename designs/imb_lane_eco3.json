@@ -48,7 +48,6 @@
       "+test=virus",
       "+test=idle",
       "+test=resets",
-      "+test=mbist",
       "+test=mbist +awake_start",
       "+test=packets",
       "+test=slot_error",
