@@ -183,6 +183,11 @@ module eco3_harness
       owns_from_take_to_drain: assert (owns_memory
                                        == (engine_state inside {ENGINE_TAKE, ENGINE_RUN, ENGINE_DRAIN}));
 
+      // Show that release 1.5's gate needs no select term: the select is high only while the engine
+      // owns the memory or in the edge after, when the wrapper's hold still has it. A mutant that
+      // drops the term from the gate's enable is therefore equivalent.
+      select_covered: assert (!bist_select || owns_memory || u_release15.select_hold);
+
       // reach an extra idle edge, a BIST access and a functional read
       extra_edge: cover (edge_release15 && !edge_release14);
       bist_access: cover (edge_release14 && edge_pins_release14.bist_men);
