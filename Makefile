@@ -661,16 +661,16 @@ eco3-proof-faults: $(ECO3)/sources.done $(ECO3)/release14/sram_256x32_release14.
  # Pictures
  # The router draws no pictures, so OpenROAD draws them from the DEF.
 # The memory test started while the partitions are awake and their SRAMs are quiet
-# Release 1.5's RTL and final netlists must pass the partition's and the top's runs. Release 1.4's
-# RTL is the bad input: each bench must stop on the SRAM's rule for a change of A_BIST_EN there, and
-# a pass or any other failure fails the target. Run it with ECO 3's layouts named, as make signoff
-# does, so that the netlist runs take release 1.5's partition.
+# Release 1.5's RTL must pass the partition's and the top's runs. Release 1.4's RTL is the bad input:
+# each bench must stop on the SRAM's rule for a change of A_BIST_EN there and show the missing edge
+# in the SRAM edge monitor, and a pass or any other failure fails the target. Run the netlist target
+# with ECO 3's layouts named, as make signoff does, so that it takes release 1.5's partition.
 AWAKE := $(ECO3)/awake
 awake_rtl = $(call $(if $(filter lane,$(2)),simulate_4state_lane,simulate_4state),$(1),mbist +awake_start,$(AWAKE))
 
 .PHONY: sim-mbist-awake
 sim-mbist-awake: BENCH_DIR := $(ECO3)/tb
-sim-mbist-awake: $(ECO3)/sources.done netsim-cells
+sim-mbist-awake: $(ECO3)/sources.done
 	mkdir -p $(AWAKE)
 	for level in lane top; do \
 	  echo "awake start, $$level bench, release 1.5's RTL"; \
@@ -692,10 +692,18 @@ sim-mbist-awake: $(ECO3)/sources.done netsim-cells
 	    || { echo "awake start: the $$level bench passes on release 1.4's RTL"; exit 1; }; \
 	  grep -m1 "^SRAM FAIL.*the last edge before A_BIST_EN rose" $(AWAKE)/$${level}_rtl_1_4.log \
 	    || { tail -20 $(AWAKE)/$${level}_rtl_1_4.log; echo "awake start: release 1.4's RTL failed for another reason"; exit 1; }; \
+	  grep -m1 "SRAM [0-3] at m + 6 (edge [0-9]*, m = [0-9]*): no edge" $(AWAKE)/$${level}_rtl_1_4.log \
+	    || { echo "awake start: the SRAM edge monitor let release 1.4's missing edge at m + 6 pass"; exit 1; }; \
 	done
+	@echo "awake start: both benches pass on release 1.5's RTL and stop on release 1.4's RTL at the SRAM's select rule and the edge monitor"
+
+# The same runs on the final netlists, each register cell checked for unknown values
+.PHONY: sim-mbist-awake-netlist
+sim-mbist-awake-netlist: BENCH_DIR := $(ECO3)/tb
+sim-mbist-awake-netlist: $(ECO3)/sources.done netsim-cells
 	$(call netsim_run,lane_awake,rtl/imb_pkg.sv $(LANE_LAYOUT)/final.v -f $(BENCH_DIR)/lane_bench.f,lane_tb,+test=mbist +awake_start +period_ns=6.25,BENCH PASS,imb_lane)
 	$(call netsim_run,top_awake,rtl/imb_pkg.sv $(NETSIM_NETLISTS) -f $(BENCH_DIR)/bench.f,imb_tb,+test=mbist +awake_start +period_ns=6.25,BENCH PASS,imb)
-	@echo "awake start: both benches pass on release 1.5's RTL and on the netlists of $(LANE_LAYOUT) and $(TOP_LAYOUT), and stop on release 1.4's RTL at the SRAM's select rule"
+	@echo "awake start: both benches pass on the netlists of $(LANE_LAYOUT) and $(TOP_LAYOUT)"
 
 # Settings that point the own checks at ECO 2's layouts, sign-off runs and benches
 ECO2_CHECKS := LANE_LAYOUT=$(ECO2_LANE) TOP_LAYOUT=$(ECO2_TOP) TOP_GDS=$(ECO2_TOP)/final.gds \
@@ -1031,7 +1039,7 @@ signoff: layout eco1 eco2 eco3 $(ECO3)/sources.done
 	      || echo "own check sim-mbist-netlist failed"; \
 	    $(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco3 $(ECO3_CHECKS) \
 	      || echo "own check sim-4state failed"; \
-	    $(MAKE) sim-mbist-awake $(ECO3_CHECKS) || echo "own check sim-mbist-awake failed"; \
+	    $(MAKE) sim-mbist-awake sim-mbist-awake-netlist $(ECO3_CHECKS) || echo "own check sim-mbist-awake failed"; \
 	  } > build/signoff/own_simulations.log 2>&1 & simulations=$$!; \
 	  wait $$eco || status=1; \
 	  wait $$simulations; \

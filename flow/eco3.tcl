@@ -70,6 +70,17 @@ if {[lsort [dict keys $gates]] ne {0 1 2 3}} {
   error "expected the clock gates of SRAMs 0 to 3, found channels [lsort [dict keys $gates]]"
 }
 
+# Report the worst setup and hold into each clock gate's enable, over both corners
+proc gate_slacks {when} {
+  dict for {channel gate} $::gates {
+    set pin [get_pins "[$gate getName]/GATE"]
+    set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    set hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
+    puts [format "GATE %s SRAM %d setup %.3f hold %.3f" $when $channel $setup $hold]
+  }
+}
+gate_slacks release
+
 # Collect the spare cells by group, each input still on its tie net and each output open
 set spares {}
 foreach inst [$block getInsts] {
@@ -282,5 +293,6 @@ puts "Setup and hold after the ECO, both corners, on the router's own extraction
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+gate_slacks eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build/reports/eco_electrical.rpt

@@ -48,7 +48,12 @@ foreach channel {0 1 2 3} {
     report_checks -path_delay $check -to $pin -through [get_pins u_mbist.owns_memory*/Q] \
       -format full_clock_expanded -fields {capacitance slew input_pins nets} >> ${prefix}_enables.rpt
   }
-  puts [format "ENABLE %s %s SRAM %d setup %.3f hold %.3f" $mode $corner $channel {*}$slacks]
+  # Add the worst path into the gate from any source, which the old enable's longer wire may set
+  foreach check {max min} {
+    lappend slacks [get_property [find_timing_paths -to $pin -path_delay $check] slack]
+  }
+  puts [format "ENABLE %s %s SRAM %d setup %.3f hold %.3f, any source setup %.3f hold %.3f" \
+    $mode $corner $channel {*}$slacks]
 }
 
 # Show that no timed path runs through a spare that the ECO left tied
