@@ -357,3 +357,94 @@ from time 0 in the four-state simulator, and leakage of about 2.9 nW a group.
        as the router's extraction. The record compares sign-off's figures before and after.
      - the ECO's log
      - done
+
+Review of ECO 3
+---------------
+
+ECO 3 opens each SRAM wrapper's clock gate while the memory test owns the SRAMs, so that every
+macro sees an idle edge with A_BIST_EN low as its last edge before the select rises (*Interface*,
+section Memory test). The RTL patch and the new table of SRAM edges, as committed at a903332, were
+reviewed by a pass that had the requirements, the plan and the patch and no part in writing them.
+The pass started before the change was drawn, and a first development drawing of the ECO stage ran
+while it worked. The release drawing came after it. The pass drove starts from every state through
+a probe bench of its own: 1,101 quiet gaps after samples (covering sleep entry and sleep), 260 start
+offsets with samples streaming, a start in the first cycle after reset, resets at each edge of TAKE,
+early RUN, DRAIN and RELEASE, and a start while the last run's done was still up. None gave a select
+error on the patched RTL. It also worked scan shift and capture, the timing of the new enable into
+each wrapper's gate on release 1.4's routed partition, the spare cells that the change would take,
+idle power (exactly two extra edges a SRAM a test, none while the engine rests) and unknown values
+after reset, and reported the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E3-1
+     - No run of sign-off's bench tests the new term: a mutant that holds it at 0 is release 1.4's
+       gate and passes all 12 runs. Only ``mbist +awake_start`` catches it, and it tries one start
+       point. Release 1.4 failed 291 of 1,101 quiet gaps and every streaming offset in the probe
+       bench.
+     - medium
+     - Both benches run ``mbist +awake_start`` in place of ``mbist`` in release 1.5's sign-off
+       configurations, and the SRAM edge monitor checks every memory test of every four-state run
+       against the table, so a missing edge at m + 6 or m + 7 fails any run with a memory test.
+     - sign-off's bench, gate-level and mutant checks of ``imb_lane_eco3`` and ``imb_eco3``;
+       ``make sim-mbist-awake``
+     - RESULT_E3_1
+   * - E3-2
+     - At a903332 no make target applied the patch, ``sim-mbist-awake`` still ran release 1.4's RTL
+       with its pending row, and *Integration notes* still gave the fault as standing and as limited
+       to quiet starts.
+     - low
+     - ECO 3's sources, stage, configurations and checks were added, ``sim-mbist-awake`` runs
+       release 1.5 and must fail on release 1.4, the pending row is gone, and the integration notes
+       give the fix and the fault's reach in release 1.4 (every start while awake, quiet or
+       streaming).
+     - ``make sim-mbist-awake``, reading of the notes
+     - RESULT_E3_2
+   * - E3-3
+     - Without a buffer, the ownership register (a size-1 flop) drives 1,484 um to the four gates,
+       0.35 pF against the pin's 0.30 pF, and the delay line's clear on the same net misses setup by
+       0.845 ns.
+     - medium
+     - The branch to the gates is driven through a spare ``buf_8`` beside the register, and the
+       register's three loads stay on its short net.
+     - sign-off's electrical and slack checks of ``imb_lane_eco3``
+     - RESULT_E3_3
+   * - E3-4
+     - For SRAMs 0 and 1 the gate's old enable logic sits 416 and 211 um east of the gate, so the
+       group nearest the gate lengthens the old enable's wire into the spare NOR. A pessimistic
+       estimate gave 0.359 ns of setup slack into SRAM 0's gate and a slew over the limit.
+     - low
+     - None in the assignment: the ECO takes the group nearest each gate, and the drawn wires were
+       timed and held to the slew limit. The slacks into each gate before and after the ECO are in
+       record *ECO 3*. Groups 20 and 21 were the alternative.
+     - ``GATE`` lines of the ECO's log, sign-off's electrical and slack checks
+     - RESULT_E3_4
+   * - E3-5
+     - With the new term, the gate's ``bist_select`` term is redundant, so a mutant that drops it
+       passes every run where release 1.4 failed it.
+     - low
+     - None in the design. The proof asserts that the select is high only while the engine owns
+       the memory or in the edge after, when the wrapper's hold still has it, so that mutant is
+       equivalent.
+     - ``make eco3-proof`` (``select_covered``)
+     - passes
+   * - E3-6
+     - The table gave "no edge" from m + 1 to m + 5 where there is no request, though a read at
+       m + k gives an idle edge at m + k + 1.
+     - low
+     - The row gives the idle edge after each read.
+     - reading of the table, the SRAM edge monitor
+     - done
+
+Scan capture changes with the new term, as the pass found: a shifted-in ownership bit of 1 now also
+clocks ``read_pending`` and the disabled macro in capture. ``read_pending`` takes its value from scan
+flops, so no unknown is captured, but patterns written for release 1.4 must be written again from
+release 1.5's netlists.

@@ -289,9 +289,10 @@ from the taps and not by a local hot spot. At 25% of the limit it leaves the SoC
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.4 at both levels, ``imb`` and ``imb_lane``, into
-``build/eco2/views/imb/`` and ``build/eco2/views/imb_lane/``, from the layouts after ECO 2, which it
-builds first if they are out of date. The block that you place is ``imb``. Its netlists and GDS
+``make views`` writes the views of release 1.5 at both levels, ``imb`` and ``imb_lane``, into
+``build/eco3/views/imb/`` and ``build/eco3/views/imb_lane/``, from the partition after ECO 3 and
+the top of release 1.4 with its GDS merged with that partition, which it builds first if they are
+out of date. The block that you place is ``imb``. Its netlists and GDS
 contain the four copies of ``imb_lane``, whose views are the ones that the top was built and timed
 on. In the file names below, ``LEVEL`` stands for ``imb`` or ``imb_lane``.
 
@@ -396,7 +397,7 @@ To make a metal-only change with a group:
 1. Pick the group nearest the logic to be changed from the list, and take the cells it needs.
 2. Write the change as a script on the routed database of the level. Disconnect each spare input
    that the change uses from its tie-low net, connect it and the spare's output to the functional
-   nets, and route the changed nets incrementally, as ``flow/eco2.tcl`` routes the tie nets. Leave
+   nets, and route the changed nets incrementally, as ``flow/eco3.tcl`` does. Leave
    every cell where it is, so no base layer changes.
 3. To use the register, connect its ``CLK`` to a leaf of the clock tree near the group and its
    ``RESET_B`` to the reset tree. Then the clock tree gains a sink. Add the register to a scan
@@ -405,15 +406,62 @@ To make a metal-only change with a group:
    A change there takes a register from the east strip's groups, or routes the
    clock that far.
 4. Have the change write a list with one ``used`` line for each spare it takes, as
-   ``flow/eco3.tcl`` does, and check the changed partition against it with ``make
-   check-spares-used SPARE_LANE_DEF=... SPARE_USED=...``. Every input of a used spare must be on a
+   ``flow/eco3.tcl`` does, and check the changed partition against it with ``make check-spares
+   SPARE_LANE_DEF=... SPARE_USED=...``. Every input of a used spare must be on a
    net of the design with one driver, every output of it must have a load, and every spare the
    list does not name must keep its ties. The check also traces ECO 3's change at each SRAM clock
    gate, so a different change needs its own trace in ``scripts/check_spares.py``.
 5. Sign the change off with a configuration of its own whose ``[frozen]`` table starts from the
    released layout and keeps ``base_layers`` (every cell in its place, fill included), ``pins``,
    ``pin_order`` and ``outline``, and the grid's layers above the signal layers. Give goals for the
-   nets rerouted. ``signoff/imb_lane_eco2.toml`` shows the form.
+   nets rerouted. ``signoff/imb_lane_eco3.toml`` shows the form.
+
+Release 1.5 uses nine of the partition's spares, in every copy of it, and the top's stay tied:
+
+===================  ==================  =====  ==================  ==================================
+Instance             Cell                Group  Lower left (um)     Use
+===================  ==================  =====  ==================  ==================================
+``spare_g30_buf0``   ``sg13g2_buf_8``    g30    2,243.04, 374.22    drives the ownership branch
+``spare_g18_nor20``  ``sg13g2_nor2_2``   g18    840.48, 238.14      SRAM 0's gate: NOR of the old
+``spare_g18_inv0``   ``sg13g2_inv_2``    g18    847.20, 238.14      enable and the branch, inverted
+``spare_g19_nor20``  ``sg13g2_nor2_2``   g19    1,002.24, 249.48    SRAM 1's gate, as for SRAM 0
+``spare_g19_inv0``   ``sg13g2_inv_2``    g19    1,023.36, 223.02
+``spare_g22_nor20``  ``sg13g2_nor2_2``   g22    1,540.80, 219.24    SRAM 2's gate, as for SRAM 0
+``spare_g22_inv0``   ``sg13g2_inv_2``    g22    1,563.84, 230.58
+``spare_g24_nor20``  ``sg13g2_nor2_2``   g24    1,925.28, 245.70    SRAM 3's gate, as for SRAM 0
+``spare_g24_inv0``   ``sg13g2_inv_2``    g24    1,925.28, 257.04
+===================  ==================  =====  ==================  ==================================
+
+ECO 3 ran the steps above as follows. ``flow/eco3.tcl`` reads release 1.4's routed partition with
+sign-off's parasitics, finds the memory test's ownership register, the four SRAM clock gates and the
+spares by name, and takes the NOR and an inverter of the group nearest each gate and the buffer of
+the group nearest the register. It checks that each of them still has every input tied and every
+output open, moves the pins from the tie nets to the design's nets, takes up the wires of the 23
+nets whose pins changed, and routes them incrementally on Metal1 to Metal5. It stops on a router
+finding on a changed net, on more findings than the release had, and on any cell added, removed,
+moved, flipped or resized, fill included, and writes the list of used spares. Sign-off's frozen
+check of ``signoff/imb_lane_eco3.toml`` confirms the base layers, and ``make check-spares`` with that
+list holds the nine spares to the change and the rest to their ties. The router moved 12 further
+nets aside, so 35 nets were rerouted in all (record *ECO 3*).
+
+Changes in release 1.5
+----------------------
+
+In releases 1.2 to 1.4 a memory test started while a partition was awake could give an SRAM a
+functional access as its last clock edge before ``A_BIST_EN`` rose, against the macro's rule of no
+access in the cycle before the select changes. The wrapper's clock gate opened only for an access, a
+pending read or the select, so the idle edges that the engine leaves before it raises the select did
+not reach an SRAM whose last access lay a few edges earlier. Any start while awake could meet it,
+with samples streaming or after a quiet gap (for example 101 to 375 idle cycles after 400 cycles of
+samples). Release 1.5 opens the gate while the engine owns the SRAMs, so every SRAM now sees idle
+edges at m + 6 and m + 7 (*Interface*, section Memory test). Functional operation, scan shift and the
+memory test's result are unchanged. In scan capture the ownership register now also clocks each
+SRAM and its ``read_pending`` register, so write capture patterns again from release 1.5's netlists.
+
+The change is metal-only. ECO 3 builds the new enable of each SRAM's clock gate from spare cells
+of release 1.4 and redraws only metal and vias, and every cell, fill included, keeps its place
+(*Spare cells* above). The partition's pins and abstract are release 1.4's, byte for byte, and the
+top's layout is release 1.4's, with its GDS merged again with the changed partition.
 
 Known limitations
 -----------------
@@ -428,12 +476,6 @@ Known limitations
   packets unanswered on a lane.
 - Samples that arrive during an MBIST run are dropped and counted, and the outputs carry no sample
   for 800 cycles after the run.
-- A memory test started while a partition is awake and its SRAMs are quiet can give a macro a
-  functional write as its last clock edge before ``A_BIST_EN`` rises, since the wrapper's clock
-  gate skips the idle edge that the engine leaves. The macro's datasheet allows no access in the
-  cycle before the select changes. The partition bench's ``mbist +awake_start`` run shows it, and
-  fails, for starts 101 to 375 and 485 to 488 idle cycles after 400 cycles of samples. No run of the
-  top's bench starts a memory test in that state, and they pass. A change of the RTL that opens the gate for that edge is needed to remove it.
 - The block's IR drop figures are static. Dynamic drop was not analysed.
 - The partitions' clock tree scales by 2.1 between the fast and slow corners and the top's by 2.3, so
   the top's output port registers lie up to about 0.09 ns from the partitions' registers. The

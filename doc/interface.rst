@@ -436,7 +436,8 @@ that rule.
 =================  =========  =======================================================================
 Edge               A_BIST_EN  Access
 =================  =========  =======================================================================
-m + 1 to m + 5     low        functional accesses already requested, or no edge where there are none
+m + 1 to m + 5     low        functional accesses already requested and an idle edge after each read,
+                              otherwise no edge
 m + 6              low        the delay line's last functional access, or idle
 m + 7              low        idle, at every SRAM in every case
 m + 8              high       idle

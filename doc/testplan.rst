@@ -161,12 +161,22 @@ twelve runs replay lane 0 of the case files, so the partition meets the stimulus
      - No sample or packet of an ignored edge leaves, the first accepted sample leaves 796 cycles
        later and each packet there is answered, and ``active`` falls exactly 800 edges after the
        first accepted edge of the last reset.
-   * - mbist +awake_start (release 1.4, ``make sim-mbist-awake``)
+   * - mbist +awake_start (releases 1.4 and 1.5, in place of ``mbist`` in release 1.5's sign-off
+       lists; ``make sim-mbist-awake``)
      - After the mbist run, a memory test started 200 edges after the last sample, while the
-       partition is awake and its SRAMs are quiet.
-     - The SRAM model's rule for a change of ``A_BIST_EN``, as in every run. Release 1.3 fails it,
-       a listed miss kept outside sign-off's list of runs (see the testbench's README, Known
-       failure).
+       partition is awake and its SRAMs are quiet. ``imb_tb`` does the same through packets, with
+       400 edges of samples on all four lanes and a write of ``MBIST_CONTROL`` on lane 0, and reads
+       ``MBIST_STATUS`` and ``MBIST_FAIL``.
+     - The SRAM model's rule for a change of ``A_BIST_EN`` and the SRAM edge monitor, as in every
+       run, and done and pass for every SRAM. Release 1.5 passes on RTL and final netlists; release
+       1.4's RTL is the bad input and must stop at the model's rule and at the monitor's edge
+       m + 6, at both levels.
+   * - every four-state run (release 1.5)
+     - The SRAM edge monitor, bound to every partition, finds edge m of each memory test from the
+       partition's ports.
+     - Every SRAM's edges against the table of *Interface*, section Memory test, from m + 1 to
+       e + 7 (see the testbench's README, Release 1.5). Release 1.4's RTL fails it in every run
+       with a memory test.
    * - requests
      - Every partition register, global requests answered, refused and left unanswered, six packets
        in a row on an idle and on a streaming lane, rotation errors in every kind of word, a memory
@@ -292,26 +302,26 @@ input given in the last column.
        top off 66% and 1.6:1 with a short VSS tap and a VDD tap across VSS, two wide straps 4 um
        apart, and a 40 um line (``make check-floorplan-faults check-tm2-faults``)
    * - Spare cells (``make check-spares``)
-     - Each level's final layout of ECO 2 holds its planned groups of spare cells (32 in the
+     - Each level's final layout of ECO 2 or ECO 3 holds its planned groups of spare cells (32 in the
        partition, 18 at the top), each with the mix of ``SPARE_MIX``. Every spare input is on one of
        its own group's three tie-low nets, no tie net has more than 8 loads, and every spare output
        but the tie-low cells' is unloaded. Every spare sits on a row's sites, outside the fence
        regions of which it is no member and clear of other cells. No standard cell lies more than
        200 um from the centre of a group, measured as x plus y from its own centre. The check writes
        the list of spare cells for the hand-off views.
-     - a partition layout with one spare input open, a spare output driving an input of the design,
-       group g05 removed, and a tie net with 9 loads (``make check-spares-faults``)
-   * - Spares used by a metal-only change (``make check-spares-used``)
+     - release 1.4's partition layout with one spare input open, a spare output driving an input of
+       the design, group g05 removed, and a tie net with 9 loads (``make check-spares-faults``)
+   * - Spares used by a metal-only change (``make check-spares`` with ``SPARE_USED``, as make
+       signoff runs it on release 1.5)
      - The partition's layout is checked with the change list of the ECO that made it
        (``SPARE_USED``). Every input of a listed spare is on a net of the design with exactly one
        driver and no tie cell, and every output of it has a load. Each SRAM clock gate's ``GATE`` is
        driven by a listed ``inv_2`` whose input comes from a listed ``nor2_2`` of the same group. One
        input of that ``nor2_2`` is on the branch from the memory test's ownership register, through
        the listed ``buf_8`` if there is one, and the other on a net driven by a cell of the design.
-       Every spare the list does not name is held to the checks above. With no change list, as for
-       release 1.4, the check is the partition's part of ``make check-spares``.
-     - ECO 3's layout with the ``A`` input of the first listed ``nor2_2`` open, or with no change list
-       the ``A`` input of g00's ``nor2_2`` (``make check-spares-used-faults``)
+       Every spare the list does not name is held to the checks above.
+     - ECO 3's layout with the ``A`` input of the first listed ``nor2_2`` open (``make
+       check-spares-faults`` with ``SPARE_USED``)
 
 Functional ECOs
 ---------------
@@ -339,6 +349,24 @@ layouts, with the ECO's benches: the bench runs and reset benches on the final n
 its stuck-bit case, the four-state runs of both benches, flat timing in every mode at both corners
 with the clock skew check, the scan simulation, the combined and idle IR maps, idle power and the
 views. ``make sim-scan-release`` runs the scan simulation on release 1.2's netlists, its bad input.
+
+ECO 3 gives each SRAM wrapper's clock gate the memory test's ownership register as a further
+enable term (``eco/eco3_rtl.patch`` on release 1.4's RTL). ``make eco3-proof`` proves with
+SymbiYosys (smtbmc with z3, by k-induction from reset) that release 1.5's wrapper, driven by the
+engine and by free functional inputs, equals release 1.4's in every port and register, that its
+macro gets every edge that release 1.4's gets with the same pins, and that each extra edge has
+``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low. The macro is a deterministic stub whose outputs
+change only at an access edge. The rest of the partition differs only in the new port connection,
+which the target checks by a diff of the two RTLs. The proof also holds the engine's invariants
+that a BIST access comes with the select and that the engine owns the memory from TAKE to DRAIN,
+and shows that the gate's select term is redundant in release 1.5, so that a mutant dropping it is
+equivalent. ``make eco3-proof-faults`` runs the proof on three wrong patches, the new term in place
+of the select hold, in the read data gate, and in ``A_BIST_EN``, and each must fail with a
+counterexample at its own assertion. The proof shows that the change is safe, not that it gives the
+idle edge: ``make sim-mbist-awake`` and the SRAM edge monitor show that.
+
+``make eco3-equiv`` proves ECO 3's routed partition netlist equal to release 1.5's RTL, and
+sign-off's equiv and rtl checks of ``signoff/imb_lane_eco3.toml`` prove it again.
 
 Review cases
 ------------
