@@ -70,12 +70,27 @@ if {[lsort [dict keys $gates]] ne {0 1 2 3}} {
   error "expected the clock gates of SRAMs 0 to 3, found channels [lsort [dict keys $gates]]"
 }
 
+# Give the least slack of a list of timing paths, one for each corner
+proc worst_path_slack {paths} {
+  if {[llength $paths] == 0} {
+    error "no timed path"
+  }
+  set worst {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Report the worst setup and hold into each clock gate's enable, over both corners
 proc gate_slacks {when} {
   dict for {channel gate} $::gates {
     set pin [get_pins "[$gate getName]/GATE"]
-    set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
-    set hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
+    set setup [worst_path_slack [find_timing_paths -to $pin -path_delay max]]
+    set hold [worst_path_slack [find_timing_paths -to $pin -path_delay min]]
     puts [format "GATE %s SRAM %d setup %.3f hold %.3f" $when $channel $setup $hold]
   }
 }

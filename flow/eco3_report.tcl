@@ -23,6 +23,21 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded >
 puts [format "TIMING %s final %s %s setup %.3f tns %.3f hold %.3f tns %.3f" $level $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
+# Give the least slack of a list of timing paths, one for each corner
+proc worst_path_slack {paths} {
+  if {[llength $paths] == 0} {
+    error "no timed path"
+  }
+  set worst {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Report the new enable path into each SRAM's clock gate
 file delete ${prefix}_enables.rpt
 foreach channel {0 1 2 3} {
@@ -44,13 +59,13 @@ foreach channel {0 1 2 3} {
     if {[llength $path] == 0} {
       error "no $check path from the ownership register to SRAM $channel's clock gate"
     }
-    lappend slacks [get_property $path slack]
+    lappend slacks [worst_path_slack $path]
     report_checks -path_delay $check -to $pin -through [get_pins u_mbist.owns_memory*/Q] \
       -format full_clock_expanded -fields {capacitance slew input_pins nets} >> ${prefix}_enables.rpt
   }
   # Add the worst path into the gate from any source, which the old enable's longer wire may set
   foreach check {max min} {
-    lappend slacks [get_property [find_timing_paths -to $pin -path_delay $check] slack]
+    lappend slacks [worst_path_slack [find_timing_paths -to $pin -path_delay $check]]
   }
   puts [format "ENABLE %s %s SRAM %d setup %.3f hold %.3f, any source setup %.3f hold %.3f" \
     $mode $corner $channel {*}$slacks]
