@@ -187,6 +187,23 @@ foreach inst $used_cells {
   check_free $inst
 }
 
+# Note each wire's encoding, to find the neighbours that the router moves aside
+proc wire_marks {} {
+  set marks {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set mark {}
+      for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend mark [$wire getOpcode $index] [$wire getData $index]
+      }
+      dict set marks [$net getName] $mark
+    }
+  }
+  return $marks
+}
+set marks_before [wire_marks]
+
 # Start the incremental global route before the netlist changes
 global_route -start_incremental
 
@@ -255,6 +272,16 @@ dict for {name net} $touched {
   }
 }
 puts "Router's findings after the ECO: $after, $on_changed of them on changed nets"
+
+# List the nets whose pins did not change but whose wires the router moved
+set moved_nets {}
+dict for {name mark} [wire_marks] {
+  if {![dict exists $touched $name] && (![dict exists $marks_before $name]
+      || [dict get $marks_before $name] ne $mark)} {
+    lappend moved_nets $name
+  }
+}
+puts "Nets moved aside by the router: [llength $moved_nets], rerouted in all: [expr {$rerouted + [llength $moved_nets]}]"
 if {$after > $before || $on_changed > 0} {
   error "the ECO's route left findings, listed in $build/reports/eco_route_drc.rpt"
 }
@@ -296,6 +323,9 @@ if {$buffer ne "NULL"} {
 }
 dict for {name net} $touched {
   puts $changes "routed $name"
+}
+foreach name $moved_nets {
+  puts $changes "moved $name"
 }
 close $changes
 
