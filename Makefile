@@ -487,7 +487,7 @@ eco3-sources: $(ECO3)/sources.done
 # Copy release 1.4's RTL and benches and apply ECO 3's patches
 $(ECO3)/sources.sum: $(ECO1)/sources.done $(ECO2)/sources.done FORCE
 	@$(call inputs,$@,$(RTL) $(sort $(wildcard tb/*)) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) \
-	  $(ECO2_BENCH_PATCH) $(ECO3_RTL_PATCH) $(wildcard $(ECO3_BENCH_PATCH)))
+	  $(ECO2_BENCH_PATCH) $(ECO3_RTL_PATCH) $(ECO3_BENCH_PATCH))
 
 $(ECO3)/sources.done: $(ECO3)/sources.sum
 	rm -rf $(ECO3)/rtl $(ECO3)/tb
@@ -495,7 +495,7 @@ $(ECO3)/sources.done: $(ECO3)/sources.sum
 	cp $(ECO1)/rtl/* $(ECO3)/rtl/
 	cp $(ECO2)/tb/* $(ECO3)/tb/
 	patch -d $(ECO3) -p1 --no-backup-if-mismatch < $(ECO3_RTL_PATCH)
-	$(if $(wildcard $(ECO3_BENCH_PATCH)),patch -d $(ECO3) -p1 --no-backup-if-mismatch < $(ECO3_BENCH_PATCH))
+	patch -d $(ECO3) -p1 --no-backup-if-mismatch < $(ECO3_BENCH_PATCH)
 	sed -i 's#^$(ECO2)/tb/#$(ECO3)/tb/#' $(ECO3)/tb/*.f
 	touch $@
 

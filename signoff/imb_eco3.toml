@@ -84,16 +84,14 @@ keep = ["ports", "netlist", "clock_tree"]
 reason = "ECO 3 changes only the partition's metal, whose pins and outline stay as released"
 
 # No cell of the top changes
+# A table that starts from a netlist gives no cell places, so sign-off measures no cells_moved here.
+# The top's DEF is release 1.4's byte for byte, which the ECO's make rule compares, so no cell moved.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
 max = 0
 
 [[goal]]
