@@ -525,7 +525,6 @@ eco3_inputs := $(ECO2_LANE)/final.odb $(call eco3_spef,slow_1p08V_125C) $(call e
 
 $(ECO3_LANE)/eco.sum: $(eco3_inputs) FORCE
 	@$(call inputs,$@,$(eco3_inputs))
-	@echo "ECO3_BUFFER=$(ECO3_BUFFER)" >> $@
 
 # Change the routed partition, then time it in every mode at both corners, one session each
 $(ECO3_LANE)/final.odb: $(ECO3_LANE)/eco.sum
