@@ -396,7 +396,7 @@ after reset, and reported the cases below.
        against the table, so a missing edge at m + 6 or m + 7 fails any run with a memory test.
      - sign-off's bench, gate-level and mutant checks of ``imb_lane_eco3`` and ``imb_eco3``;
        ``make sim-mbist-awake``
-     - RESULT_E3_1
+     - passes on release 1.5 at both levels, RTL and netlists; release 1.4's RTL fails at both. The release's mutant draw held no mutant of the new term
    * - E3-2
      - At a903332 no make target applied the patch, ``sim-mbist-awake`` still ran release 1.4's RTL
        with its pending row, and *Integration notes* still gave the fault as standing and as limited
@@ -407,7 +407,7 @@ after reset, and reported the cases below.
        give the fix and the fault's reach in release 1.4 (every start while awake, quiet or
        streaming).
      - ``make sim-mbist-awake``, reading of the notes
-     - RESULT_E3_2
+     - passes; the notes are rewritten
    * - E3-3
      - Without a buffer, the ownership register (a size-1 flop) drives 1,484 um to the four gates,
        0.35 pF against the pin's 0.30 pF, and the delay line's clear on the same net misses setup by
@@ -416,7 +416,7 @@ after reset, and reported the cases below.
      - The branch to the gates is driven through a spare ``buf_8`` beside the register, and the
        register's three loads stay on its short net.
      - sign-off's electrical and slack checks of ``imb_lane_eco3``
-     - RESULT_E3_3
+     - passes: ``spare_g30_buf0`` drives the branch, no limit exceeded, setup +0.0646 ns
    * - E3-4
      - For SRAMs 0 and 1 the gate's old enable logic sits 416 and 211 um east of the gate, so the
        group nearest the gate lengthens the old enable's wire into the spare NOR. A pessimistic
@@ -426,7 +426,7 @@ after reset, and reported the cases below.
        timed and held to the slew limit. The slacks into each gate before and after the ECO are in
        record *ECO 3*. Groups 20 and 21 were the alternative.
      - ``GATE`` lines of the ECO's log, sign-off's electrical and slack checks
-     - RESULT_E3_4
+     - passes: +1.695 ns into SRAM 0's gate (release 1.4 +1.479) and +1.707 ns into SRAM 1's (+2.088), no slew over the limit
    * - E3-5
      - With the new term, the gate's ``bist_select`` term is redundant, so a mutant that drops it
        passes every run where release 1.4 failed it.

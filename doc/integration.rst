@@ -190,15 +190,16 @@ idle, clock running         4.4 mW of cells                about 4 mA
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the release 1.4 run (commit a1faf5f, record *Release 1.4*), on
-release 1.4's layouts (``make ir-combined`` and the others with the settings of ``ECO2_CHECKS``).
-They equal release 1.3's within 0.01 mV, since the spare cells draw only leakage. ``make ir-combined`` solves the top's and the partitions' grids
+The figures and maps below come from the release 1.5 run (commit 86384b5, record *Release 1.5*), on
+release 1.5's layouts (``make ir-combined`` and the others with the settings of ``ECO3_CHECKS``).
+They equal release 1.4's within 0.01 mV, since ECO 3 adds no cell and changes the wires of a few
+signal nets alone. ``make ir-combined`` solves the top's and the partitions' grids
 together at 1.25 times power-virus power. ``make ir-idle`` solves the same grids with each cell's
 power from the idle run of ``make power-idle``, also scaled by 1.25, so that the two maps compare.
 ``make ir-levels`` draws each level alone from the voltage at every cell pin that its sign-off IR
 check wrote, at power-virus power as sign-off ran it. ``make ir-pictures`` copies the maps into this
 document. Each analysis writes its figures to ``report.log`` or a level's log under ``ir``,
-``ir_idle`` and ``ir_levels`` of the build folder (``build/eco1`` for the ECO's layouts). Every
+``ir_idle`` and ``ir_levels`` of the build folder (``build/eco3`` for release 1.5's layouts). Every
 figure counts from the tap pins, fed 1 um inside the die edge.
 
 ===================================  =====  ==================  ==================  ==================

@@ -35,10 +35,10 @@ planned 117,000 cells: the window costs about 288 cells for each entry of its fo
 the block has 103,070 cells (run record *First synthesis*). At 16 the cell count drops by about 40%
 (estimate) and the throughput is unchanged.
 
-As placed and routed, release 1.4 holds 126,224 standard cells, 27,109 in each partition and
+As placed and routed, release 1.5 holds 126,224 standard cells, 27,109 in each partition and
 17,788 at the top, without spare, fill and antenna cells, and 2,044 spare cells (``make
-cells-placed``, run record *Release 1.4*). ECO 1 added four cells to each partition, and ECO 2
-the spare cells.
+cells-placed``, run record *Release 1.5*). ECO 1 added four cells to each partition, ECO 2 the
+spare cells, and ECO 3 none: it uses nine of each partition's spares.
 The planned 117,000 counted synthesized cells. The clock tree, the planned reset and scan enable
 trees, the hold buffers and timing repair add about 22% in a partition and 14% at the top, so the
 block as placed is about 126,000 cells, 8% over the plan at the same window length.
@@ -191,6 +191,13 @@ cells of the partition's 24,000 cells (estimate, set from the first placed timin
 
 During an MBIST run the engine owns every SRAM cycle. Samples that arrive are dropped and counted,
 the output carries no sample, and packets are still served.
+
+Clock gate. Each wrapper clocks its SRAM only around accesses: its gate opens for a request, the
+edge after a read, the BIST select, and the edge after the select changes, since the macro allows
+no access in the cycle before or after ``A_BIST_EN`` changes. From release 1.5 the gate also opens
+while the engine owns the SRAMs, from two edges before the select rises, so that the edge before
+the select rises is an idle one whatever the delay line did last (*Interface*, section Memory
+test). That costs two edges a SRAM a test and nothing in idle.
 
 Clocks and resets
 -----------------
@@ -549,3 +556,8 @@ the mix.
 Routing. The tie nets are routed incrementally on the routed layout. The router may move a few
 neighbouring wires aside, and the sign-off goals bound how many. *ECO 2* in the run records gives
 the figures of release 1.4.
+
+Use. Release 1.5 uses nine of each partition's spares for the SRAM clock gates' new enable term: a
+NOR and an inverter of the group nearest each of the four gates, and the buffer of the group nearest
+the memory test engine, which drives the 1.4 mm branch to them. *Integration notes*, section Spare
+cells, lists them, and *ECO 3* in the run records gives the slack of each path.

@@ -213,6 +213,11 @@ the one that loads it, and the root gate closes with a constant mask window, so 
 often changes nothing. The partition's input register valid bit without its reset is likewise the
 same at every port of ``lane_tb`` in every cycle of every run, ``sleep +reset_stream`` included.
 
+Release 1.5's draws kept the same survivors at both levels (record *Release 1.5*), and no mutant was
+drawn on ECO 3's new enable term. Holding that term at 0 gives release 1.4's gate, which the awake
+start of both benches fails, so the bench catches that mutant. Dropping the gate's select term,
+which the review of ECO 3 found redundant, is equivalent, as ``make eco3-proof`` shows.
+
 Gate-level runs
 ---------------
 
