@@ -42,10 +42,10 @@ eco2                 a1faf5f  imb_lane  final        +0.068    0.00       +0.070
 eco2                 a1faf5f  imb       final        +0.822    0.00       +0.098    --        0      4,833,184
 release-1-4          a1faf5f  imb_lane  final        +0.068    0.00       +0.070    --        0      748,840
 release-1-4          a1faf5f  imb       final        +0.822    0.00       +0.098    --        0      4,833,184
-eco3                 86384b5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
-eco3                 544c396  imb       final        {{TOP_SETUP3}}    0.00       {{TOP_HOLD3}}    --        0      {{TOP_AREA}}
-release-1-5          86384b5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
-release-1-5          544c396  imb       final        {{TOP_SETUP3}}    0.00       {{TOP_HOLD3}}    --        0      {{TOP_AREA}}
+eco3                 5b5baed  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
+eco3                 5b5baed  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
+release-1-5          5b5baed  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
+release-1-5          5b5baed  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are

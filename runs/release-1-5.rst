@@ -5,13 +5,19 @@ Release 1.5 is ECO 3 on release 1.4 (record *ECO 3*). ``make signoff`` ran on a 
 commit 5b5baed at eight threads. It rebuilt release 1.2's layouts from the RTL and the flow, ECO 1,
 ECO 2 and ECO 3 on them, and ran the whole sign-off of release 1.5's two configurations with
 ``--record``, the partition before the top, with the equivalence checks, the proof and the
-simulations on the final netlists beside them. {{RUN_RESULT}} ``signoff run --release`` then passed
-for both levels in the same checkout. The lock check reads not applicable there, which has no lock
+simulations on the final netlists beside them. Both levels gave SIGNOFF PASS, and the run ended with
+exit 0 after 4,480 s. ``signoff run --release`` then passed for both levels in the same checkout,
+the top's after the partition's. A first release run of the top, started beside the partition's,
+stopped at its DRC, LVS, power and IR checks, which found no partition report at that moment, and
+was run again alone. The lock check reads not applicable there, which has no lock
 beside it, and passes in the working repository.
 
 ::
 
-    {{SIGNOFF_LINES}}
+    SIGNOFF PASS imb_lane_eco3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS imb_eco3: 30 passed; not applicable: lock, rebuilt, faults, record
+    SIGNOFF PASS imb_lane_eco3: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS imb_eco3: 31 passed; not applicable: lock, rebuilt, faults
 
 The first two lines are the whole runs and the last two the release runs, which compared every
 figure with ``runs/signoff.csv`` as the whole runs had written it. The partition's DEF and abstract
@@ -35,25 +41,25 @@ parasitics``).
 Sign-off of release 1.5
 -----------------------
 
-===============================  ==================  ==================
-Figure                           imb_lane_eco3       imb_eco3
-===============================  ==================  ==================
-setup slack, slow                +0.0646 ns          +0.822 ns
-hold slack, fast                 +0.0689 ns          +0.096 ns
-power at the power virus         54.08 mW            234.75 mW (block)
-IR drop at power-virus power     0.02% (0.25 mV)     0.38% (4.55 mV)
-DRC, LVS, antenna                clean               clean
-frozen                           base layers,        ports, netlist,
-                                 placement, pins,    clock tree
+===============================  =====================  =====================
+Figure                           imb_lane_eco3          imb_eco3
+===============================  =====================  =====================
+setup slack, slow                +0.0646 ns             +0.822 ns
+hold slack, fast                 +0.0689 ns             +0.096 ns
+power at the power virus         54.08 mW               234.75 mW (block)
+IR drop at power-virus power     0.02% (0.25 mV)        0.38% (4.55 mV)
+DRC, LVS, antenna                clean                  clean
+frozen                           base layers,           ports, netlist,
+                                 placement, pins,       clock tree
                                  pin order, outline,
                                  clock tree,
                                  TopVia1, TopMetal1
-cells added, removed, moved,     0, 0, 0, 0;         0, 0, (not measured),
-resized; nets rerouted           35 (goal 46)        0
-mutants, all and control         26/30, 20/20        26/30, 18/20
-coverage, lines and branches     100%, 99.2%         100%, 99.0%
-bench figures                    160.0 Msps, 796     640.0 Msps, 800
-===============================  ==================  ==================
+cells added, removed, moved,     0, 0, 0, 0;            0, 0, not measured,
+resized; nets rerouted           35 (goal 46)           0; none
+mutants, all and control         26/30, 20/20           26/30, 18/20
+coverage, lines and branches     100%, 99.2%            100%, 99.0%
+bench figures                    160.0 Msps, 796        640.0 Msps, 800
+===============================  =====================  =====================
 
 The top's frozen table starts from release 1.4's netlist, as ECO 1's did, since a table may not
 start from a layout identical to the final one, and a netlist gives no cell places, so sign-off

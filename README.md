@@ -142,8 +142,10 @@ changing during closure, each change with its reason.
 Release 1.5 is ECO 3 on release 1.4, and both its levels pass sign-off with no listed miss. One
 `make signoff` in a clean checkout of commit 5b5baed gave SIGNOFF PASS for `imb_lane_eco3` (29
 checks) and `imb_eco3` (30) and ended with exit 0 after 4,480 s, and `signoff run --release` then
-passed for both, with {{LANE_RELEASE_CHECKS}} and {{TOP_RELEASE_CHECKS}} checks (record *Release
-1.5*). Every own check passed with its run on a bad input. The configurations of releases 1.2 to
+passed for both, with 30 and 31 checks (record *Release
+1.5*). Every own check passed with its run on a bad input. A first release run, at commit
+86384b5, failed on a goal that sign-off can't measure for the top and on the ECO stage running
+again under the running checks; the record says how both were fixed. The configurations of releases 1.2 to
 1.4 were not run there: they run by name with `make signoff-earlier`, and their last whole runs are
 in records *Release 1.3* and *Release 1.4*. The lock check is not applicable in that scratch
 checkout and passes in this one.
