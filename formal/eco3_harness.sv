@@ -170,8 +170,8 @@ module eco3_harness
                                 || (!edge_pins_release15.men && !edge_pins_release15.bist_men
                                     && !edge_pins_release15.bist_en));
 
-      // check the helpers: equal macro outputs and contents, and a gate in release 1.5 that is
-      // open whenever release 1.4's is
+      // check the supporting invariants: equal macro outputs and contents, and a gate in
+      // release 1.5 that is open whenever release 1.4's is
       macro_output_equal: assert (u_release14.macro_data == u_release15.macro_data);
       macro_history_equal: assert (u_release14.u_macro.history == u_release15.u_macro.history);
       gate_wider: assert (!u_release14.u_gate.u_cell.enable_latch
