@@ -657,8 +657,232 @@ eco3-proof-faults: $(ECO3)/sources.done $(ECO3)/release14/sram_256x32_release14.
 	done
 	@echo "eco3 faults: every fault fails the proof with a counterexample at its check"
 
- # Pictures
- # The router draws no pictures, so OpenROAD draws them from the DEF.
+# ECO 4: decap cells
+# ECO 4 puts decap cells in the places of fill cells on release 1.5's routed partition and top.
+# flow/eco4.tcl exchanges the fill cells that each level's list of places names, fills the gaps
+# again and routes nothing: every other cell, pin and wire stays as released. The RTL and benches
+# stay release 1.5's, and the top reads the changed partition's views.
+ECO4 := build/eco4
+ECO4_LANE := $(ECO4)/imb_lane
+ECO4_TOP := $(ECO4)/imb
+ECO4_LANE_VIEWS := $(ECO4_LANE)/imb_lane.lef \
+  $(foreach corner,slow typ fast,$(ECO4_LANE)/imb_lane_$(corner).lib $(ECO4_LANE)/imb_lane_$(corner).insertion)
+
+# Release 1.5's layouts, which ECO 4 starts from: ECO 3's partition and release 1.4's top
+eco4_start_imb_lane := $(ECO3_LANE)
+eco4_start_imb := $(ECO2_TOP)
+
+.PHONY: eco4
+eco4: $(ECO4_LANE)/final.v $(ECO4_LANE)/final.gds $(ECO4_LANE_VIEWS) $(ECO4_TOP)/final.v $(ECO4_TOP)/final.gds
+
+# Decap places in each level's fill, and the trial of the rule that chooses them
+DECAP_TRIAL := $(ECO4)/decap_trial
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# The platform's fill list, decap cells included, for the trial of the stock filler step
+DECAP_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8
+
+# Levels whose trials also run the kit's Metal1 rules on a GDS; the top's die takes far longer
+DECAP_KLAYOUT_LEVELS := imb_lane
+KLAYOUT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+eco4_lefs_imb := $(ECO3_LANE)/imb_lane.lef
+eco4_views_imb := $(ECO3_LANE)/imb_lane
+eco4_blocks_imb := --lef $(ECO3_LANE)/imb_lane.lef --block $(ECO3_LANE)/final.gds
+
+.PHONY: decap-places decap-trial decap-rule-faults
+decap-places: $(ECO4)/imb_lane/decap_places.csv $(ECO4)/imb/decap_places.csv
+
+# Choose the decap places of a level: $(call eco4_place,LEVEL,LIST,OPTIONS)
+eco4_place = $(PYTHON) flow/eco4_place.py --level $(1) --def $(eco4_start_$(1))/final.def \
+  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS) $(eco4_lefs_$(1))) --out $(2) $(3)
+
+# The release's layouts are read as they stand and enter by their sums alone, so that ECO 4 never
+# starts the earlier ECOs again; run make eco2 eco3 first in a new build folder.
+$(ECO4)/%/decap_places.sum: FORCE
+	@$(call inputs,$@,$(eco4_start_$*)/final.def $(eco4_lefs_$*) flow/eco4_place.py flow/def_wiring.py)
+
+$(ECO4)/%/decap_places.csv: $(ECO4)/%/decap_places.sum
+	$(call eco4_place,$*,$@,) | tee $(ECO4)/$*/decap_places.log
+
+# Place lists of the trial: every fill run filled with decap cells, near wires or not, and one decap
+# against the rule, the check's bad input
+$(DECAP_TRIAL)/%/blind.csv: $(ECO4)/%/decap_places.sum
+	mkdir -p $(@D)
+	$(call eco4_place,$*,$@,--no-rule) | tee $(@D)/blind.log
+
+$(DECAP_TRIAL)/%/fault.csv: $(ECO4)/%/decap_places.sum
+	mkdir -p $(@D)
+	$(call eco4_place,$*,$@,--against-rule 1) | tee $(@D)/fault.log
+
+# Run the router's checks on a database: $(call decap_check,LEVEL,DATABASE,REPORT)
+decap_check = $(call layout_env,$(1)) THREADS=4 BUILD=$(dir $(3)) LANE_VIEWS=$(eco4_views_$(1)) CHECK_DB=$(2) \
+  CHECK_REPORT=$(3) $(PNR_RUN) flow/drc_check.tcl > $(basename $(3)).log 2>&1 \
+  || { tail -20 $(basename $(3)).log; exit 1; }; \
+  grep -h "Number of violations\|check_drc:" $(basename $(3)).log
+
+# Run the kit's Metal1 rules on a GDS: $(call decap_klayout,GDS,TOP,FOLDER)
+# The deck exits 1 both on markers and on a fault of its own, so its last lines tell them apart.
+decap_klayout = rm -rf $(3); mkdir -p $(3); \
+  $(PYTHON_EXE) $(KLAYOUT_DRC) --path=$(1) --topcell=$(2) --table=metal1 --no_feol --no_density --mp=4 \
+    --run_dir=$(3) > $(3)/deck.log 2>&1 || true; \
+  grep -q "DRC Check Passed\|Violations were detected" $(3)/deck.log \
+    || { tail -20 $(3)/deck.log; echo "decap trial: the Metal1 deck gave no result on $(1)"; exit 1; }; \
+  test $$(ls $(3)/*.lyrdb | wc -l) -eq 1 || { echo "decap trial: no single report in $(3)"; exit 1; }; \
+  mv $(3)/*.lyrdb $(3)/metal1.lyrdb; grep -h "Check Passed\|Violated rules" $(3)/deck.log
+
+# Baseline: the checks on the unchanged release
+$(DECAP_TRIAL)/%/release.sum: FORCE
+	@$(call inputs,$@,$(eco4_start_$*)/final.odb $(if $(filter $*,$(DECAP_KLAYOUT_LEVELS)),$(eco4_start_$*)/final.gds) \
+	  flow/drc_check.tcl)
+
+$(DECAP_TRIAL)/%/release/drc.rpt: $(DECAP_TRIAL)/%/release.sum
+	mkdir -p $(@D)
+	$(call decap_check,$*,$(eco4_start_$*)/final.odb,$@)
+	$(if $(filter $*,$(DECAP_KLAYOUT_LEVELS)),$(call decap_klayout,$(eco4_start_$*)/final.gds,$*,$(@D)/klayout))
+
+# Fill a copy of a routed level and list its new markers by rule and cause:
+# $(call decap_trial,LEVEL,VARIANT,PLACE_LIST,EXPECT), the list empty for the stock filler step
+decap_trial = folder=$(DECAP_TRIAL)/$(1)/$(2); rm -rf $$folder; mkdir -p $$folder; start=$$SECONDS; \
+  echo "decap trial: $(1), $(2)"; \
+  $(call layout_env,$(1)) THREADS=4 BUILD=$$folder LANE_VIEWS=$(eco4_views_$(1)) \
+    RELEASE_DB=$(eco4_start_$(1))/final.odb DECAP_PLACES=$(3) DECAP_FILL_CELLS="$(DECAP_FILL_CELLS)" \
+    $(PNR_RUN) flow/decap_trial.tcl > $$folder/trial.log 2>&1 || { tail -20 $$folder/trial.log; exit 1; }; \
+  grep "^Decap cells\|^Spacer cells\|DPL-0001" $$folder/trial.log; \
+  $(call decap_check,$(1),$$folder/trial.odb,$$folder/drc.rpt); \
+  $(if $(filter $(1),$(DECAP_KLAYOUT_LEVELS)), \
+    $(PYTHON_EXE) flow/gds.py --def $$folder/trial.def --top $(1) --out $$folder/trial.gds \
+      --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) \
+      $(addprefix --gds ,$(STREAM_GDS)) $(eco4_blocks_$(1)) > $$folder/gds.log 2>&1 \
+      || { tail -20 $$folder/gds.log; exit 1; }; \
+    $(call decap_klayout,$$folder/trial.gds,$(1),$$folder/klayout);) \
+  $(PYTHON) flow/decap_trial.py --name "$(1) $(2)" --def $$folder/trial.def --tech-lef $(TECH_LEF) \
+    $(addprefix --lef ,$(LAYOUT_LEFS) $(eco4_lefs_$(1))) \
+    --router $$folder/drc.rpt $(DECAP_TRIAL)/$(1)/release/drc.rpt \
+    --router $$folder/drc_cells.rpt $(DECAP_TRIAL)/$(1)/release/drc_cells.rpt \
+    $(if $(filter $(1),$(DECAP_KLAYOUT_LEVELS)),--klayout $$folder/klayout/metal1.lyrdb \
+      $(DECAP_TRIAL)/$(1)/release/klayout/metal1.lyrdb) \
+    --expect $(4) | tee $$folder/summary.txt; \
+  echo "decap trial: $(1), $(2) took $$((SECONDS - start)) s"
+
+DECAP_TRIAL_LEVELS := imb_lane imb
+decap_trial_inputs = $(DECAP_TRIAL)/$(1)/release/drc.rpt $(DECAP_TRIAL)/$(1)/blind.csv \
+  $(ECO4)/$(1)/decap_places.csv flow/decap_trial.tcl flow/decap_trial.py flow/drc_check.tcl flow/gds.py
+
+# The stock filler step, the decap cells of every fill run, which must show markers, and the rule's
+# places, which must show none
+decap-trial: $(foreach level,$(DECAP_TRIAL_LEVELS),$(call decap_trial_inputs,$(level)))
+	$(foreach level,$(DECAP_TRIAL_LEVELS),\
+	  $(call decap_trial,$(level),stock,,any); \
+	  $(call decap_trial,$(level),blind,$(DECAP_TRIAL)/$(level)/blind.csv,markers); \
+	  $(call decap_trial,$(level),rule,$(ECO4)/$(level)/decap_places.csv,clean);)
+	@echo "decap trial: the rule's places add no marker at $(DECAP_TRIAL_LEVELS)"
+
+# A decap under a routed Metal1 wire must fail the trial's check
+# Make goes on past the trial's failure, and the summary then shows whether its check failed, since
+# a trial that stops earlier writes no summary.
+decap-rule-faults: $(DECAP_TRIAL)/imb_lane/release/drc.rpt $(DECAP_TRIAL)/imb_lane/fault.csv \
+  flow/decap_trial.tcl flow/decap_trial.py flow/drc_check.tcl
+	@echo "decap faults: one decap against the rule in release 1.5's partition"
+	-$(call decap_trial,imb_lane,fault,$(DECAP_TRIAL)/imb_lane/fault.csv,clean)
+	test -s $(DECAP_TRIAL)/imb_lane/fault/summary.txt \
+	  || { echo "decap faults: the trial stopped before its check"; exit 1; }
+	grep -q "^trial: FAIL" $(DECAP_TRIAL)/imb_lane/fault/summary.txt \
+	  || { echo "decap faults: the check passed a decap against the rule"; exit 1; }
+	grep -q "decap against a routed wire\|decap against a via landing" $(DECAP_TRIAL)/imb_lane/fault/summary.txt \
+	  || { echo "decap faults: the new markers do not name the wire beside the decap"; exit 1; }
+	@echo "decap faults: the check fails on the decap against the rule"
+
+
+# Exchange fill for decaps on a routed level: $(call eco4_stage,LEVEL)
+eco4_stage = start=$$SECONDS; \
+  $(call layout_env,$(1)) BUILD=$(ECO4)/$(1) RELEASE_DB=$(eco4_start_$(1))/final.odb \
+    DECAP_PLACES=$(ECO4)/$(1)/decap_places.csv $(PNR_RUN) flow/eco4.tcl 2>&1 | tee $(ECO4)/$(1)/eco.log; \
+  echo "$(1) eco4 took $$((SECONDS - start)) s" | tee -a $(ECO4)/$(1)/eco.log
+
+# Time the changed level in every mode at both corners, one session each
+eco4_report = for session in $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode),$(corner))); do \
+    IFS=, read mode corner <<< "$$session"; \
+    $(call layout_env,$(1)) BUILD=$(ECO4)/$(1) LANE_VIEWS=$(2) STAGE=final MODE=$$mode CORNER=$$corner \
+      $(PNR_RUN) flow/eco4_report.tcl > $(ECO4)/$(1)/final_report_$${mode}_$$corner.log 2>&1 \
+      || { tail -5 $(ECO4)/$(1)/final_report_$${mode}_$$corner.log; exit 1; }; \
+    grep -h "^TIMING\|^Decap cells" $(ECO4)/$(1)/final_report_$${mode}_$$corner.log; \
+  done
+
+eco4_inputs = $(eco4_start_$(1))/final.odb $(ECO4)/$(1)/decap_places.csv flow/eco4.tcl flow/eco4_report.tcl \
+  flow/settings.tcl constraints/$(1).sdc
+
+$(ECO4_LANE)/eco.sum: $(call eco4_inputs,imb_lane) FORCE
+	@$(call inputs,$@,$(call eco4_inputs,imb_lane))
+
+$(ECO4_TOP)/eco.sum: $(call eco4_inputs,imb) $(ECO4_LANE_VIEWS) FORCE
+	@$(call inputs,$@,$(call eco4_inputs,imb) $(ECO4_LANE_VIEWS))
+
+$(ECO4_LANE)/final.odb: $(ECO4_LANE)/eco.sum
+	mkdir -p $(@D)
+	$(call eco4_stage,imb_lane)
+	$(call eco4_report,imb_lane,)
+
+$(ECO4_TOP)/final.odb: $(ECO4_TOP)/eco.sum
+	mkdir -p $(@D)
+	$(call eco4_stage,imb)
+	$(call eco4_report,imb,$(ECO4_LANE)/imb_lane)
+
+$(ECO4)/%/final.def: $(ECO4)/%/final.odb ;
+
+$(ECO4)/%/final.v: $(ECO4)/%/final.odb tools/write_netlist.tcl tools/tools.mk
+	$(call write_netlist,$<,$@)
+
+# Write the changed partition's abstract and timing views, one corner a session
+$(ECO4_LANE)/abstract.sum: $(ECO4_LANE)/final.odb FORCE
+	@$(call inputs,$@,$< flow/abstract.tcl flow/settings.tcl constraints/imb_lane.sdc)
+
+$(ECO4_LANE_VIEWS) &: $(ECO4_LANE)/abstract.sum
+	$(foreach corner,slow typ fast,$(call layout_env,imb_lane) BUILD=$(ECO4_LANE) STAGE=abstract CORNER=$(corner) \
+	  $(PNR_RUN) flow/abstract.tcl > $(ECO4_LANE)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(ECO4_LANE)/abstract_$(corner).log; exit 1; };)
+	cmp $(ECO3_LANE)/imb_lane.lef $(ECO4_LANE)/imb_lane.lef \
+	  && echo "eco4: the partition's abstract is release 1.5's, byte for byte" \
+	  || echo "eco4: the partition's abstract differs from release 1.5's"
+
+# Stream both levels, the top with the changed partition
+$(ECO4_LANE)/final.gds: $(ECO4_LANE)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb_lane --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) 2>&1 | tee $(ECO4_LANE)/gds.log
+
+$(ECO4_TOP)/final.gds: $(ECO4_TOP)/final.def $(ECO4_LANE)/final.gds $(ECO4_LANE)/imb_lane.lef flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top imb --out $@ \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(STREAM_LEFS)) \
+	  $(addprefix --gds ,$(STREAM_GDS)) --lef $(ECO4_LANE)/imb_lane.lef --block $(ECO4_LANE)/final.gds \
+	  2>&1 | tee $(ECO4_TOP)/gds.log
+
+# Show the stage's checks failing on bad places lists, in a folder of their own
+# The first list puts decaps on the first 200 fill cells that the places list left out, most of them
+# under routed Metal1, and the router's check must find them. The second takes a spare cell for fill.
+.PHONY: eco4-faults
+eco4-faults: $(ECO4_LANE)/decap_places.csv $(ECO3_LANE)/final.def $(ECO3_LANE)/final.odb flow/eco4.tcl
+	mkdir -p $(ECO4)/faults/wires $(ECO4)/faults/logic
+	awk 'FNR == NR { if (FNR > 1) { split($$0, fields, ","); split(fields[6], names, " "); for (i in names) kept[names[i]] = 1 }; next } \
+	  $$3 == "sg13g2_fill_8" && $$8 == "PLACED" && !($$2 in kept) && count < 200 \
+	  { printf "fault_decap%d,sg13g2_decap_8,%s,%s,%s,%s\n", count++, $$10, $$11, $$13, $$2 }' \
+	  $(ECO4_LANE)/decap_places.csv $(ECO3_LANE)/final.def > $(ECO4)/faults/wires/places.body
+	{ echo "name,master,x,y,orient,removed"; cat $(ECO4)/faults/wires/places.body; } > $(ECO4)/faults/wires/decap_places.csv
+	test $$(wc -l < $(ECO4)/faults/wires/places.body) -eq 200
+	{ head -1 $(ECO4_LANE)/decap_places.csv; sed -n 2p $(ECO4_LANE)/decap_places.csv | sed 's/,[^,]*$$/,spare_g00_inv0/'; } \
+	  > $(ECO4)/faults/logic/decap_places.csv
+	@for fault in wires:"the decaps added router findings" logic:"spare_g00_inv0 under .* is a sg13g2_inv_2, not a fill cell"; do \
+	  name=$${fault%%:*}; message=$${fault#*:}; \
+	  echo "eco4 faults: $$name, expecting the stage to stop"; \
+	  if $(call layout_env,imb_lane) BUILD=$(ECO4)/faults/$$name RELEASE_DB=$(ECO3_LANE)/final.odb \
+	    DECAP_PLACES=$(ECO4)/faults/$$name/decap_places.csv $(PNR_RUN) flow/eco4.tcl > $(ECO4)/faults/$$name/eco.log 2>&1; then \
+	    echo "eco4 faults: the stage passed the $$name list"; exit 1; fi; \
+	  grep -h "^Router's findings after" $(ECO4)/faults/$$name/eco.log || true; \
+	  grep -q "$$message" $(ECO4)/faults/$$name/eco.log \
+	    || { tail -5 $(ECO4)/faults/$$name/eco.log; echo "eco4 faults: $$name stopped for another reason"; exit 1; }; \
+	  test ! -f $(ECO4)/faults/$$name/final.odb || { echo "eco4 faults: $$name wrote a database"; exit 1; }; \
+	done
+	@echo "eco4 faults: the stage stops on decaps over routed Metal1 and on a logic cell taken for fill"
+
 # The memory test started while the partitions are awake and their SRAMs are quiet
 # Release 1.5's RTL must pass the partition's and the top's runs. Release 1.4's RTL is the bad input:
 # each bench must stop on the SRAM's rule for a change of A_BIST_EN there and show the missing edge
@@ -715,6 +939,13 @@ ECO3_CHECKS := LANE_LAYOUT=$(ECO3_LANE) TOP_LAYOUT=$(ECO2_TOP) TOP_GDS=$(ECO3_TO
   LANE_SIGNOFF=build/signoff/imb_lane_eco3-full TOP_SIGNOFF=build/signoff/imb_eco3-full CHECKS=$(ECO3) \
   BENCH_DIR=$(ECO3)/tb SPARE_LANE_DEF=$(ECO3_LANE)/final.def SPARE_LANE_LEF=$(ECO3_LANE)/imb_lane.lef \
   SPARE_USED=$(ECO3_LANE)/eco_changes.txt
+
+# Settings that point the own checks at ECO 4's layouts and sign-off runs
+# The benches and the spares that ECO 3 used stay release 1.5's.
+ECO4_CHECKS := LANE_LAYOUT=$(ECO4_LANE) TOP_LAYOUT=$(ECO4_TOP) TOP_GDS=$(ECO4_TOP)/final.gds \
+  LANE_SIGNOFF=build/signoff/imb_lane_eco4-full TOP_SIGNOFF=build/signoff/imb_eco4-full CHECKS=$(ECO4) \
+  BENCH_DIR=$(ECO3)/tb SPARE_LANE_DEF=$(ECO4_LANE)/final.def SPARE_LANE_LEF=$(ECO4_LANE)/imb_lane.lef \
+  SPARE_TOP_DEF=$(ECO4_TOP)/final.def SPARE_USED=$(ECO3_LANE)/eco_changes.txt
 
 # Prove ECO 2's netlists equal to release 1.3's RTL, the partition's alone and the top's with the
 # partition as a box
@@ -1015,58 +1246,59 @@ signoff-mutants: $(ECO3)/sources.done
 	$(call signoff_run,imb_lane_eco3,--only mutants,mutants)
 	$(call signoff_run,imb_eco3,--only mutants,mutants)
 
-# Whole sign-off of release 1.5 from a clean checkout, and the own checks, each with its run on a
-# bad input
-# The layouts of releases 1.2 to 1.4 are rebuilt, since each ECO starts from the one before, and
-# ECO 1 to ECO 3 are applied. Sign-off judges ECO 3's partition and then its top, while the
+# Whole sign-off of ECO 4 from a clean checkout, and the own checks, each with its run on a bad input
+# The layouts of releases 1.2 to 1.5 are rebuilt, since each ECO starts from the one before, and
+# ECO 1 to ECO 4 are applied. Sign-off judges ECO 4's partition and then its top, while the
 # equivalence and simulation checks run beside it. The checks that read sign-off's parasitics
-# follow. The configurations of releases 1.2 to 1.4 run by name, with make signoff-earlier.
+# follow. The configurations of releases 1.2 to 1.5 run by name, with make signoff-earlier.
 OWN_CHECKS := check-floorplan check-tm2 check-spares flat-timing sim-scan sim-netlist power-idle ir-combined em
 OWN_SIMULATIONS := sim-scan sim-netlist
-OWN_AFTER_SIGNOFF := check-floorplan check-tm2 check-spares flat-timing power-idle ir-combined em
+OWN_AFTER_SIGNOFF := check-floorplan check-tm2 check-spares flat-timing power-idle ir-combined em dynamic-ir
 # A level that fails does not stop the rest, so that one run shows every miss.
-signoff: layout eco1 eco2 eco3 $(ECO3)/sources.done
+signoff: layout eco1 eco2 eco3 eco4 $(ECO3)/sources.done
 	status=0; \
-	  { $(call signoff_run,imb_lane_eco3,--record,full); $(call signoff_run,imb_eco3,--record,full); } \
-	    > build/signoff/eco3.log 2>&1 & eco=$$!; \
+	  { $(call signoff_run,imb_lane_eco4,--record,full); $(call signoff_run,imb_eco4,--record,full); } \
+	    > build/signoff/eco4.log 2>&1 & eco=$$!; \
 	  { $(MAKE) equiv equiv-faults eco3-equiv eco3-proof eco3-proof-faults || echo "own check: equivalence failed"; \
 	    for check in $(OWN_SIMULATIONS); do \
-	      $(MAKE) $$check $$check-faults $(ECO3_CHECKS) || echo "own check $$check failed"; \
+	      $(MAKE) $$check $$check-faults $(ECO4_CHECKS) || echo "own check $$check failed"; \
 	    done; \
 	    $(MAKE) sim-scan-release || echo "own check sim-scan-release failed"; \
-	    $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO3_CHECKS) \
+	    $(MAKE) sim-mbist-netlist sim-mbist-netlist-faults MBIST_STAGE=final $(ECO4_CHECKS) \
 	      || echo "own check sim-mbist-netlist failed"; \
-	    $(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco3 $(ECO3_CHECKS) \
+	    $(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco4 $(ECO4_CHECKS) \
 	      || echo "own check sim-4state failed"; \
-	    $(MAKE) sim-mbist-awake sim-mbist-awake-netlist $(ECO3_CHECKS) || echo "own check sim-mbist-awake failed"; \
+	    $(MAKE) sim-mbist-awake sim-mbist-awake-netlist $(ECO4_CHECKS) || echo "own check sim-mbist-awake failed"; \
 	  } > build/signoff/own_simulations.log 2>&1 & simulations=$$!; \
 	  wait $$eco || status=1; \
 	  wait $$simulations; \
-	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/eco3.log; \
+	  grep -h "^SIGNOFF\|^FAIL\|^OPEN" build/signoff/eco4.log; \
 	  grep -h "^own check\|^OPEN\|passed\|failed\|^awake start: both" build/signoff/own_simulations.log \
 	    | grep -v "^make" | tail -40; \
 	  ! grep -q "^own check" build/signoff/own_simulations.log || status=1; \
-	  for run in imb_lane_eco3 imb_eco3; do \
+	  for run in imb_lane_eco4 imb_eco4; do \
 	    test -f build/signoff/$$run-full/report.json || { status=1; echo "sign-off of $$run gave no report"; }; \
 	  done; \
 	  for check in $(OWN_AFTER_SIGNOFF); do \
-	    $(MAKE) $$check $$check-faults $(ECO3_CHECKS) || { status=1; echo "own check $$check failed"; }; \
+	    $(MAKE) $$check $$check-faults $(ECO4_CHECKS) || { status=1; echo "own check $$check failed"; }; \
 	  done; \
-	  cat $(ECO3)/em/summary.txt || { status=1; echo "own check em gave no verdict"; }; \
-	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO3_CHECKS) || status=1; \
-	  $(MAKE) views views-faults $(ECO3_CHECKS) || status=1; \
+	  cat $(ECO4)/em/summary.txt || { status=1; echo "own check em gave no verdict"; }; \
+	  cat $(ECO4)/dynamic/summary.txt || { status=1; echo "own check dynamic-ir gave no verdict"; }; \
+	  $(MAKE) ir-idle ir-levels ir-pictures cells-placed $(ECO4_CHECKS) || status=1; \
+	  $(MAKE) views views-faults $(ECO4_CHECKS) || status=1; \
 	  exit $$status
 
-# Whole sign-off of the levels of releases 1.2, 1.3 and 1.4, two releases side by side, each
-# partition before its top
-signoff-earlier: layout eco1 eco2 $(ECO2)/sources.done
+# Whole sign-off of the levels of releases 1.2 to 1.5, two chains side by side, each partition before
+# its top
+signoff-earlier: layout eco1 eco2 eco3 $(ECO2)/sources.done $(ECO3)/sources.done
 	$(MAKE) signoff-bench-earlier sim-4state
 	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco1 $(ECO1_CHECKS)
 	status=0; \
 	  { $(call signoff_run,imb_lane,--record,full); $(call signoff_run,imb,--record,full); \
 	    $(call signoff_run,imb_lane_eco2,--record,full); $(call signoff_run,imb_eco2,--record,full); } \
 	    > build/signoff/release.log 2>&1 & release=$$!; \
-	  { $(call signoff_run,imb_lane_eco1,--record,full); $(call signoff_run,imb_eco1,--record,full); } \
+	  { $(call signoff_run,imb_lane_eco1,--record,full); $(call signoff_run,imb_eco1,--record,full); \
+	    $(call signoff_run,imb_lane_eco3,--record,full); $(call signoff_run,imb_eco3,--record,full); } \
 	    > build/signoff/eco1.log 2>&1 & eco=$$!; \
 	  wait $$release || status=1; \
 	  wait $$eco || status=1; \
@@ -1731,6 +1963,99 @@ ir-combined-faults:
 	test ! -e $(IR_FAULTS)/straps/VDD.voltage.csv
 	@echo "ir faults: the moved tap and the partition without straps both failed"
 
+# Dynamic voltage drop inputs
+# Each instance of the top and its partitions gets the window in which it can switch, from a timing
+# session of each level in the functional mode at the typical corner, the power's, with sign-off's
+# typical parasitics. The partitions' windows are shifted by the top's clock arrival at their clock
+# pin, and the names are those of the merged power table. Each cell master gets its capacitance
+# between VDD and VSS: the decaps and a few cells simulated with the kit's netlist and typical models,
+# the rest scaled from area. Each layer of the grid gets its area and edge capacitance from the
+# technology LEF.
+DYNAMIC := $(CHECKS)/dynamic
+DYNAMIC_INPUT := $(DYNAMIC)/inputs
+DYNAMIC_THREADS := 4
+dynamic_build_imb_lane = $(LANE_LAYOUT)
+dynamic_build_imb = $(TOP_LAYOUT)
+dynamic_spef_imb_lane = $(LANE_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+dynamic_spef_imb = $(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+DYNAMIC_POWER := $(IR)/power.tsv
+DYNAMIC_INPUTS := $(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/imb_lane_typ.lib \
+  $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(dynamic_spef_imb_lane) $(dynamic_spef_imb)
+NGSPICE ?= ngspice
+SPICE_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice
+CELL_NETLIST := $(KIT)/sg13g2_stdcell/spice/sg13g2_stdcell.spice
+
+# Cells simulated besides the decaps: small logic, the commonest logic cell, the scan flop and the
+# clock tree's buffers
+DYNAMIC_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_a22oi_1 sg13g2_sdfrbpq_1 sg13g2_buf_8 sg13g2_buf_16
+
+.PHONY: dynamic-inputs dynamic-inputs-faults
+
+# Time one level into a window table: $(call dynamic_session,LEVEL,TABLE,SETTINGS)
+dynamic_session = LEVEL=$(1) BUILD=$(dynamic_build_$(1)) LANE_VIEWS=$(LANE_LAYOUT)/imb_lane CORNER=typ \
+  THREADS=$(DYNAMIC_THREADS) SPEF=$(dynamic_spef_$(1)) SDC=constraints/$(1).sdc WINDOWS=$(2) $(3) \
+  $(PNR_RUN) flow/switch_windows.tcl > $(basename $(2)).log 2>&1
+
+# Simulate the cells of a netlist and scale the rest: $(call cell_caps,FOLDER,NETLIST)
+cell_caps = $(PYTHON) flow/cell_caps.py --netlist $(2) \
+  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --models $(SPICE_MODELS)/models/cornerMOSlv.lib --model-corner mos_tt --temperature 25 \
+  --diodes $(SPICE_MODELS)/models/diodes.lib --osdi $(SPICE_MODELS)/osdi/psp103.osdi --ngspice $(NGSPICE) \
+  --def $(LANE_LAYOUT)/final.def --def $(TOP_LAYOUT)/final.def --characterize $(DYNAMIC_CELLS) \
+  --macro RM_IHPSG13_1P_256x32_c2_bm_bist --partition imb_lane \
+  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --work $(1)/decks \
+  --cell-caps $(1)/cell_caps.csv --layer-caps $(1)/layer_caps.csv --summary $(1)/caps_summary.txt
+
+dynamic-inputs:
+	@$(call ir_require,$(DYNAMIC_INPUTS))
+	@$(call ir_require,$(DYNAMIC_POWER),$(comma) which make ir-combined writes)
+	rm -rf $(DYNAMIC_INPUT)
+	mkdir -p $(DYNAMIC_INPUT)
+	@start=$$SECONDS; \
+	  $(foreach level,imb_lane imb,echo "windows: timing $(level) in $(DYNAMIC_INPUT)/$(level).log"; \
+	    $(call dynamic_session,$(level),$(DYNAMIC_INPUT)/$(level).csv) \
+	      || { tail -n 25 $(DYNAMIC_INPUT)/$(level).log; exit 1; }; \
+	    grep "^Drivers\|^Wrote\|^switching windows" $(DYNAMIC_INPUT)/$(level).log;) \
+	  echo "windows: sessions took $$((SECONDS - start)) s"
+	$(PYTHON) flow/switch_windows.py --top $(DYNAMIC_INPUT)/imb.csv --partition $(DYNAMIC_INPUT)/imb_lane.csv \
+	  --master imb_lane --power-table $(DYNAMIC_POWER) --windows $(DYNAMIC_INPUT)/windows.csv \
+	  --summary $(DYNAMIC_INPUT)/windows_summary.txt
+	@start=$$SECONDS; \
+	  $(call cell_caps,$(DYNAMIC_INPUT),$(CELL_NETLIST)); \
+	  echo "caps: took $$((SECONDS - start)) s"
+
+# Show both scripts failing: the partition timed with the clock gate of its first sorted array
+# disabled, which leaves 784 registers without a clock arrival, and the decaps simulated from a
+# netlist whose decap_4 lost both its devices
+DYNAMIC_INPUT_FAULTS := $(DYNAMIC_INPUT)/faults
+DYNAMIC_INPUT_FAULT_GATE := u_detector.u_window.g_array[0].u_gate.u_cell
+
+dynamic-inputs-faults:
+	@$(call ir_require,$(DYNAMIC_INPUTS))
+	rm -rf $(DYNAMIC_INPUT_FAULTS)
+	mkdir -p $(DYNAMIC_INPUT_FAULTS)/gate $(DYNAMIC_INPUT_FAULTS)/decap
+	printf 'source constraints/imb_lane.sdc\nset_disable_timing [get_cells {%s}]\n' '$(DYNAMIC_INPUT_FAULT_GATE)' \
+	  > $(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.sdc
+	@echo "windows faults: timing the partition with $(DYNAMIC_INPUT_FAULT_GATE) disabled"
+	if $(call dynamic_session,imb_lane,$(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.csv,SDC=$(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.sdc); then \
+	  tail -n 5 $(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.log; echo "windows faults: the disabled gate passed"; exit 1; fi
+	grep -m 3 "^WINDOWS-FAIL" $(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.log
+	grep -q "^WINDOWS-FAIL register u_detector\.u_window\.g_array\[0\]\.stored\[.* has no clock arrival$$" \
+	  $(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.log
+	grep "^switching windows: imb_lane: FAIL, 785 findings$$" $(DYNAMIC_INPUT_FAULTS)/gate/imb_lane.log
+	awk '/^\.subckt sg13g2_decap_4 /{ cell = 1 } /^\.ends/{ cell = 0 } !(cell && /^X/)' $(CELL_NETLIST) \
+	  > $(DYNAMIC_INPUT_FAULTS)/decap/sg13g2_stdcell.spice
+	diff $(CELL_NETLIST) $(DYNAMIC_INPUT_FAULTS)/decap/sg13g2_stdcell.spice | tee $(DYNAMIC_INPUT_FAULTS)/decap/netlist.diff || true
+	test $$(grep -c '^<' $(DYNAMIC_INPUT_FAULTS)/decap/netlist.diff) -eq 2
+	@echo "caps faults: simulating the decaps without decap_4's devices"
+	if $(call cell_caps,$(DYNAMIC_INPUT_FAULTS)/decap,$(DYNAMIC_INPUT_FAULTS)/decap/sg13g2_stdcell.spice) \
+	  > $(DYNAMIC_INPUT_FAULTS)/decap/caps.log 2>&1; then \
+	  tail -n 5 $(DYNAMIC_INPUT_FAULTS)/decap/caps.log; echo "caps faults: the empty decap passed"; exit 1; fi
+	grep "^CAPS-FAIL" $(DYNAMIC_INPUT_FAULTS)/decap/caps.log
+	grep -q "^CAPS-FAIL sg13g2_decap_4: capacitance 0.0000 fF .* no device between VDD and VSS$$" \
+	  $(DYNAMIC_INPUT_FAULTS)/decap/caps.log
+	@echo "dynamic inputs faults: the disabled gate and the empty decap both failed"
+
 # Electromigration of the supply grids
 # The combined grid is solved as for the IR drop, at 1.25 times power-virus power and at the
 # sustained workload's power, and the solver writes the current of every resistor. Each wire
@@ -1853,6 +2178,111 @@ em-faults:
 	grep -q "^em screen: [^ ]* carries 1.1520 mA against 0.360 mA on Metal1, ratio 3.200$$" \
 	  $(EM_FAULTS)/screen/screen.log
 	@echo "em faults: the narrowed stub and the loaded root gate both failed"
+
+# Dynamic voltage drop of the supply grids
+# The combined grid of the IR check is written as a SPICE deck per net and solved in time, both nets
+# in one system, at 1.25 times power-virus power with ideal supplies at the taps. Each instance draws
+# its charge per cycle as a triangular pulse over its switching window, and each cell's capacitance
+# stands between its VDD and VSS pins. A logic or clock cell's window is at least the least pulse,
+# about an output transition. A clock cell's window is its rising edge's, and it draws half its charge
+# there and half a period later. The grid's own capacitance goes to the substrate, and the SRAMs' internal decoupling is
+# left out. The run first holds every instance at its average current and must give the static check's
+# worst drop again.
+DYNAMIC_WINDOWS := $(DYNAMIC_INPUT)/windows.csv
+DYNAMIC_CELL_CAPS := $(DYNAMIC_INPUT)/cell_caps.csv
+DYNAMIC_LAYER_CAPS := $(DYNAMIC_INPUT)/layer_caps.csv
+DYNAMIC_TABLES := $(DYNAMIC_WINDOWS) $(DYNAMIC_CELL_CAPS) $(DYNAMIC_LAYER_CAPS)
+DYNAMIC_PERIOD_NS := 6.25
+DYNAMIC_LIMIT_MV := 60
+# The step resolves the least pulse in eight steps. A register's or SRAM's window narrower than two
+# steps fails the run, since it holds the cell's own clock-to-output delay.
+DYNAMIC_STEP_PS := 12.5
+DYNAMIC_LEAST_PULSE_NS := 0.1
+SOLVER_PYTHON := /usr/bin/python3
+
+.PHONY: dynamic-ir dynamic-ir-faults
+
+# Merge the layouts and write both nets' decks: $(call dynamic_network,FOLDER)
+dynamic_deck = IR_BUILD=$(1) NET=$(2) TAPS=$(IR_TAPS) MERGED_DEF=$(1)/merged.def POWER_TABLE=$(1)/power.tsv \
+  SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) POWER_SCALE=$(IR_POWER_SCALE) THREADS=1 PG_SPICE=$(1)/$(2).sp \
+  $(PNR_RUN) flow/ir_combined.tcl > $(1)/$(2).log 2>&1 \
+  || { tail -20 $(1)/$(2).log; echo "DYN-FAIL the deck of $(2) was not written, see $(1)/$(2).log"; exit 1; }
+dynamic_network = echo "dynamic: merging the top and its partitions at $(em_label_virus) into $(1)"; \
+  $(call ir_merge,$(1)) > $(1)/merge.log; \
+  echo "dynamic: writing the decks of VDD and VSS"; \
+  ( $(call dynamic_deck,$(1),VDD) ) & vdd=$$!; ( $(call dynamic_deck,$(1),VSS) ) & vss=$$!; \
+  status=0; wait $$vdd || status=1; wait $$vss || status=1; test $$status -eq 0
+
+# Solve both nets in time, with the run time and peak memory at the end of the log:
+# $(call dynamic_solve,FOLDER,OUT,OPTIONS)
+dynamic_solve = /usr/bin/time -f "dynamic: solver %e s, %M kB at most" $(SOLVER_PYTHON) flow/dynamic_ir.py \
+  --folder $(1) --merged-def $(1)/merged.def --power-table $(1)/power.tsv --scale $(IR_POWER_SCALE) \
+  --supply $(IR_SUPPLY_VOLTS) --period-ns $(DYNAMIC_PERIOD_NS) --windows $(DYNAMIC_WINDOWS) \
+  --cell-caps $(DYNAMIC_CELL_CAPS) --layer-caps $(DYNAMIC_LAYER_CAPS) --taps $(IR_TAPS) \
+  --limit-mv $(DYNAMIC_LIMIT_MV) --step-ps $(DYNAMIC_STEP_PS) --least-pulse-ns $(DYNAMIC_LEAST_PULSE_NS) \
+  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --out $(2) $(3) > $(2)/dynamic.log 2>&1
+
+dynamic-ir: dynamic-inputs
+	@$(ir_inputs)
+	@$(call ir_require,$(DYNAMIC_TABLES),$(comma) which flow/switch_windows.tcl and flow/cell_caps.py write)
+	rm -rf $(DYNAMIC)/virus
+	mkdir -p $(DYNAMIC)/virus
+	@start=$$SECONDS; \
+	  $(call dynamic_network,$(DYNAMIC)/virus); \
+	  echo "dynamic: solving both nets in time, log in $(DYNAMIC)/virus/dynamic.log"; \
+	  status=0; $(call dynamic_solve,$(DYNAMIC)/virus,$(DYNAMIC)/virus) || status=1; \
+	  grep "^dynamic: \(VDD\|VSS\|[0-9]\)\|^static: [VD]\|^decoupling\|^dynamic: cycle\|^tap\|^charge\|^worst\|^DYN-FAIL\|^dynamic drop\|^dynamic: solver" \
+	    $(DYNAMIC)/virus/dynamic.log; \
+	  if [ -f $(DYNAMIC)/virus/VDD.worst.csv ]; then \
+	    $(PYTHON_EXE) flow/dynamic_map.py --folder $(DYNAMIC)/virus --load "$(em_label_virus)" \
+	      --limit-mv $(DYNAMIC_LIMIT_MV) --outlines $(DYNAMIC)/virus/outlines.csv --taps $(IR_TAPS) \
+	      --picture $(DYNAMIC)/virus/dynamic || status=1; \
+	  fi; \
+	  grep "^dynamic drop\|^static: [VD]\|^worst: .* \(top\|partitions\):" $(DYNAMIC)/virus/dynamic.log \
+	    > $(DYNAMIC)/summary.txt || { echo "DYN-FAIL no verdict in $(DYNAMIC)/virus/dynamic.log"; status=1; }; \
+	  echo "dynamic: took $$((SECONDS - start)) s"; \
+	  exit $$status
+
+# Show the check failing on two bad inputs: the VDD deck with the sources of its first tap removed,
+# which opens that tap, and the registers of u_lane0's first sorted array drawing their charge in
+# one picosecond. Both must fail before the system is factorized.
+DYNAMIC_FAULTS := $(DYNAMIC)/faults
+DYNAMIC_FAULT_ARRAY := u_lane0/u_detector.u_window.g_array[0].stored
+dynamic-ir-faults: dynamic-inputs dynamic-inputs-faults
+	@$(ir_inputs)
+	@$(call ir_require,$(DYNAMIC_TABLES),$(comma) which flow/switch_windows.tcl and flow/cell_caps.py write)
+	rm -rf $(DYNAMIC_FAULTS)
+	mkdir -p $(DYNAMIC_FAULTS)/network $(DYNAMIC_FAULTS)/tap $(DYNAMIC_FAULTS)/pulse
+	@$(call dynamic_network,$(DYNAMIC_FAULTS)/network)
+	@echo "dynamic faults: removing the sources of the first VDD tap from the deck"
+	for file in merged.def power.tsv VDD.log VDD.vsrc VDD.voltage.csv VSS.sp VSS.log VSS.vsrc VSS.voltage.csv; do \
+	  ln -s ../network/$$file $(DYNAMIC_FAULTS)/tap/$$file; done
+	read x y < <(awk -F, '$$1 == "VDD" { print $$3 * 1000, $$4 * 1000; exit }' $(IR_TAPS)); \
+	  awk -v x=$$x -v y=$$y '/^V/ { split($$2, part, "_"); \
+	    if ((part[3] - x) ^ 2 <= 20000 ^ 2 && (part[4] - y) ^ 2 <= 20000 ^ 2) next } { print }' \
+	    $(DYNAMIC_FAULTS)/network/VDD.sp > $(DYNAMIC_FAULTS)/tap/VDD.sp
+	removed=$$(( $$(grep -c '^V' $(DYNAMIC_FAULTS)/network/VDD.sp) - $$(grep -c '^V' $(DYNAMIC_FAULTS)/tap/VDD.sp) )); \
+	  echo "dynamic faults: $$removed sources removed"; test $$removed -gt 0
+	if $(call dynamic_solve,$(DYNAMIC_FAULTS)/tap,$(DYNAMIC_FAULTS)/tap); then \
+	  tail -3 $(DYNAMIC_FAULTS)/tap/dynamic.log; echo "dynamic faults: the open tap passed"; exit 1; fi
+	grep "^DYN-FAIL" $(DYNAMIC_FAULTS)/tap/dynamic.log
+	grep -q "^DYN-FAIL supply tap VDD at ($$(awk -F, '$$1 == "VDD" { print $$3 ", " $$4; exit }' $(IR_TAPS))) um has no source in VDD.sp" \
+	  $(DYNAMIC_FAULTS)/tap/dynamic.log
+	@echo "dynamic faults: drawing the charge of $(DYNAMIC_FAULT_ARRAY) in 1 ps"
+	awk -F, -v OFS=, -v array='$(DYNAMIC_FAULT_ARRAY)' \
+	  'index($$1, array) == 1 && $$2 == "register" { $$4 = sprintf("%.4f", $$3 + 0.001) } { print }' \
+	  $(DYNAMIC_WINDOWS) > $(DYNAMIC_FAULTS)/pulse/windows.csv
+	diff $(DYNAMIC_WINDOWS) $(DYNAMIC_FAULTS)/pulse/windows.csv > $(DYNAMIC_FAULTS)/pulse/windows.diff || true
+	squeezed=$$(grep -c '^>' $(DYNAMIC_FAULTS)/pulse/windows.diff); \
+	  echo "dynamic faults: $$squeezed registers of the array squeezed"; test $$squeezed -gt 0; \
+	  if $(call dynamic_solve,$(DYNAMIC_FAULTS)/network,$(DYNAMIC_FAULTS)/pulse,--windows \
+	    $(DYNAMIC_FAULTS)/pulse/windows.csv); then \
+	    tail -3 $(DYNAMIC_FAULTS)/pulse/dynamic.log; echo "dynamic faults: the 1 ps pulses passed"; exit 1; fi; \
+	  grep "^DYN-FAIL" $(DYNAMIC_FAULTS)/pulse/dynamic.log; \
+	  grep -q "^DYN-FAIL $$squeezed pulses are narrower than two $(DYNAMIC_STEP_PS) ps time steps and are not resolved, first $(subst [,\[,$(subst .,\.,$(DYNAMIC_FAULT_ARRAY)))" \
+	    $(DYNAMIC_FAULTS)/pulse/dynamic.log
+	@echo "dynamic faults: the open tap and the 1 ps pulses both failed"
 
 # Hand-off views
 # Each level's views are written from its routed layout in build/LEVEL into build/views/LEVEL. The
@@ -2026,12 +2456,28 @@ ci-function:
 	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS)
 	$(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco3 $(ECO3_CHECKS)
 
+# The dynamic drop check's bad inputs on ECO 4's layouts, with each level's power from sign-off's
+# power check alone, which the landing checks run in place of a whole sign-off
+CI_POWER_CHECKS := $(filter-out LANE_SIGNOFF=% TOP_SIGNOFF=%,$(ECO4_CHECKS)) \
+  LANE_SIGNOFF=build/signoff/imb_lane_eco4-power TOP_SIGNOFF=build/signoff/imb_eco4-power
+
+.PHONY: ci-dynamic
+ci-dynamic: eco4
+	$(call signoff_run,imb_lane_eco4,--only power,power)
+	$(call signoff_run,imb_eco4,--only power -D lane_run=power,power)
+	$(MAKE) ir-combined dynamic-ir-faults $(CI_POWER_CHECKS)
+
 ci-layout:
 	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults
 	$(MAKE) equiv equiv-faults sim-reset sim-reset-faults sim-mbist-netlist sim-mbist-netlist-faults
 	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
 	$(MAKE) eco2 eco2-equiv
 	$(MAKE) eco3 eco3-equiv eco3-proof eco3-proof-faults pictures
+	$(MAKE) eco4 eco4-faults
+	$(MAKE) -j2 ci-dynamic ci-release-checks
+
+.PHONY: ci-release-checks
+ci-release-checks:
 	$(MAKE) check-spares check-spares-faults sim-mbist-awake $(ECO3_CHECKS)
 	$(MAKE) flat-timing-faults FLAT_PARASITICS=layout $(ECO3_CHECKS)
 	$(MAKE) sim-scan sim-scan-faults sim-netlist-faults views views-faults $(ECO3_CHECKS)

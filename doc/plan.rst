@@ -430,6 +430,18 @@ top gets the larger share because the north-south current crosses it. The top's 
 sees each partition as one node, so the project's own analysis of the top's and the partitions' grids
 together holds the sum to 2.0% at 1.25 times power-virus power.
 
+Dynamic drop. The slow corner's libraries are characterized at 1.08 V, 10% (120 mV) below the
+nominal 1.2 V, so that is the lowest supply that a cell may see. The SoC's regulator, core ring and
+package keep the supply at the block's taps within 5% of nominal at all times, and the block's own
+grid takes the other 5% (60 mV). At 1.25 times power-virus power, the drop on VDD and the bounce on
+VSS, static and dynamic together, must each stay at or below 60 mV. A cell sees the difference of its
+two rails, so the drop on VDD plus the bounce on VSS at the same cell and instant must also stay at
+or below 60 mV, and this is the bar that binds. The static target of 2% (24 mV) a rail stays as it
+is. The dynamic figures come from the project's own analysis of both levels' grids together in time,
+with ideal supplies at the taps, each cell's charge per cycle drawn in its switching window from
+static timing, and the decap cells, the cells that do not switch and the grid as the capacitance
+that holds the rails up between the taps.
+
 Power. The power virus is estimated at about 0.2 W: 16 SRAMs at about 4 mW, about 30 mW of cells per
 partition and about 20 mW at the top. That is about 170 mA per rail, and at 1.25 times about 42 mA per
 tap. Idle standard-cell power must stay within 15% of the sustained workload's and is estimated at 2

@@ -231,3 +231,9 @@ if {[info exists ::env(EM_SHAPES)]} {
 puts "Solving $net_name"
 analyze_power_grid -net $net_name -vsrc $output/$net_name.vsrc -voltage_file $output/$net_name.voltage.csv \
   -error_file $output/$net_name.errors {*}$current_options
+
+# Write the solved network as a SPICE deck for the dynamic analysis
+if {[info exists ::env(PG_SPICE)]} {
+  write_pg_spice -net $net_name -vsrc $output/$net_name.vsrc $::env(PG_SPICE)
+  puts "Wrote the network of $net_name to $::env(PG_SPICE)"
+}

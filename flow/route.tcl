@@ -20,8 +20,9 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
 }
 
 # Fill the rows with filler cells alone
-# Decap cells are left out, since they break the kit's Metal1 spacing next to some cells. The
-# fillers hold nothing but the rails, so they go in after routing and its repair.
+# The fillers hold nothing but the rails, so they go in after routing and its repair. Decap cells
+# are left out here, and ECO 4 puts them into the routed layouts where no routed Metal1 comes near
+# their fingers (record Decap cells on the routed layouts).
 filler_placement $filler_cells
 global_connect
 check_placement

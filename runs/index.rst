@@ -79,3 +79,4 @@ reached. The own checks' results stand in the records. The records:
    eco3
    release-1-5
    em
+   decap-drc

@@ -107,6 +107,7 @@ pictures` and `make views`, and each own check by its name:
 | scan shift | `make sim-scan` | all 20 chains traced, shifted and captured on the final netlists, with no register capturing an unknown value over one to three capture pulses; `make sim-scan-release` shows it failing on release 1.2 |
 | runs on the final netlists | `make sim-netlist` | the review's runs R1 to R4 and the reset benches, every register cell checked for X |
 | combined IR drop | `make ir-combined` | the top's and the partitions' grids together at 1.25 times power-virus power |
+| dynamic IR drop | `make dynamic-ir` | both grids solved together in time over whole cycles at 1.25 times power-virus power, each instance's charge drawn over its switching window, against 60 mV per rail; the same network at constant currents must give the static drop within 3% |
 | electromigration | `make em` | every supply wire, via array and tap stub of both levels together against the kit's average current limits, at 1.25 times power-virus power and at the sustained workload's power, with the current of each tap; and every routed clock and signal net of both levels screened with a bound of its average current |
 | idle power | `make power-idle` | idle standard-cell power against the workload's, and every root gate closed |
 | floorplan and TopMetal2 | `make check-floorplan check-tm2` | utilization and aspect, channels, pin sides, tap pins, macros, chains, layers, TopMetal2 spacing and width |
