@@ -44,7 +44,7 @@ equivalence_differences = sed -n 's/.*diagnosis: points that differ[^:]*: //p' $
   | sed 's/^ *//'
 
 # Commands that the build calls, found on the path before anything runs
-INSTALLED_COMMANDS := signoff openroad verilator $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+INSTALLED_COMMANDS := signoff openroad verilator ngspice $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
 .PHONY: tools-installed
 tools-installed:
