@@ -2284,6 +2284,40 @@ dynamic-ir-faults: dynamic-inputs dynamic-inputs-faults
 	    $(DYNAMIC_FAULTS)/pulse/dynamic.log
 	@echo "dynamic faults: the open tap and the 1 ps pulses both failed"
 
+# Bounds on what more decap cells or more metal above Metal5 could give, from the same network
+# Every decap cell's capacitance is scaled by the ratio of decap cells that the rows would hold with
+# no placement rule (24,891 against 19,745 in the partition, 8,617 against 6,665 at the top), and in a
+# second run every resistor on TopMetal1 or TopMetal2, their vias included, is halved. Neither is a
+# layout, and the static cross-check does not hold for the second, whose grid is not the drawn one.
+DYNAMIC_BOUNDS := $(DYNAMIC)/bounds
+DYNAMIC_BOUND_DECAP := 1.27
+DYNAMIC_BOUND_METAL := 0.5
+
+.PHONY: dynamic-ir-bounds
+dynamic-ir-bounds:
+	@$(call ir_require,$(DYNAMIC_TABLES) $(DYNAMIC)/virus/VDD.sp $(DYNAMIC)/virus/VSS.sp,$(comma) which make dynamic-ir writes)
+	rm -rf $(DYNAMIC_BOUNDS)
+	mkdir -p $(DYNAMIC_BOUNDS)/decap $(DYNAMIC_BOUNDS)/metal
+	awk -F, -v OFS=, -v scale=$(DYNAMIC_BOUND_DECAP) '$$1 ~ /^sg13g2_decap_/ { $$2 = sprintf("%.4f", $$2 * scale) } { print }' \
+	  $(DYNAMIC_CELL_CAPS) > $(DYNAMIC_BOUNDS)/decap/cell_caps.csv
+	for file in merged.def power.tsv VDD.log VDD.vsrc VDD.voltage.csv VSS.log VSS.vsrc VSS.voltage.csv; do \
+	  ln -s ../../virus/$$file $(DYNAMIC_BOUNDS)/metal/$$file; done
+	for net in VDD VSS; do \
+	  awk -v scale=$(DYNAMIC_BOUND_METAL) '/^R/ && ($$2 ~ /^Node_TopMetal/ || $$3 ~ /^Node_TopMetal/) \
+	    { sub(/^R=/, "", $$4); $$4 = sprintf("R=%e", $$4 * scale) } { print }' \
+	    $(DYNAMIC)/virus/$$net.sp > $(DYNAMIC_BOUNDS)/metal/$$net.sp; \
+	done
+	@echo "dynamic bounds: solving with $(DYNAMIC_BOUND_DECAP) x the decap cells and with $(DYNAMIC_BOUND_METAL) x the top metals' resistance"
+	( $(call dynamic_solve,$(DYNAMIC)/virus,$(DYNAMIC_BOUNDS)/decap,--cell-caps $(DYNAMIC_BOUNDS)/decap/cell_caps.csv) ) & decap=$$!; \
+	  ( $(call dynamic_solve,$(DYNAMIC_BOUNDS)/metal,$(DYNAMIC_BOUNDS)/metal,--static-tolerance 1e9) ) & metal=$$!; \
+	  wait $$decap || true; wait $$metal || true
+	for bound in decap metal; do \
+	  grep -h "^DYN-FAIL [0-9]\|^DYN-FAIL no\|^DYN-FAIL the\|^Traceback" $(DYNAMIC_BOUNDS)/$$bound/dynamic.log \
+	    && { echo "dynamic bounds: the $$bound run stopped"; exit 1; }; \
+	  grep -q "^dynamic drop at" $(DYNAMIC_BOUNDS)/$$bound/dynamic.log || { echo "dynamic bounds: no result of $$bound"; exit 1; }; \
+	  sed -n "s/^dynamic drop/dynamic bound $$bound: dynamic drop/p" $(DYNAMIC_BOUNDS)/$$bound/dynamic.log; \
+	done | tee $(DYNAMIC_BOUNDS)/summary.txt
+
 # Hand-off views
 # Each level's views are written from its routed layout in build/LEVEL into build/views/LEVEL. The
 # partition's abstract and timing views are those that the top was built and timed on, so they are
@@ -2327,18 +2361,26 @@ $(VIEWS)/inputs/imb.sum: $(TOP_GDS)
 $(VIEWS)/inputs/%.sum: FORCE
 	@$(call inputs,$@,$(view_layout_$*)) || { echo "views: the routed layout of $* is incomplete"; exit 1; }
 
-# The hand-off views are release 1.5's, with the lists of spare cells, unless the command line
-# names other layouts
+# The hand-off views are release 1.6's, with the lists of spare cells and each supply tap's current,
+# unless the command line names other layouts
 VIEW_SPARES := $(VIEWS)/imb_lane/imb_lane_spares.csv $(VIEWS)/imb/imb_spares.csv
+VIEW_TAPS := $(VIEWS)/imb/imb_tap_currents.csv
 ifeq ($(origin CHECKS),file)
 views:
-	$(MAKE) views $(ECO3_CHECKS)
+	$(MAKE) views $(ECO4_CHECKS)
 else
-views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))) $(if $(filter $(ECO2) $(ECO3),$(CHECKS)),$(VIEW_SPARES))
+views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))) \
+  $(if $(filter $(ECO2) $(ECO3) $(ECO4),$(CHECKS)),$(VIEW_SPARES)) $(if $(filter $(ECO4),$(CHECKS)),$(VIEW_TAPS))
 	@cd $(VIEWS) && ls -l $(VIEW_LEVELS)
 	@sizes=$$(cd $(VIEWS) && du -sh $(VIEW_LEVELS) | awk '{ printf "%s %s, ", $$2, $$1 }'); \
 	  echo "views: $(words $^) files in $(VIEWS), $${sizes%, }"
 endif
+
+# Each supply tap's current over one cycle, from the dynamic drop analysis of ECO 4's layouts
+$(VIEW_TAPS): $(DYNAMIC)/virus/tap_waveforms.csv $(DYNAMIC)/virus/tap_currents.csv
+	mkdir -p $(@D)
+	cp $(DYNAMIC)/virus/tap_waveforms.csv $@
+	cp $(DYNAMIC)/virus/tap_currents.csv $(@D)/imb_tap_peaks.csv
 
 # Lists of the spare cells, written by the spare check of each level
 $(VIEWS)/imb_lane/imb_lane_spares.csv: $(VIEWS)/inputs/imb_lane.sum scripts/check_spares.py $(SPARE_USED)
@@ -2461,8 +2503,10 @@ ci-function:
 CI_POWER_CHECKS := $(filter-out LANE_SIGNOFF=% TOP_SIGNOFF=%,$(ECO4_CHECKS)) \
   LANE_SIGNOFF=build/signoff/imb_lane_eco4-power TOP_SIGNOFF=build/signoff/imb_eco4-power
 
+# ci-layout builds ECO 4 first. ci-dynamic names no file prerequisite, so that it walks none of the
+# stage sums that ci-release-checks walks beside it.
 .PHONY: ci-dynamic
-ci-dynamic: eco4
+ci-dynamic:
 	$(call signoff_run,imb_lane_eco4,--only power,power)
 	$(call signoff_run,imb_eco4,--only power -D lane_run=power,power)
 	$(MAKE) ir-combined dynamic-ir-faults $(CI_POWER_CHECKS)
