@@ -2200,15 +2200,22 @@ DYNAMIC_STEP_PS := 12.5
 DYNAMIC_LEAST_PULSE_NS := 0.1
 SOLVER_PYTHON := /usr/bin/python3
 
+# The load is sign-off's power virus at 1.25 times, or the flow's own power analysis of the workload,
+# which the landing checks take in place of a whole sign-off run
+DYNAMIC_LOAD := virus
+dynamic_require_virus = $(ir_inputs)
+dynamic_require_workload = $(call ir_require,$(EM_WORKLOAD_INPUTS) $(TOP_LAYOUT)/final.def $(LANE_LAYOUT)/final.def \
+  $(LANE_LAYOUT)/imb_lane.lef $(IR_TAPS))
+
 .PHONY: dynamic-ir dynamic-ir-faults
 
 # Merge the layouts and write both nets' decks: $(call dynamic_network,FOLDER)
 dynamic_deck = IR_BUILD=$(1) NET=$(2) TAPS=$(IR_TAPS) MERGED_DEF=$(1)/merged.def POWER_TABLE=$(1)/power.tsv \
-  SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) POWER_SCALE=$(IR_POWER_SCALE) THREADS=1 PG_SPICE=$(1)/$(2).sp \
+  SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) POWER_SCALE=$(em_scale_$(DYNAMIC_LOAD)) THREADS=1 PG_SPICE=$(1)/$(2).sp \
   $(PNR_RUN) flow/ir_combined.tcl > $(1)/$(2).log 2>&1 \
   || { tail -20 $(1)/$(2).log; echo "DYN-FAIL the deck of $(2) was not written, see $(1)/$(2).log"; exit 1; }
-dynamic_network = echo "dynamic: merging the top and its partitions at $(em_label_virus) into $(1)"; \
-  $(call ir_merge,$(1)) > $(1)/merge.log; \
+dynamic_network = echo "dynamic: merging the top and its partitions at $(em_label_$(DYNAMIC_LOAD)) into $(1)"; \
+  $(call em_merge_$(DYNAMIC_LOAD),$(1)) > $(1)/merge.log; \
   echo "dynamic: writing the decks of VDD and VSS"; \
   ( $(call dynamic_deck,$(1),VDD) ) & vdd=$$!; ( $(call dynamic_deck,$(1),VSS) ) & vss=$$!; \
   status=0; wait $$vdd || status=1; wait $$vss || status=1; test $$status -eq 0
@@ -2216,7 +2223,8 @@ dynamic_network = echo "dynamic: merging the top and its partitions at $(em_labe
 # Solve both nets in time, with the run time and peak memory at the end of the log:
 # $(call dynamic_solve,FOLDER,OUT,OPTIONS)
 dynamic_solve = /usr/bin/time -f "dynamic: solver %e s, %M kB at most" $(SOLVER_PYTHON) flow/dynamic_ir.py \
-  --folder $(1) --merged-def $(1)/merged.def --power-table $(1)/power.tsv --scale $(IR_POWER_SCALE) \
+  --folder $(1) --merged-def $(1)/merged.def --power-table $(1)/power.tsv --scale $(em_scale_$(DYNAMIC_LOAD)) \
+  --load "$(em_label_$(DYNAMIC_LOAD))" \
   --supply $(IR_SUPPLY_VOLTS) --period-ns $(DYNAMIC_PERIOD_NS) --windows $(DYNAMIC_WINDOWS) \
   --cell-caps $(DYNAMIC_CELL_CAPS) --layer-caps $(DYNAMIC_LAYER_CAPS) --taps $(IR_TAPS) \
   --limit-mv $(DYNAMIC_LIMIT_MV) --step-ps $(DYNAMIC_STEP_PS) --least-pulse-ns $(DYNAMIC_LEAST_PULSE_NS) \
@@ -2224,7 +2232,7 @@ dynamic_solve = /usr/bin/time -f "dynamic: solver %e s, %M kB at most" $(SOLVER_
   --out $(2) $(3) > $(2)/dynamic.log 2>&1
 
 dynamic-ir: dynamic-inputs
-	@$(ir_inputs)
+	@$(dynamic_require_$(DYNAMIC_LOAD))
 	@$(call ir_require,$(DYNAMIC_TABLES),$(comma) which flow/switch_windows.tcl and flow/cell_caps.py write)
 	rm -rf $(DYNAMIC)/virus
 	mkdir -p $(DYNAMIC)/virus
@@ -2235,7 +2243,7 @@ dynamic-ir: dynamic-inputs
 	  grep "^dynamic: \(VDD\|VSS\|[0-9]\)\|^static: [VD]\|^decoupling\|^dynamic: cycle\|^tap\|^charge\|^worst\|^DYN-FAIL\|^dynamic drop\|^dynamic: solver" \
 	    $(DYNAMIC)/virus/dynamic.log; \
 	  if [ -f $(DYNAMIC)/virus/VDD.worst.csv ]; then \
-	    $(PYTHON_EXE) flow/dynamic_map.py --folder $(DYNAMIC)/virus --load "$(em_label_virus)" \
+	    $(PYTHON_EXE) flow/dynamic_map.py --folder $(DYNAMIC)/virus --load "$(em_label_$(DYNAMIC_LOAD))" \
 	      --limit-mv $(DYNAMIC_LIMIT_MV) --outlines $(DYNAMIC)/virus/outlines.csv --taps $(IR_TAPS) \
 	      --picture $(DYNAMIC)/virus/dynamic || status=1; \
 	  fi; \
@@ -2250,7 +2258,7 @@ dynamic-ir: dynamic-inputs
 DYNAMIC_FAULTS := $(DYNAMIC)/faults
 DYNAMIC_FAULT_ARRAY := u_lane0/u_detector.u_window.g_array[0].stored
 dynamic-ir-faults: dynamic-inputs dynamic-inputs-faults
-	@$(ir_inputs)
+	@$(dynamic_require_$(DYNAMIC_LOAD))
 	@$(call ir_require,$(DYNAMIC_TABLES),$(comma) which flow/switch_windows.tcl and flow/cell_caps.py write)
 	rm -rf $(DYNAMIC_FAULTS)
 	mkdir -p $(DYNAMIC_FAULTS)/network $(DYNAMIC_FAULTS)/tap $(DYNAMIC_FAULTS)/pulse
@@ -2498,18 +2506,23 @@ ci-function:
 	$(MAKE) sim-4state SIM_RTL="$(ECO1_RTL)" SIM_DESIGN_SUFFIX=_eco2 $(ECO2_CHECKS)
 	$(MAKE) sim-4state SIM_RTL="$(ECO3_RTL)" SIM_DESIGN_SUFFIX=_eco3 $(ECO3_CHECKS)
 
-# The dynamic drop check's bad inputs on ECO 4's layouts, with each level's power from sign-off's
-# power check alone, which the landing checks run in place of a whole sign-off
-CI_POWER_CHECKS := $(filter-out LANE_SIGNOFF=% TOP_SIGNOFF=%,$(ECO4_CHECKS)) \
-  LANE_SIGNOFF=build/signoff/imb_lane_eco4-power TOP_SIGNOFF=build/signoff/imb_eco4-power
+# The dynamic drop check's bad inputs on ECO 4's layouts, with the flow's own power analysis of the
+# workload and sign-off's extraction alone in place of a whole sign-off run
+CI_DYNAMIC_CHECKS := $(filter-out LANE_SIGNOFF=% TOP_SIGNOFF=%,$(ECO4_CHECKS)) \
+  LANE_SIGNOFF=build/signoff/imb_lane_eco4-parasitics TOP_SIGNOFF=build/signoff/imb_eco4-parasitics \
+  DYNAMIC_LOAD=workload DYNAMIC_POWER=$(ECO4)/ir_workload/power.tsv
 
-# ci-layout builds ECO 4 first. ci-dynamic names no file prerequisite, so that it walks none of the
-# stage sums that ci-release-checks walks beside it.
-.PHONY: ci-dynamic
+.PHONY: ci-dynamic ci-dynamic-faults
 ci-dynamic:
-	$(call signoff_run,imb_lane_eco4,--only power,power)
-	$(call signoff_run,imb_eco4,--only power -D lane_run=power,power)
-	$(MAKE) ir-combined dynamic-ir-faults $(CI_POWER_CHECKS)
+	$(call signoff_run,imb_lane_eco4,--only parasitics,parasitics)
+	$(call signoff_run,imb_eco4,--only parasitics,parasitics)
+	$(MAKE) ci-dynamic-faults $(CI_DYNAMIC_CHECKS)
+
+ci-dynamic-faults: $(POWER)/workload.power
+	rm -rf $(ECO4)/ir_workload
+	mkdir -p $(ECO4)/ir_workload
+	$(call em_merge_workload,$(ECO4)/ir_workload) > $(ECO4)/ir_workload/merge.log
+	$(MAKE) dynamic-ir-faults $(CI_DYNAMIC_CHECKS)
 
 ci-layout:
 	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults
@@ -2518,7 +2531,8 @@ ci-layout:
 	$(MAKE) eco2 eco2-equiv
 	$(MAKE) eco3 eco3-equiv eco3-proof eco3-proof-faults pictures
 	$(MAKE) eco4 eco4-faults
-	$(MAKE) -j2 ci-dynamic ci-release-checks
+	$(MAKE) ci-release-checks
+	$(MAKE) ci-dynamic
 
 .PHONY: ci-release-checks
 ci-release-checks:

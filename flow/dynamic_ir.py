@@ -332,6 +332,7 @@ def main():
     parser.add_argument("--limit-mv", type=float, required=True)
     parser.add_argument("--step-ps", type=float, default=25.0)
     parser.add_argument("--least-pulse-ns", type=float, default=0.1)
+    parser.add_argument("--load", required=True, help="the power's name for the verdict, such as 1.25 x power-virus power")
     parser.add_argument("--liberty", required=True, help="the standard cells' Liberty file at the power's corner")
     parser.add_argument("--clock-slew-ns", type=float, default=0.15, help="clock slew at which to read the tables")
     parser.add_argument("--max-cycles", type=int, default=6)
@@ -788,7 +789,7 @@ def run(args):
     for failure in failures:
         print(f"DYN-FAIL {failure}")
     print(f"dynamic: took {elapsed(start)}")
-    print(f"dynamic drop at {args.scale:g} x power-virus power: " +
+    print(f"dynamic drop at {args.load}: " +
           ", ".join(f"{net} {value * 1e3:.2f} mV" for net, value in results.items()) +
           f", a cell's supply {loss * 1e3:.2f} mV, limit {args.limit_mv:g} mV each: "
           f"{'FAIL' if failures else 'PASS'}")
