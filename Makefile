@@ -1280,7 +1280,8 @@ signoff: layout eco1 eco2 eco3 eco4 $(ECO3)/sources.done
 	    test -f build/signoff/$$run-full/report.json || { status=1; echo "sign-off of $$run gave no report"; }; \
 	  done; \
 	  for check in $(OWN_AFTER_SIGNOFF); do \
-	    $(MAKE) $$check $$check-faults $(ECO4_CHECKS) || { status=1; echo "own check $$check failed"; }; \
+	    $(MAKE) $$check $(ECO4_CHECKS) || { status=1; echo "own check $$check failed"; }; \
+	    $(MAKE) $$check-faults $(ECO4_CHECKS) || { status=1; echo "own check $$check-faults failed"; }; \
 	  done; \
 	  cat $(ECO4)/em/summary.txt || { status=1; echo "own check em gave no verdict"; }; \
 	  cat $(ECO4)/dynamic/summary.txt || { status=1; echo "own check dynamic-ir gave no verdict"; }; \
