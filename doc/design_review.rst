@@ -448,3 +448,96 @@ Scan capture changes with the new term, as the pass found: a shifted-in ownershi
 clocks ``read_pending`` and the disabled macro in capture. ``read_pending`` takes its value from scan
 flops, so no unknown is captured, but patterns written for release 1.4 must be written again from
 release 1.5's netlists.
+
+Review of ECO 4 and the dynamic drop analysis
+---------------------------------------------
+
+Before ECO 4 was drawn for release, a pass that had no part in the work read the plan's dynamic drop
+budget, the analysis (``flow/switch_windows.tcl``, ``flow/cell_caps.py``, ``flow/dynamic_ir.py``) with
+its results on release 1.5, and the decap placement rule with its trial. It worked a tap's charge
+against the cells' current, the rising edge of a sorted array of 784 registers, decap cells beside
+routed Metal1 wires, via landings and neighbour pins, the budget's derivation, and the solver's time
+step, and reported the cases below. The first development drawing of ECO 4 used a simpler rule
+(fill cells clear of routed Metal1 by 0.3 um) and served the pass's figures for a layout with decap
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D4-1
+     - All of a register's charge was drawn after its clock's rising edge. The library gives
+       ``sg13g2_sdfrbpq_1`` 11 to 19 fJ at its clock pin's falling edge, against 29 fJ a cycle for a
+       sorted-array register, so 40 to 45% of its charge comes half a period later. Registers carry
+       758 of the 1,528 pC a cycle, and 98% of the 4.55 A peak.
+     - high
+     - A register draws the share of its clock pin's falling-edge energy (the library's tables, mean
+       over the other pins' states at 0.15 ns of clock slew) half a period after its rising edge.
+     - ``make dynamic-ir``, its line on the registers' falling-edge current
+     - done: 44.4 of the registers' 121.2 mA moved to the falling edge; on release 1.5 the worst
+       rail fell from 87.6 to 63.4 mV and the worst supply loss from 166.4 to 122.0 mV
+   * - D4-2
+     - The taps are ideal. The summed VDD tap current rises at about 30 A/ns, and 10 pH of ring and
+       package inductance alone would give 0.3 V.
+     - high
+     - *Integration notes* give each tap's current over a cycle, its peak and its fastest rise as
+       what the SoC's supply must deliver within its 5%, and ``make views`` writes the waveforms. A
+       run with the ring's and package's resistance and inductance at the taps is not made.
+     - *Integration notes*, section Decoupling and dynamic drop
+     - open: no model of the ring and package
+   * - D4-3
+     - The log's "non-switching cells" held every cell's capacitance: 0.721 nF of registers, 0.593
+       nF of logic and 0.051 nF of clock cells, and 0.063 nF of cells that never switch.
+     - medium
+     - The report splits the cells that switch from those that do not. Both stay in the model,
+       since a switching cell's capacitance holds the rails outside its window, and the documents
+       list that as an optimistic assumption.
+     - ``make dynamic-ir``, its decoupling lines
+     - done
+   * - D4-4
+     - An SRAM's charge is spread over its clock-to-output window (1.63 to 4.70 ns), though most of
+       it is drawn near the clock, and its own decoupling is left out.
+     - medium
+     - None in this release. Both are listed as open, one pessimistic and one optimistic.
+     - *Integration notes*, known limitations
+     - open
+   * - D4-5
+     - At the sorted arrays the local capacitance hardly matters: an array draws 21.95 pC against
+       24 pF of its own cells, and about 96% of its drop is the whole block's current times the
+       grid's resistance at the peak.
+     - low
+     - The record gives the peak-to-average ratio of the taps' current and the share of the drop
+       that is global. Decap cells are judged by their total capacitance.
+     - record *Dynamic drop*
+     - done
+   * - D4-6
+     - The budget's per-rail bars follow from the bar on the cell's supply, and the static target of
+       24 mV a rail takes up to 48 mV of the 60 mV.
+     - low
+     - The plan states the bar on a cell's supply, VDD drop plus VSS bounce, as the one that binds,
+       and the static share inside it.
+     - *Design plan*, section Budgets
+     - done
+   * - D4-7
+     - The trial's KLayout leg cannot see the rule's main failure: a decap cell over a wire merges
+       with it, and the deck's Metal1 table reports no marker for the fault run's two shorts.
+     - medium
+     - The rule's copies are judged by the router's checks, which report shorts, and the record
+       says that the deck does not.
+     - ``make decap-rule-faults``
+     - passes: the decap cell against the rule gives 2 router shorts and fails the trial
+   * - D4-8
+     - The log named 1 mOhm for a 10 mOhm threshold, the fault runs' logs were from a 25 ps step,
+       the VSS grid's capacitance goes to an ideal 0 V, and the taps' charge check holds by
+       current balance once the cycle repeats, so it cannot find a wrong charge in a cell.
+     - low
+     - The log's text is corrected and the fault runs run again in the release run. The other two
+       are listed as limits of the analysis.
+     - ``make dynamic-ir-faults``
+     - done

@@ -316,9 +316,11 @@ to the east strip, 2.6 mm away, so those inputs crossed the die twice along a ch
 extracted wires with the router's own step (``tools/hooks/routed_repair.tcl``), with a setup margin
 of 0.1 ns and the hold margin of 0.1 ns. It then fills the rows with ``sg13g2_fill_*`` cells, without
 decap cells, writes ``final.odb`` and ``final.def`` before extraction, and reports the extracted
-timing. A decap cell's Metal1 fingers short or come too near the Metal1 wires that the router draws
-over the fill (M1.b), so decap cells go into a routed layout only at the places that
-``flow/eco4_place.py`` finds clear of those wires (record *Decap cells on the routed layouts*).
+timing. The router draws Metal1 wires across the fill, and a decap cell's Metal1 fingers short or
+crowd them (M1.b) where the cell lands on one. ECO 4 therefore puts decap cells into the routed
+layouts only at the places that ``flow/eco4_place.py`` finds clear of those wires. The router's own
+filler step, given decap cells, keeps them clear as well (record *Decap cells on the routed
+layouts*).
 
 Every stage takes the technology LEF's via resistance, 20 ohm a cut from Via1 to Via4, as sign-off
 does. The platform's wire file sets a tenth of that, and with it the partition's routed setup read

@@ -177,7 +177,7 @@ each VSS stub passes through a gap cut in both VDD lines. Keep your ring's TopMe
 block's where a line wider than 5 um runs beside it for more than 50 um.
 
 The block's static IR drop stays within 2% (24 mV) of 1.2 V at 1.25 times power-virus power,
-counted from the taps (6.08 mV at most in release 1.5's run). The drop in your core ring comes on
+counted from the taps (6.08 mV at most in release 1.6's run). The drop in your core ring comes on
 top of it.
 
 ==========================  =============================  ========================
@@ -191,29 +191,28 @@ idle, clock running         4.4 mW of cells                about 4 mA
 IR maps
 ~~~~~~~
 
-The figures and maps below come from the release 1.5 run of commit a279645, which gave the same as
-the earlier ones at 86384b5 and 5b5baed (record *Release 1.5*), on
-release 1.5's layouts (``make ir-combined`` and the others with the settings of ``ECO3_CHECKS``).
-They equal release 1.4's within 0.01 mV, since ECO 3 adds no cell and changes the wires of a few
-signal nets alone. ``make ir-combined`` solves the top's and the partitions' grids
+The figures and maps below come from the release 1.6 run of commit 6d21fb5 (record *Release 1.6*),
+on release 1.6's layouts (``make ir-combined`` and the others with the settings of ``ECO4_CHECKS``).
+They equal release 1.5's within 0.02 mV, since ECO 4's decap cells draw only their leakage, and the
+partition's own figure rose from 0.24 to 0.31 mV, still 0.03% of the supply. ``make ir-combined`` solves the top's and the partitions' grids
 together at 1.25 times power-virus power. ``make ir-idle`` solves the same grids with each cell's
 power from the idle run of ``make power-idle``, also scaled by 1.25, so that the two maps compare.
 ``make ir-levels`` draws each level alone from the voltage at every cell pin that its sign-off IR
 check wrote, at power-virus power as sign-off ran it. ``make ir-pictures`` copies the maps into this
 document. Each analysis writes its figures to ``report.log`` or a level's log under ``ir``,
-``ir_idle`` and ``ir_levels`` of the build folder (``build/eco3`` for release 1.5's layouts). Every
+``ir_idle`` and ``ir_levels`` of the build folder (``build/eco4`` for release 1.6's layouts). Every
 figure counts from the tap pins, fed 1 um inside the die edge.
 
 ===================================  =====  ==================  ==================  ==================
 Analysis                             Scale  Worst on VDD        Worst on VSS        Where
 ===================================  =====  ==================  ==================  ==================
-both levels, power virus, 293.4 mW   1.25   6.08 mV (0.51%)     5.81 mV (0.48%)     top's east strip,
+both levels, power virus, 293.5 mW   1.25   6.08 mV (0.51%)     5.81 mV (0.48%)     top's east strip,
                                                                                     x = 2,614 um and
                                                                                     at the clock root
-both levels, idle, 5.5 mW            1.25   0.94 mV (0.08%)     0.76 mV (0.06%)     top's east strip,
+both levels, idle, 5.6 mW            1.25   0.94 mV (0.08%)     0.76 mV (0.06%)     top's east strip,
                                                                                     x = 2,614 um
-partition alone, 54.1 mW             1      0.24 mV (0.02%)     0.20 mV (0.02%)     partition's grid
-top alone, 235.0 mW                  1      4.55 mV (0.38%)     4.04 mV (0.34%)     east strip,
+partition alone, 54.1 mW             1      0.31 mV (0.03%)     0.22 mV (0.02%)     partition's grid
+top alone, 235.0 mW                  1      4.57 mV (0.38%)     4.04 mV (0.34%)     east strip,
                                                                                     y = 884 um
 ===================================  =====  ==================  ==================  ==================
 
@@ -362,13 +361,76 @@ Metal1 limit (270 fF), and the worst signal net a partition buffer at 0.09. The 
 partitions stays at 0.11 and the root gates' nets at 0.03 or less. The screen bounds a zero-delay
 activity, so glitches are not in it, and it is not an AC electromigration check.
 
+Decoupling and dynamic drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block assumes that your regulator, core ring and package hold the supply at every tap, VDD
+less VSS, within 5% of 1.2 V at all times, while each tap draws the current given below. The block's
+own grid then takes the other 5% (60 mV), the drop on VDD and the bounce on VSS at a cell added
+together (*Design plan*, section Budgets). ``make dynamic-ir`` solves both levels' grids together in
+time at 1.25 times power-virus power, with the taps as ideal supplies. It gives 43.3 mV of drop on
+VDD, 40.7 mV of bounce on VSS and 82.0 mV of supply loss at one cell, so the block misses its 60 mV
+by 22 mV. That miss is listed as open, and record *Dynamic drop* gives its cause. Your ring's and
+package's resistance and inductance come on top of these figures.
+
+The block carries 4.29 nF between its rails:
+
+===============================  ========  ==================================================
+Source                           nF        How it is counted
+===============================  ========  ==================================================
+decap cells (85,645)             2.735     ``sg13g2_decap_8`` 35.47 fF, ``sg13g2_decap_4``
+                                           17.92 fF, from an AC simulation of the kit's
+                                           netlists with the typical models
+cells that switch                1.365     six cells simulated alike, the rest at 0.689
+                                           fF/um2 of cell area
+cells that do not switch         0.063     the same
+grid, each net                   0.126     the technology LEF's area and edge capacitance,
+                                           to the substrate
+SRAMs                            --        their own decoupling is left out
+===============================  ========  ==================================================
+
+Each tap's current over one cycle at 1.25 times power-virus power, with the cycle starting at the
+clock's rising edge at the ``clk`` port:
+
+===  =====  =============  ======  =======  =======  ======  ============
+Net  Edge   Stub centre x  Peak    At       Average  Charge  Fastest rise
+===  =====  =============  ======  =======  =======  ======  ============
+VDD  north  451.08 um      235 mA  4.91 ns  37.3 mA  233 pC  3.7 A/ns
+VDD  north  1,393.64 um    306 mA  1.89 ns  47.0 mA  294 pC  4.0 A/ns
+VDD  north  2,336.20 um    350 mA  1.88 ns  51.0 mA  319 pC  2.3 A/ns
+VDD  south  686.72 um      330 mA  1.90 ns  49.4 mA  309 pC  5.0 A/ns
+VDD  south  2,100.56 um    432 mA  1.89 ns  59.9 mA  374 pC  3.6 A/ns
+VSS  north  501.08 um      293 mA  1.89 ns  46.3 mA  290 pC  4.5 A/ns
+VSS  north  1,443.64 um    303 mA  1.89 ns  46.0 mA  288 pC  3.8 A/ns
+VSS  north  2,386.20 um    308 mA  1.88 ns  45.0 mA  281 pC  2.0 A/ns
+VSS  south  736.72 um      363 mA  1.90 ns  53.7 mA  336 pC  5.5 A/ns
+VSS  south  2,150.56 um    385 mA  1.88 ns  53.5 mA  334 pC  3.0 A/ns
+===  =====  =============  ======  =======  =======  ======  ============
+
+The five taps of a net peak together at 1.65 A, 6.7 times their average, and rise at up to 18 A/ns.
+The peaks follow the registers' clock edge (1.8 to 1.9 ns at the registers) and, smaller, the
+clock's falling edge half a period later. ``make views`` writes each tap's current at every 12.5 ps
+step of the cycle to ``imb/imb_tap_currents.csv`` and the table above to ``imb/imb_tap_peaks.csv``,
+for your ring's and package's analysis.
+
+.. figure:: images/dynamic_VDD.png
+
+   Worst VDD drop of each square over a cycle, static and dynamic together, at 1.25 times
+   power-virus power, with ECO 4's decap cells. The taps are the black squares.
+
+The drop is nearly even over the die and deepest midway between the north and south taps, since it
+is the whole block's current at its peak through the grid's resistance, not a shortage of charge
+near one group of cells. The analysis draws each cell's charge as a triangle over its switching
+window from typical timing, takes every cell's capacitance as decoupling whether it switches or not,
+and leaves the SRAMs' own decoupling out.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.5 at both levels, ``imb`` and ``imb_lane``, into
-``build/eco3/views/imb/`` and ``build/eco3/views/imb_lane/``, from the partition after ECO 3 and
-the top of release 1.4 with its GDS merged with that partition, which it builds first if they are
-out of date. The block that you place is ``imb``. Its netlists and GDS
+``make views`` writes the views of release 1.6 at both levels, ``imb`` and ``imb_lane``, into
+``build/eco4/views/imb/`` and ``build/eco4/views/imb_lane/``, from both levels after ECO 4, with the
+top's GDS merged with that partition, which it builds first if they are out of date. The taps'
+currents come from ``make dynamic-ir``, which must have run. The block that you place is ``imb``. Its netlists and GDS
 contain the four copies of ``imb_lane``, whose views are the ones that the top was built and timed
 on. In the file names below, ``LEVEL`` stands for ``imb`` or ``imb_lane``.
 
@@ -395,7 +457,7 @@ File                                           Contents
                                                ``LEVEL_slow``, ``LEVEL_typ`` and ``LEVEL_fast``.
 ``LEVEL.v``                                    Final netlist written from the routed database, with
                                                the stitched scan chains, clock trees, hold buffers,
-                                               antenna diodes and fill cells. The top's netlist
+                                               antenna diodes, decap and fill cells. The top's netlist
                                                instantiates ``imb_lane``, so read ``imb_lane.v``
                                                with it.
 ``LEVEL.spice``                                LVS netlist of ``LEVEL.v``. Each module is a
@@ -423,6 +485,13 @@ File                                           Contents
                                                names the SRAM (``SRAM 0`` to ``SRAM 3``) or the
                                                ``branch`` that a metal-only change uses the cell
                                                for, and is empty for a spare still tied.
+``imb_tap_currents.csv``                       Each supply tap's current in mA at every 12.5 ps of
+                                               one cycle at 1.25 times power-virus power, from the
+                                               clock's rising edge at ``clk``, one column a tap,
+                                               named by its net and centre in um (*Decoupling and
+                                               dynamic drop* above).
+``imb_tap_peaks.csv``                          Each tap's peak, its time, average, charge per cycle
+                                               and fastest rise.
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,       Constraints of that mode as they are timed once the
 ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``     clock tree stands: propagated clocks, the case
                                                analysis of the test pins, exceptions, derates,
@@ -539,6 +608,16 @@ of release 1.4 and redraws only metal and vias, and every cell, fill included, k
 (*Spare cells* above). The partition's pins and abstract are release 1.4's, byte for byte, and the
 top's layout is release 1.4's, with its GDS merged again with the changed partition.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds decap cells to release 1.5's routed layouts and changes nothing else: 19,745 in
+each partition and 6,665 at the top, 2.735 nF in all, in the places of fill cells. Every logic, clock
+tree and spare cell keeps its place, no net is routed again, and the partition's pins and abstract
+are release 1.5's byte for byte. The netlists and the LVS netlists now list the decap cells. The
+timing, power, static IR drop and current densities are release 1.5's within a few picoseconds and a
+few microwatts, and the idle power rose from 4.42 mW to 4.48 mW by the decap cells' leakage.
+
 Known limitations
 -----------------
 
@@ -552,7 +631,9 @@ Known limitations
   packets unanswered on a lane.
 - Samples that arrive during an MBIST run are dropped and counted, and the outputs carry no sample
   for 800 cycles after the run.
-- The block's IR drop figures are static. Dynamic drop was not analysed.
+- The supply that a cell sees falls by up to 82.0 mV within a cycle at 1.25 times power-virus power,
+  against the 60 mV that the plan gives the block, with ideal supplies at the taps (section
+  Decoupling and dynamic drop). Your ring and package add to it.
 - The kit gives average current limits alone. The clock and signal nets are screened against them
   with a bound of their average current from a zero-delay activity, which is not an RMS, peak or
   glitch check (section Electromigration).

@@ -422,6 +422,9 @@ utilization                   62% of the core,            66% of the core less t
                               SRAMs included              and channels
 static IR drop at             0.4% of 1.2 V (4.8 mV)      1.2% of 1.2 V (14.4 mV)
 power-virus power
+VDD drop plus VSS bounce,     60 mV for both levels       (shared with the partition)
+static and dynamic, at 1.25   together
+times power-virus power
 ============================  ==========================  ======================================
 
 IR drop. The drops of the two levels add, to 1.6% (19.2 mV) at power-virus power. Static drop scales
@@ -432,15 +435,24 @@ together holds the sum to 2.0% at 1.25 times power-virus power.
 
 Dynamic drop. The slow corner's libraries are characterized at 1.08 V, 10% (120 mV) below the
 nominal 1.2 V, so that is the lowest supply that a cell may see. The SoC's regulator, core ring and
-package keep the supply at the block's taps within 5% of nominal at all times, and the block's own
-grid takes the other 5% (60 mV). At 1.25 times power-virus power, the drop on VDD and the bounce on
-VSS, static and dynamic together, must each stay at or below 60 mV. A cell sees the difference of its
-two rails, so the drop on VDD plus the bounce on VSS at the same cell and instant must also stay at
-or below 60 mV, and this is the bar that binds. The static target of 2% (24 mV) a rail stays as it
-is. The dynamic figures come from the project's own analysis of both levels' grids together in time,
-with ideal supplies at the taps, each cell's charge per cycle drawn in its switching window from
-static timing, and the decap cells, the cells that do not switch and the grid as the capacitance
-that holds the rails up between the taps.
+package keep the supply at the block's taps within 5% of nominal at all times, whatever the block's
+current does within a cycle, and the block's own grid takes the other 5% (60 mV). A cell sees the
+difference of its two rails, so at 1.25 times power-virus power the drop on VDD plus the bounce on
+VSS at the same cell and instant, static and dynamic together, must stay at or below 60 mV. Each
+rail alone must then also stay at or below 60 mV, and the figures are given per rail as well. The
+static target of 2% (24 mV) a rail stays as it is and takes up to 48 mV of the 60 mV when both rails
+reach it, so the dynamic part is the rest. The figures come from the project's own analysis of both
+levels' grids together in time (``make dynamic-ir``), with ideal supplies at the taps, each cell's
+charge per cycle drawn in its switching window from static timing, and the decap cells, the cells'
+own capacitance and the grid holding the rails up between the taps. A register draws the share of
+its clock pin's falling-edge energy (the library's table) half a period after its rising edge.
+
+Decoupling. Decap cells go into the fill of the routed layouts wherever no routed Metal1 wire or via
+landing, and no neighbour's Metal1, lies within 0.22 um of the decap cell's own Metal1 between the
+rails, 0.22 um being the widest entry of the kit's Metal1 spacing table. The fill of a routed layout
+is crossed by Metal1 wires, and a decap cell's fingers fill most of the band between its rails, so
+a decap cell placed by position alone shorts or crowds those wires (record *Decap cells on the
+routed layouts*). No region comes first, because every place that the rule allows is taken.
 
 Power. The power virus is estimated at about 0.2 W: 16 SRAMs at about 4 mW, about 30 mW of cells per
 partition and about 20 mW at the top. That is about 170 mA per rail, and at 1.25 times about 42 mA per

@@ -299,6 +299,24 @@ input given in the last column.
        layer and via it uses (*Design plan*, section Budgets).
      - the south-east VDD tap's stub narrowed from 20 um to 2 um, and 3 pF on the output net of the
        partition's root clock gate (``make em-faults``)
+   * - Dynamic drop (``make dynamic-ir``)
+     - Both levels' merged supply networks, as the router writes them after its static solution,
+       solved together in time over whole cycles at 1.25 times power-virus power with ideal taps.
+       Held at constant currents the network must give the static check's worst drop within 3%.
+       Every tap must feed the network, every register's and SRAM's window must span two time
+       steps, and the taps' charge must equal the cells' within 0.2%. The VDD drop plus the VSS
+       bounce at any cell and instant, and each rail alone, stay within 60 mV (*Design plan*,
+       section Budgets). This bar is missed on release 1.6 and listed as open.
+     - the sources of the first VDD tap removed from the deck, and the registers of a sorted array
+       drawing their charge in 1 ps (``make dynamic-ir-faults``); the switching windows with one
+       sorted array's clock gate disabled, and the decap cell's netlist with its devices removed
+   * - Decap places (``make decap-trial``)
+     - Copies of both routed levels filled by the stock filler step, by a decap cell in every fill
+       run, and by ECO 4's rule. The router's checks, and on the partition the kit's Metal1 rules,
+       must find no marker that the release lacks on the rule's copies.
+     - one decap cell against the rule, under a routed Metal1 wire (``make decap-rule-faults``), and
+       the ECO 4 stage given decap cells on refused places or a spare cell named as fill (``make
+       eco4-faults``)
    * - Idle power (``make power-idle``)
      - Standard-cell power over the idle run's sleep window, from a simulation of the final
        netlists, stays within 15% of that over the workload run's steady part. The top's root gate

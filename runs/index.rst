@@ -48,6 +48,10 @@ release-1-5          5b5baed  imb_lane  final        +0.065    0.00       +0.069
 release-1-5          5b5baed  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
 em                   a279645  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
 em                   a279645  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
+eco4                 6d21fb5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
+eco4                 6d21fb5  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
+release-1-6          6d21fb5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
+release-1-6          6d21fb5  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
@@ -80,3 +84,6 @@ reached. The own checks' results stand in the records. The records:
    release-1-5
    em
    decap-drc
+   dynamic-drop
+   eco4
+   release-1-6

@@ -59,6 +59,21 @@ imb_eco3,setup_slack_ns,0.821974
 imb_eco3,synth_cells,15670
 imb_eco3,timed_endpoints,30968
 imb_eco3,wire_length_um,824358
+imb_eco4,bench_latency_cycles,800
+imb_eco4,bench_throughput_msps,640
+imb_eco4,cell_area_um2,319857
+imb_eco4,core_area_um2,5.00228e+06
+imb_eco4,die_area_um2,5.04071e+06
+imb_eco4,excepted_endpoints,5104
+imb_eco4,exceptions,13
+imb_eco4,hold_slack_ns,0.095689
+imb_eco4,max_delays_ns,31.25
+imb_eco4,period_ns,6.25
+imb_eco4,power_mw,234.814
+imb_eco4,setup_slack_ns,0.820521
+imb_eco4,synth_cells,15670
+imb_eco4,timed_endpoints,30968
+imb_eco4,wire_length_um,824358
 imb_lane,bench_latency_cycles,796
 imb_lane,bench_throughput_msps,160
 imb_lane,cell_area_um2,544347
@@ -119,3 +134,18 @@ imb_lane_eco3,setup_slack_ns,0.064643
 imb_lane_eco3,synth_cells,22138
 imb_lane_eco3,timed_endpoints,62829
 imb_lane_eco3,wire_length_um,1.80993e+06
+imb_lane_eco4,bench_latency_cycles,796
+imb_lane_eco4,bench_throughput_msps,160
+imb_lane_eco4,cell_area_um2,550886
+imb_lane_eco4,core_area_um2,1.10474e+06
+imb_lane_eco4,die_area_um2,1.12833e+06
+imb_lane_eco4,excepted_endpoints,12
+imb_lane_eco4,exceptions,8
+imb_lane_eco4,hold_slack_ns,0.068922
+imb_lane_eco4,max_delays_ns,25
+imb_lane_eco4,period_ns,6.25
+imb_lane_eco4,power_mw,54.0938
+imb_lane_eco4,setup_slack_ns,0.064643
+imb_lane_eco4,synth_cells,22138
+imb_lane_eco4,timed_endpoints,62829
+imb_lane_eco4,wire_length_um,1.80993e+06
