@@ -48,6 +48,9 @@ release-1-5          5b5baed  imb_lane  final        +0.065    0.00       +0.069
 release-1-5          5b5baed  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
 em                   a279645  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
 em                   a279645  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
+decap-drc            432d598  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
+decap-drc            432d598  imb       final        +0.822    0.00       +0.096    --        0      4,833,184
+dynamic-drop         6d21fb5  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
 eco4                 6d21fb5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
 eco4                 6d21fb5  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
 release-1-6          6d21fb5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
@@ -58,7 +61,9 @@ The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The
 sign-off's slack check on the routed layouts (setup at the slow corner, hold at the fast corner, in
 every mode), and their overflow column counts global-route edges over the real track count. The DRC
 column of the final rows is sign-off's DRC count, or the check that failed where DRC was not
-reached. The own checks' results stand in the records. The records:
+reached. The decap-drc rows give the sign-off figures of release 1.5, whose layouts the trial
+filled, and the dynamic-drop row those of release 1.6, whose layouts it solved with release 1.5's
+figures beside them in the record. The own checks' results stand in the records. The records:
 
 .. toctree::
 

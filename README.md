@@ -92,8 +92,9 @@ on release 1.4's (its bad input), the scan simulation on release 1.5's netlists 
 bad inputs, and the dynamic drop check's bad inputs on ECO 4's layouts, with sign-off's extraction
 and the flow's power analysis of the workload in place of a whole sign-off run. The benches and
 four-state runs of releases 1.2 and 1.3 left CI with release 1.5 and run with `make
-signoff-earlier`. It took 2,610 s at commit eb5b72e, while a release run shared the machine; at
-commit 1bc1cd2, before ECO 4, it took 1,773 s alone. Make `build/` a link to a scratch folder first
+signoff-earlier`. It takes about 41 minutes (2,481 s at commit 6cbadf1), up from 1,773 s before ECO
+4, mostly for the ECO 4 stage, the extraction and workload power that the dynamic check's bad inputs
+read, and their decks; that is over the half hour that the landing checks aimed at. Make `build/` a link to a scratch folder first
 if you want the results outside the checkout.
 
 `make signoff` rebuilds both levels to GDS, applies ECO 1 to ECO 4 (`make eco1 eco2 eco3 eco4`),
