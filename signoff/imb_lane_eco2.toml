@@ -29,12 +29,12 @@ output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# scan shift at 40 MHz
+# scan shift at 40 MHz: the top's 10 ns and 4 ns of route from the south edge
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns = [0.0, 14.0]
+output_ns = [0.0, 14.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
