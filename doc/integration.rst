@@ -144,8 +144,8 @@ parallel, and a run takes about 2,600 cycles (16 us).
 ====  ======================  =============  ===================================================
 Step  Packet on lane 0        Register       Response
 ====  ======================  =============  ===================================================
-1     ``32'hC004_0001``       MBIST_CONTROL  echo of the write, and the run starts within 8
-                                             cycles
+1     ``32'hC004_0001``       MBIST_CONTROL  echo of the write; *Interface*, section Memory test,
+                                             gives the run's edges
 2     ``32'h4005_0000``       MBIST_STATUS   bit 0 done and bit 1 pass, read again until done
 3     ``32'h4006_0000``       MBIST_FAIL     bit 4L + c set for a failing SRAM c of lane L
 ====  ======================  =============  ===================================================

@@ -281,8 +281,9 @@ Address  Name          Bits    Reset  Function
 =======  ============  ======  =====  ===================================================
 
 Unused bits read as 0 and ignore writes. A counter counts an event at edge t + 2, where t is
-the edge at which the event's word entered. "Window full" means the channel has had at least
-``WINDOW_LENGTH`` samples since the last restart.
+the edge at which the event's word entered. A channel's full bit sets at edge t + 4 when its
+``WINDOW_LENGTH``-th sample since the last restart enters at edge t. All four clear three edges
+after a restart (edge u + 4 for a rotation error at edge u), and at once in a reset.
 
 Global registers (target 1, lane 0 only).
 
@@ -293,7 +294,9 @@ Address      Name            Bits    Reset   Function
 0x001        PRE_GUARD       6:0     4       instants blanked before a masked instant
 0x002        POST_GUARD      6:0     4       instants blanked after a masked instant
 0x003        TAPER_LENGTH    6:0     64      taper length T; bits 6:0 of a write, above 64 stored as 64
-0x004        MBIST_CONTROL   0       0       write 1 to start MBIST; reads 1 while it runs
+0x004        MBIST_CONTROL   0       0       write 1 to start MBIST; reads 1 from that
+                                             write until MBIST_STATUS reads done; a write
+                                             of 0, or of 1 while it reads 1, has no effect
 0x005        MBIST_STATUS    1:0     0       read only; bit 0 done, bit 1 pass
 0x006        MBIST_FAIL      15:0    0       read only; bit 4L + c for SRAM c of lane L
 0x040-0x07F  TAPER0-TAPER63  15:0    cosine  taper table, unsigned Q1.15
@@ -318,12 +321,17 @@ gap.
 Rotation error. The input stage expects each word's slot to be the previous word's slot plus one,
 modulo 4. A word whose slot differs is discarded (it is neither a sample nor a packet),
 ``SLOT_ERRORS`` counts it, and the partition restarts. The input stage then expects the rotation to
-continue from the discarded word's slot. The first word after reset sets the rotation. If the word that breaks the rotation enters at edge u, the partition restarts at edge u + 1,
-the last samples leave the top at edge u + 5, and the top's ``out_slot`` and the partition's
-``flag_valid`` take the new phase at edges u + 6 and u + 2. So one break in ``out_slot`` follows each
-rotation error, while the output carries no sample. The top does not
-compare lanes: a lane whose rotation differs from lane 0's still has its flags counted in lane 0's
-``flag_valid`` cycles.
+continue from the discarded word's slot. The first word after reset sets the rotation. If the word
+that breaks the rotation enters at edge u, the partition restarts at edge u + 1, the last samples
+leave the top at edge u + 5, and the top's ``out_slot`` and the partition's ``flag_valid`` take the
+new phase at edges u + 6 and u + 2. So one break in ``out_slot`` follows each rotation error, while
+the output carries no sample. The word that enters at edge u + 1 is the first word after the
+restart.
+
+The top does not compare lanes: a lane whose rotation differs from lane 0's still has its flags
+counted in lane 0's ``flag_valid`` cycles. A break of lane 0's rotation moves the instants of the
+gain path, so the other lanes' samples on their way at that time can take the gain of a
+neighbouring instant.
 
 A rotation error is taken even while the partition sleeps. The input stage holds it until the gated
 logic has taken the restart, and the root gate opens for it.
@@ -349,7 +357,7 @@ Output             Value
 out_valid          0 (during reset, and for 800 cycles after the first accepted edge,
                    except for responses)
 out_type           0 except with a response
-out_data           0 until the first response or sample
+out_data           0 on each lane until that lane's first response or sample
 out_slot           0 during reset and up to edge r + 5; follows the rotation from edge r + 6
 scan_out           the last flop of each chain, known after reset, no meaning in functional use
 =================  ===========================================================
@@ -425,7 +433,7 @@ delay line when the run starts are lost, since the test overwrites them. A parti
 ``mbist_start`` at edge m = w + 2. Samples that enter at edge m or later are dropped and counted,
 samples leave the top for the last time at edge m + 4, and the engine takes the SRAMs at edge m + 5.
 Samples that entered shortly before edge m still update the windows but never leave. The partition
-restarts one edge after it raises ``mbist_done``. A write of 1 while a run is on has no effect.
+restarts one edge after it raises ``mbist_done``.
 
 Each SRAM sees the edges below at the start and the end of a run, counted from edge m. Edge e is
 the last BIST access, e = m + 2568. A_BIST_EN is the engine's select, and an idle edge is one with
@@ -474,6 +482,8 @@ A packet during a restart                         Served like any other; the res
 A packet during reset                             Ignored; no response.
 A packet during MBIST                             Served; responses fill the empty output cycles.
 MBIST started during traffic                      See Memory test.
+A rotation error during MBIST                     Counted, and the partition restarts; the run
+                                                  goes on, and samples are dropped until it ends.
 A counter write and an event in the same cycle    The write wins; the counter reads 0.
 A global setting changed during traffic           See the note under Registers.
 ================================================  ===============================================
