@@ -1011,10 +1011,16 @@ check-floorplan: build/imb_lane/place.odb build/imb/place.odb
 	  --floorplan build/imb/floorplan.def)
 
 # Show the check failing on a partition with a turned SRAM, a north pin, a flop without scan and
-# unbalanced chains, and on a top off 1.6:1 and 66% with a short VSS tap and a VDD tap across VSS
+# unbalanced chains, on a top off 1.6:1 and 66% with a short VSS tap and a VDD tap across VSS, and
+# on the placed partition's chains without the pending list
 FLOORPLAN_FAULTS := tests/cases/top_floorplan_faults.def
-check-floorplan-faults:
+check-floorplan-faults: build/imb_lane/place.odb
 	mkdir -p build/pd
+	if $(call check_floorplan,imb_lane,build/imb_lane/place.def) > build/pd/lane_unlisted.log; \
+	  then cat build/pd/lane_unlisted.log; echo "The partition's chains passed without the pending list"; exit 1; fi
+	grep "^FAIL chain length: chains of 1,301, 1,304, 1,304, 1,304 flops, at most 1,000" build/pd/lane_unlisted.log
+	grep -q "0 open, 1 failed$$" build/pd/lane_unlisted.log \
+	  || { tail -1 build/pd/lane_unlisted.log; echo "The partition failed more than its chain length"; exit 1; }
 	if $(call check_floorplan,imb_lane,tests/cases/lane_floorplan_faults.def) > build/pd/floorplan_faults.log; \
 	  then cat build/pd/floorplan_faults.log; echo "The partition's faults passed the check"; exit 1; fi
 	cat build/pd/floorplan_faults.log

@@ -239,8 +239,9 @@ buffers in 19 levels in the partition and 457 in 15 at the top, in the first rou
 The stitcher cuts a level's flops into bands of an even share rounded up, and the last band takes
 the rest, so the chains of a level differ by up to three flops. With ``WINDOW_LENGTH`` of 56 the
 partition has 5,213 scan flops, and its ports fix four chains, so the longest holds 1,304 flops and a
-load takes 32.6 us at 40 MHz, against about 1,000 flops in the plan. The floorplan check holds every
-chain to 1,304 flops and to its level's share.
+load takes 32.6 us at 40 MHz, against about 1,000 flops and 25 us in the plan. The floorplan check
+holds every chain to the plan's 1,000 flops and to its level's share, so the partition's chains fail
+it and stand in the pending list as a miss.
 
 The ``scan_en`` tree is built for slew, load and fanout alone, and no level times all of it: the
 partition's views carry no ``scan_en`` checks, so the top's part is not held to the 2 ns that the
@@ -422,7 +423,7 @@ supply taps                imb       three taps per net on the north edge and tw
 scan flops                 both      no flop without scan
 scan chains                both      four chains traced from ``scan_in`` to ``scan_out`` that hold
                                      every scan flop of the level
-chain length               both      at most 1,304 flops on every chain
+chain length               both      at most 1,000 flops on every chain, the plan's target
 chain balance              both      no chain longer than the level's scan flops over four,
                                      rounded up
 =========================  ========  ==============================================================
@@ -435,14 +436,18 @@ supply pins shorter than half the die's width, since the grid writes its straps 
 You may give them as ports of one pin or as pins of their own such as ``VDD.extra1``, in orientation
 N, which is the only one the check reads.
 
-On the present layouts both levels pass every rule, with these chains:
+On the present layouts both levels pass every rule but the partition's chain length, with these
+chains:
 
-=========  =============================  =================  ==========================
-Level      Flops per chain                Scan flops         Longest allowed
-=========  =============================  =================  ==========================
-imb_lane   1,301, 1,304, 1,304, 1,304     5,213              1,304
-imb        611, 611, 611, 608             2,441              611
-=========  =============================  =================  ==========================
+=========  =============================  ==========  =============  ============
+Level      Flops per chain                Scan flops  Balance limit  Length limit
+=========  =============================  ==========  =============  ============
+imb_lane   1,301, 1,304, 1,304, 1,304     5,213       1,304          1,000
+imb        611, 611, 611, 608             2,441       611            1,000
+=========  =============================  ==========  =============  ============
+
+``make check-floorplan-faults`` also runs the check on the placed partition without the pending
+list, where the chain length must fail.
 
 ``scripts/tm2_spacing.py`` measures TopMetal2 in a DEF or GDS. It finds the parts of lines wider than
 5 um and fails where any other TopMetal2 faces them closer than 5 um over more than 50 um, and where

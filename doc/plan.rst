@@ -287,9 +287,10 @@ sorted arrays, 4 x 56 x 14                         3,136
 **top** (taper table 1,024, lane paths, dilation)  **2,441**
 =================================================  ================
 
-A partition's chains hold up to 1,299 flops each and the top's up to 611. The longest chain sets the
-load time, 1,299 x 25 ns = about 32.5 us at 40 MHz, over the target of about 1,000 flops and 25 us a
-chain. With the chain count fixed at 20 by the ports, this stays an open item: the window length
+In the final netlists a partition has 5,213 scan flops and the top 2,441, and the traced chains hold
+1,301 to 1,304 flops in a partition and 608 to 611 at the top. The longest chain sets the load time,
+1,304 x 25 ns = 32.6 us at 40 MHz, over the target of about 1,000 flops and 25 us a chain. With the
+chain count fixed at 20 by the ports, this stays an open item and a listed miss: the window length
 that the cell target asks for outgrows the chain target.
 
 The SRAMs are disabled in test mode, so shifting flops cause no accesses. Their functional input pins

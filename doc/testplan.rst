@@ -327,14 +327,16 @@ input given in the last column.
        (``make power-idle-faults``)
    * - Floorplan and scan targets
      - The placed design keeps the planned utilizations, keep-outs, pin sides, macro orientation,
-       chains and routing layers. The top's floorplan gives 66% within 0.3 points and 1.6:1 within
+       chains and routing layers, and no chain holds more than the plan's 1,000 flops. The
+       partition's 1,304 miss that length and are listed as open. The top's floorplan gives 66% within 0.3 points and 1.6:1 within
        0.005, and each supply net has three TopMetal2 tap pins on the north die edge and two on the
        south, each touching the edge and clear of the other net. TopMetal2 lines wider than 5 um
        keep 5 um apart where they run side by side for over 50 um, and no TopMetal2 is wider than
        30 um.
-     - a partition with one SRAM turned, a north pin, a flop without scan and unbalanced chains, a
-       top off 66% and 1.6:1 with a short VSS tap and a VDD tap across VSS, two wide straps 4 um
-       apart, and a 40 um line (``make check-floorplan-faults check-tm2-faults``)
+     - a partition with one SRAM turned, a north pin, a flop without scan and unbalanced chains,
+       the placed partition's chains without the pending list, a top off 66% and 1.6:1 with a short
+       VSS tap and a VDD tap across VSS, two wide straps 4 um apart, and a 40 um line (``make
+       check-floorplan-faults check-tm2-faults``)
    * - Spare cells (``make check-spares``)
      - Each level's final layout of ECO 2 or ECO 3 holds its planned groups of spare cells (32 in the
        partition, 18 at the top), each with the mix of ``SPARE_MIX``. Every spare input is on one of

@@ -23,8 +23,8 @@ TOP_UTILIZATION_TOLERANCE = 0.3
 # The top may be up to 18 sites (8.9 um) narrower or wider than 1.6 times its height to meet 66%
 TOP_ASPECT_TOLERANCE = 0.005
 
-# WINDOW_LENGTH 56 gives 5,213 scan flops a partition, so 1,304 a chain and 32.6 us a load at 40 MHz
-CHAIN_LENGTH_MAX = 1304
+# The plan's load target, about 1,000 flops or 25 us at 40 MHz a chain
+CHAIN_LENGTH_MAX = 1000
 
 # Supply taps of the top, per net and edge, on the layer of the SoC's core ring
 SUPPLY_NETS = ("VDD", "VSS")

@@ -59,6 +59,7 @@ stands beside it.
 | Electromigration | the kit's average current limits (*Design plan*, section Budgets) at 1.25 times power-virus power and at the sustained workload's power, both levels together | worst wire at 0.380 of its limit (a Metal1 rail of `u_lane3` under the south collector lines), worst tap stub 0.187 (59.9 mA on 20 um of TopMetal2), worst via array 0.044; 0.267 at the sustained workload; clock and signal nets screened with a bound of their average current, worst 0.287 (a clock net of the partition's sorted arrays) | met |
 | Power at the virus workload | about 0.2 W (the plan's estimate) | 234.8 mW for the block, 54.09 mW in each partition | measured |
 | Idle standard-cell power | at most 15% of the sustained workload's | 2.7% (4.48 mW idle against 168.5 mW; 4.42 mW on release 1.5 before the decap cells' leakage), every root gate closed | met |
+| Scan chain length | about 1,000 flops, 25 us a load at 40 MHz (*Design plan*, section Test) | 1,304 flops and 32.6 us in the longest partition chain, 611 at the top; the 20 scan ports fix four chains a partition, which holds 5,213 scan flops at `WINDOW_LENGTH` 56 | missed, pending |
 | Scan | full scan, 20 chains | 20 chains of 1,301 to 1,304 flops in the partitions and 608 to 611 at the top, shifted and captured on the final netlists in 24 rounds of one to three pulses, with no register capturing an unknown value; the 146 spare registers on no chain, clock and reset tied | met |
 | MBIST | all 16 SRAMs, by packet | done and pass on the routed netlists; a stuck bit gives fail bit 9 alone; a start while the partitions are awake passes at both levels on RTL and netlists, with every SRAM's edges at each test's start and end as *Interface* gives them | met |
 | Coverage | 90% of lines and branches | partition 100% of lines and 99.2% of branches (`lane_tb`); top 100% and 99.0% (`imb_tb`) | met |
@@ -120,7 +121,7 @@ pictures` and `make views`, and each own check by its name:
 | decap trial | `make decap-trial` | copies of both routed levels filled with decap cells by the stock filler step, in every fill run, and by ECO 4's rule, each held to the router's checks (and on the partition to the kit's Metal1 rules) against the release; the rule's copies must add no marker |
 | electromigration | `make em` | every supply wire, via array and tap stub of both levels together against the kit's average current limits, at 1.25 times power-virus power and at the sustained workload's power, with the current of each tap; and every routed clock and signal net of both levels screened with a bound of its average current |
 | idle power | `make power-idle` | idle standard-cell power against the workload's, and every root gate closed |
-| floorplan and TopMetal2 | `make check-floorplan check-tm2` | utilization and aspect, channels, pin sides, tap pins, macros, chains, layers, TopMetal2 spacing and width |
+| floorplan and TopMetal2 | `make check-floorplan check-tm2` | utilization and aspect, channels, pin sides, tap pins, macros, chains of at most 1,000 flops, layers, TopMetal2 spacing and width |
 | equivalence | `make equiv`, `make eco1-equiv`, `make eco1-proof`, `make eco2-equiv`, `make eco3-equiv` | the final netlist of each level against the RTL, ECO 1's partition against the patched RTL, the patched RTL against the frozen RTL with `test_mode` low, release 1.4's netlists against release 1.3's RTL, and ECO 3's partition against release 1.5's RTL |
 | proof of ECO 3's patch | `make eco3-proof` | release 1.5's SRAM wrapper, with the memory test engine, against release 1.4's: every port and register equal, and each extra SRAM edge idle with `A_BIST_EN` low (SymbiYosys, by induction) |
 | spare cells | `make check-spares` | each level's groups, mix, ties, fanout, rows, fences and the 200 um bound, and the lists of spare cells for the hand-off; with `SPARE_USED`, as for release 1.5, the spares that ECO 3 used against the change and every other spare against its ties |
