@@ -1039,6 +1039,53 @@ check-floorplan-faults: build/imb_lane/place.odb
 	  | grep -q "VDD tap at (2129.52, 40.00) meets VSS TopMetal2" \
 	  || { echo "The supply taps line does not name both faulty taps"; exit 1; }
 
+# Routed slack and router findings
+# Every mode at both corners and every router report of each routed layout, against the pending list
+ROUTED_GATE = $(PYTHON) scripts/routed_gate.py --pending $(1) $(2)
+ROUTED_BASE = --layout imb_lane build/imb_lane reports/route_drc.rpt,reports/route_drc_check.rpt \
+  --layout imb build/imb reports/route_drc.rpt,reports/route_drc_check.rpt
+ROUTED_ECOS = --layout imb_lane_eco1 $(ECO1_LANE) reports/eco_route_drc.rpt \
+  --layout imb_lane_eco2 $(ECO2_LANE) reports/eco_route_drc.rpt --layout imb_eco2 $(ECO2_TOP) reports/eco_route_drc.rpt \
+  --layout imb_lane_eco3 $(ECO3_LANE) reports/eco_route_drc.rpt \
+  --layout imb_lane_eco4 $(ECO4_LANE) reports/eco_drc_after.rpt --layout imb_eco4 $(ECO4_TOP) reports/eco_drc_after.rpt
+
+.PHONY: check-routed check-routed-ecos check-routed-faults
+check-routed: build/imb_lane/final.odb build/imb/final.odb
+	$(call ROUTED_GATE,signoff/pending,$(ROUTED_BASE))
+
+# The ECO stages write their reports beside their layouts, so this follows make eco1 to eco4.
+check-routed-ecos:
+	$(call ROUTED_GATE,signoff/pending,$(ROUTED_ECOS))
+
+# Show the gate failing on the partition's reports with func setup at -0.2 ns at the slow corner, and
+# with one router short, and passing once the pending list names that slack
+ROUTED_FAULTS := build/pd/routed_faults
+check-routed-faults: build/imb_lane/final.odb
+	rm -rf $(ROUTED_FAULTS)
+	mkdir -p $(ROUTED_FAULTS)/slack/reports $(ROUTED_FAULTS)/short/reports
+	cp build/imb_lane/final_report_*.log build/imb_lane/reports/route_drc*.rpt $(ROUTED_FAULTS)/slack
+	cp build/imb_lane/final_report_*.log build/imb_lane/reports/route_drc*.rpt $(ROUTED_FAULTS)/short
+	mv $(ROUTED_FAULTS)/slack/route_drc*.rpt $(ROUTED_FAULTS)/slack/reports
+	mv $(ROUTED_FAULTS)/short/route_drc*.rpt $(ROUTED_FAULTS)/short/reports
+	sed -i 's/^\(TIMING imb_lane final func slow setup \)[0-9.]*/\1-0.200/' $(ROUTED_FAULTS)/slack/final_report_func_slow.log
+	grep "^TIMING" $(ROUTED_FAULTS)/slack/final_report_func_slow.log | grep -q "setup -0.200 tns"
+	cp tests/cases/router_short.rpt $(ROUTED_FAULTS)/short/reports/route_drc.rpt
+	printf 'own:example  the pending list of the bad inputs\n' > $(ROUTED_FAULTS)/pending
+	if $(call ROUTED_GATE,$(ROUTED_FAULTS)/pending,--layout faulty $(ROUTED_FAULTS)/slack reports/route_drc.rpt) \
+	  > $(ROUTED_FAULTS)/slack.log; then cat $(ROUTED_FAULTS)/slack.log; echo "The negative slack passed"; exit 1; fi
+	grep "^FAIL" $(ROUTED_FAULTS)/slack.log
+	grep -qx "FAIL routed/faulty/func/slow/setup: imb_lane setup -0.200 ns, not in the pending list" $(ROUTED_FAULTS)/slack.log
+	grep -qx "routed gate: 16 passed, 0 open, 1 failed" $(ROUTED_FAULTS)/slack.log
+	if $(call ROUTED_GATE,$(ROUTED_FAULTS)/pending,--layout faulty $(ROUTED_FAULTS)/short reports/route_drc.rpt) \
+	  > $(ROUTED_FAULTS)/short.log; then cat $(ROUTED_FAULTS)/short.log; echo "The router short passed"; exit 1; fi
+	grep "^FAIL" $(ROUTED_FAULTS)/short.log
+	grep -qx "FAIL routed/faulty/route_drc: 1 router findings (1 Short), not in the pending list" $(ROUTED_FAULTS)/short.log
+	printf 'routed/faulty/func/slow/setup  the bad input\n' >> $(ROUTED_FAULTS)/pending
+	$(call ROUTED_GATE,$(ROUTED_FAULTS)/pending,--layout faulty $(ROUTED_FAULTS)/slack reports/route_drc.rpt) \
+	  > $(ROUTED_FAULTS)/listed.log || { cat $(ROUTED_FAULTS)/listed.log; echo "The listed slack failed"; exit 1; }
+	grep "^OPEN" $(ROUTED_FAULTS)/listed.log
+	echo "routed gate: the negative slack and the router short failed, and the listed slack stayed open"
+
 check-tm2: build/imb/place.odb
 	$(PYTHON) scripts/tm2_spacing.py build/imb/place.def
 
@@ -2532,12 +2579,13 @@ ci-dynamic-faults: $(POWER)/workload.power
 	$(MAKE) dynamic-ir-faults $(CI_DYNAMIC_CHECKS)
 
 ci-layout:
-	$(MAKE) layout signoff-early check-floorplan check-floorplan-faults check-tm2 check-tm2-faults
+	$(MAKE) layout check-routed check-routed-faults signoff-early check-floorplan check-floorplan-faults \
+	  check-tm2 check-tm2-faults
 	$(MAKE) equiv equiv-faults sim-reset sim-reset-faults sim-mbist-netlist sim-mbist-netlist-faults
 	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
 	$(MAKE) eco2 eco2-equiv
 	$(MAKE) eco3 eco3-equiv eco3-proof eco3-proof-faults pictures
-	$(MAKE) eco4 eco4-faults
+	$(MAKE) eco4 eco4-faults check-routed-ecos
 	$(MAKE) ci-release-checks
 	$(MAKE) ci-dynamic
 

@@ -337,6 +337,16 @@ input given in the last column.
        the placed partition's chains without the pending list, a top off 66% and 1.6:1 with a short
        VSS tap and a VDD tap across VSS, two wide straps 4 um apart, and a 40 um line (``make
        check-floorplan-faults check-tm2-faults``)
+   * - Routed slack and router findings (``make check-routed``, and ``make check-routed-ecos``
+       after the ECO stages)
+     - Each routed layout that the landing checks build (release 1.2's levels and ECO 1 to ECO 4's)
+       has non-negative setup and hold in every mode at the slow and fast corners, as the flow's
+       final timing reports give them, and its router reports list no finding, except where the
+       pending list names the item. A router row must begin with the count that it lists, and a row
+       under which nothing fails is refused. A missing report or a line that does not parse fails.
+     - the partition's reports with func setup at -0.2 ns at the slow corner, and with one Metal2
+       short in the router's report; the same slack passes once the pending list names it (``make
+       check-routed-faults``)
    * - Spare cells (``make check-spares``)
      - Each level's final layout of ECO 2 or ECO 3 holds its planned groups of spare cells (32 in the
        partition, 18 at the top), each with the mix of ``SPARE_MIX``. Every spare input is on one of

@@ -51,7 +51,7 @@ stands beside it.
 | Outline | 1.6:1, long side east-west; die area goals | die 2,837.28 x 1,776.60 um (1.597:1), 5,040,712 um2 against 5,042,000; partition 2,573.28 x 438.48 um, 1,128,332 um2 against 1,128,400 | met |
 | Supply taps | five per net on TopMetal2, three north, two south | ten TopMetal2 pins at the die edges, each reachable without crossing the other net | met |
 | Channels between partitions | at most 30 um | 3.78 um | met |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5. Sign-off's routing check counts 0 router findings at both levels (its figure `router_violations`), and its antenna check is clean. The router's check of the whole top, which the ECO 2 stage ran before and after its change, lists 512 shorts on TopMetal1 where the top's bridges meet the partitions' supply pins, drawn after the top's route; they were there before ECO 2, and sign-off's DRC deck passes them (record *ECO 2*) | met |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5. Sign-off's routing check counts 0 router findings at both levels (its figure `router_violations`), and its antenna check is clean. The router's check of the whole top, which the ECO 2 and ECO 4 stages run before and after their change, lists 512 shorts on TopMetal1 where the top's bridges meet the partitions' supply pins, drawn after the top's route; they were there before ECO 2, sign-off's DRC deck passes them (record *ECO 2*), and they stand in the pending list, since the landing checks' routed gate reads those reports | met |
 | DRC and LVS | clean, no waiver | clean at both levels, the top's GDS with ECO 4's partitions merged in; LVS matches the decap cells' devices | met |
 | Static IR drop | 2% (24 mV) per rail at 1.25 times power-virus power, both levels together | 6.08 mV (0.51%) on VDD, 5.81 mV (0.48%) on VSS in the top's east strip, as at release 1.5; per level at power-virus power 0.03% in the partition, 0.38% at the top | met |
 | Dynamic drop | VDD drop plus VSS bounce at one cell, static and dynamic together, at most 60 mV at 1.25 times power-virus power, with the supply at the taps within 5% (*Design plan*, section Budgets) | 82.0 mV at a register of the top's east strip (122.0 mV on release 1.5); 43.3 mV on VDD and 40.7 mV on VSS alone; both levels' grids solved together in time with ideal taps (`make dynamic-ir`) | missed, pending |
@@ -83,11 +83,12 @@ checkout, is
 It installs what it uses and calls `make ci`: the reference model's self-test, sign-off's lock,
 design, bench and coverage checks of releases 1.4 and 1.5 at both levels and the mutants of release
 1.5, both benches in the four-state simulator for each of those releases' benches, the layout of
-both levels at full size from synthesis to GDS, `signoff run --early` on each placed DEF, the
-floorplan and TopMetal2 checks, equivalence of the final netlists with the RTL, the four-state reset
+both levels at full size from synthesis to GDS, the routed gate on both levels (every mode's setup
+and hold at both corners and the router's reports, against the pending list) with its bad inputs,
+`signoff run --early` on each placed DEF, the floorplan and TopMetal2 checks, equivalence of the final netlists with the RTL, the four-state reset
 and MBIST simulations, ECO 1 with its equivalence and its proof against the frozen RTL, ECO 2 with
 its equivalence, ECO 3 with its equivalence, its proof and the spare cell check with its used
-spares, ECO 4 with its stage's bad place lists, the awake memory test start on release 1.5's RTL and
+spares, ECO 4 with its stage's bad place lists, the routed gate on the layouts of ECO 1 to ECO 4, the awake memory test start on release 1.5's RTL and
 on release 1.4's (its bad input), the scan simulation on release 1.5's netlists and on release 1.2's
 (its bad input), flat timing on bad inputs, the hand-off views and pictures, the own checks' runs on
 bad inputs, and the dynamic drop check's bad inputs on ECO 4's layouts, with sign-off's extraction
@@ -122,6 +123,7 @@ pictures` and `make views`, and each own check by its name:
 | electromigration | `make em` | every supply wire, via array and tap stub of both levels together against the kit's average current limits, at 1.25 times power-virus power and at the sustained workload's power, with the current of each tap; and every routed clock and signal net of both levels screened with a bound of its average current |
 | idle power | `make power-idle` | idle standard-cell power against the workload's, and every root gate closed |
 | floorplan and TopMetal2 | `make check-floorplan check-tm2` | utilization and aspect, channels, pin sides, tap pins, macros, chains of at most 1,000 flops, layers, TopMetal2 spacing and width |
+| routed gate | `make check-routed`, `make check-routed-ecos` | each routed layout's setup and hold in every mode at both corners, from the flow's final timing reports, and the router's findings in its reports, none negative or found unless the pending list names it; release 1.2's levels, and ECO 1 to ECO 4's after their stages |
 | equivalence | `make equiv`, `make eco1-equiv`, `make eco1-proof`, `make eco2-equiv`, `make eco3-equiv` | the final netlist of each level against the RTL, ECO 1's partition against the patched RTL, the patched RTL against the frozen RTL with `test_mode` low, release 1.4's netlists against release 1.3's RTL, and ECO 3's partition against release 1.5's RTL |
 | proof of ECO 3's patch | `make eco3-proof` | release 1.5's SRAM wrapper, with the memory test engine, against release 1.4's: every port and register equal, and each extra SRAM edge idle with `A_BIST_EN` low (SymbiYosys, by induction) |
 | spare cells | `make check-spares` | each level's groups, mix, ties, fanout, rows, fences and the 200 um bound, and the lists of spare cells for the hand-off; with `SPARE_USED`, as for release 1.5, the spares that ECO 3 used against the change and every other spare against its ties |
