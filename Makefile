@@ -1053,7 +1053,8 @@ ROUTED_ECOS = --layout imb_lane_eco1 $(ECO1_LANE) reports/eco_route_drc.rpt \
 check-routed: build/imb_lane/final.odb build/imb/final.odb
 	$(call ROUTED_GATE,signoff/pending,$(ROUTED_BASE))
 
-# The ECO stages write their reports beside their layouts, so this follows make eco1 to eco4.
+# The ECO stages write their reports beside their layouts, so this runs in a make of its own after
+# make eco1 to eco4.
 check-routed-ecos:
 	$(call ROUTED_GATE,signoff/pending,$(ROUTED_ECOS))
 
@@ -2585,7 +2586,8 @@ ci-layout:
 	$(MAKE) eco1 eco1-equiv eco1-proof eco1-proof-faults
 	$(MAKE) eco2 eco2-equiv
 	$(MAKE) eco3 eco3-equiv eco3-proof eco3-proof-faults pictures
-	$(MAKE) eco4 eco4-faults check-routed-ecos
+	$(MAKE) eco4 eco4-faults
+	$(MAKE) check-routed-ecos
 	$(MAKE) ci-release-checks
 	$(MAKE) ci-dynamic
 
