@@ -55,6 +55,10 @@ eco4                 6d21fb5  imb_lane  final        +0.065    0.00       +0.069
 eco4                 6d21fb5  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
 release-1-6          6d21fb5  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
 release-1-6          6d21fb5  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
+release-1-6          52acedf  imb_lane  final        +0.065    0.00       +0.069    --        0      748,840
+release-1-6          52acedf  imb       final        +0.821    0.00       +0.096    --        0      4,833,184
+routed-gate          9a48c60  imb_lane  final        +0.227    0.00       +0.091    --        0      not recorded
+routed-gate          9a48c60  imb       final        +1.027    0.00       +0.102    --        0      not recorded
 ===================  =======  ========  ===========  ========  =========  ========  ========  =====  =============
 
 The synthesis rows give the ideal-clock figure, with wires by fan-out alone. The final rows are
@@ -63,7 +67,10 @@ every mode), and their overflow column counts global-route edges over the real t
 column of the final rows is sign-off's DRC count, or the check that failed where DRC was not
 reached. The decap-drc rows give the sign-off figures of release 1.5, whose layouts the trial
 filled, and the dynamic-drop row those of release 1.6, whose layouts it solved with release 1.5's
-figures beside them in the record. The own checks' results stand in the records. The records:
+figures beside them in the record. The routed-gate rows are the flow's own final timing reports of
+release 1.2's layouts, as the landing checks' gate reads them (the worst setup over the modes at the
+slow corner and the worst hold at the fast corner), and the router's findings in their reports. The
+own checks' results stand in the records. The records:
 
 .. toctree::
 
@@ -92,3 +99,4 @@ figures beside them in the record. The own checks' results stand in the records.
    dynamic-drop
    eco4
    release-1-6
+   routed-gate

@@ -36,6 +36,29 @@ The configurations of releases 1.2 to 1.5 were not run. ``make signoff`` runs re
 and the earlier ones run by name with ``make signoff-earlier``; their last whole runs are in records
 *Release 1.3* to *Release 1.5*.
 
+Second run, with the scan ports at 14 ns
+----------------------------------------
+
+``make signoff`` ran again on a clean checkout of commit 52acedf, at eight threads, after every
+partition configuration had moved the scan ports' sign-off budget from 12 ns to the 14 ns that
+*Port budgets* derives and the SDC already gave, and release 1.6's partition configuration had
+gained a fault that sets the SDC back to 12 ns. It ended with exit status 2 after 2,743 s, for the
+dynamic drop check alone, with the landing checks beside it for its last minutes::
+
+    SIGNOFF PASS imb_lane_eco4: 30 passed; not applicable: lock, rebuilt, levels, record
+    SIGNOFF PASS imb_eco4: 30 passed; not applicable: lock, rebuilt, faults, record
+    lane_scan_budget: caught by sdc:input_delay/shift: scan_en, scan_in[0], scan_in[1] and 2 more: [0, 12] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 14)
+
+The partition's faults check now has an item to judge and passes, so it counts 30 checks where the
+first run counted 29. Every figure below and each own check's line listed below equals the first
+run's, run times aside, the dynamic check's 82.03 mV among them, and ``--record`` left
+``runs/signoff.csv`` unchanged. The
+floorplan check of that commit still held the chains to 1,304 flops; the landing checks hold them to
+1,000 from commit a70dc7e on (record *Routed gate and scan chain limit*). ``signoff run --only
+sdc,constrained,exceptions`` passed on the configurations of releases 1.2 to 1.5
+(``imb_lane``, ``imb_lane_eco1`` to ``imb_lane_eco3``) at 14 ns, on layouts built from commit
+cd68dd5's RTL and flow, and ``--release`` was not run again.
+
 Sign-off of release 1.6
 -----------------------
 

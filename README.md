@@ -30,9 +30,11 @@ both levels), and release 1.3 is ECO 1 on release 1.2. No ECO changes the RTL, f
 databases of the releases below it, and each is a scripted stage on their routed layouts (`eco/`,
 `flow/eco1.tcl`, `flow/eco2_place.py`, `flow/eco2.tcl`, `flow/eco3.tcl`, `flow/eco4_place.py`,
 `flow/eco4.tcl`, records *ECO 1* to *ECO 4* in `runs/`). Every figure below comes from one `make
-signoff` in a clean checkout of commit 6d21fb5, which rebuilt releases 1.2 to 1.5, applied ECO 4
-and ran every own check (records *Release 1.6*, *ECO 4* and *Dynamic drop*, figures in
-`runs/signoff.csv`), unless a row names another run. Setup is at the slow corner (1.08 V, 125 C) and
+signoff` in a clean checkout of commit 52acedf, which rebuilt releases 1.2 to 1.5, applied ECO 4
+and ran every own check (record *Release 1.6*, figures in `runs/signoff.csv`), and which gave the
+same figures as the first run at 6d21fb5 (records *Release 1.6*, *ECO 4* and *Dynamic drop*),
+unless a row names another run. The scan chain length and the routed gate are from the landing
+checks at commit 9a48c60 (record *Routed gate and scan chain limit*). Setup is at the slow corner (1.08 V, 125 C) and
 hold at the slow and fast corners, with 5% derates and 190 ps and 50 ps of uncertainty, in every
 mode. Sign-off times the top on the partition's views, and the flat timing of both levels together
 stands beside it.
@@ -44,7 +46,7 @@ stands beside it.
 | Setup, 6.25 ns | no negative slack | sign-off +0.065 ns (`imb_lane_eco4`), +0.821 ns (`imb_eco4`); flat +0.065 ns in func and capture, +10.459 ns in shift | met |
 | Hold | no negative slack | sign-off +0.069 ns (`imb_lane_eco4`), +0.096 ns (`imb_eco4`); flat +0.037 ns at the fast corner | met |
 | Clock balance between the levels | within 0.1 ns (*Port budgets*) | top output port registers against the partitions' registers, flat: -0.084 ns fast, -0.031 ns slow | met |
-| Port delays | 2.8 ns in, 2.5 ns out at the top | constrained in every functional mode, sign-off's port checks pass | met |
+| Port delays | 2.8 ns in, 2.5 ns out at the top | constrained in every functional mode, and the partition's scan ports held to the 14 ns of *Port budgets* in shift in every partition configuration; sign-off's port checks pass | met |
 | Size | about 117,000 cells as placed | 126,224 placed standard cells (27,109 a partition, 17,788 top) and 2,044 spare cells (448 a partition, 252 top), with fill, decap and antenna cells apart and no tap cells; 104,202 synthesized in release 1.2; `WINDOW_LENGTH` 56 | reported, 8% over plan |
 | Spare cells | groups over every row with logic (the plan's section Spare cells) | 32 groups of 14 cells in each partition (1.63% of its standard cells) and 18 at the top (1.40%); every standard cell within 177.8 um and 194.7 um of a group's centre, against the plan's 200 um; 9 spares of each partition used by ECO 3, held to the change, and every other input tied, at most 8 loads a tie cell, every other output open (`make check-spares`) | met |
 | Utilization | 62% partition, 66% top | 62.0% and 66.0% at the floorplan (67.2% partition routed) | met |
@@ -94,17 +96,16 @@ on release 1.4's (its bad input), the scan simulation on release 1.5's netlists 
 bad inputs, and the dynamic drop check's bad inputs on ECO 4's layouts, with sign-off's extraction
 and the flow's power analysis of the workload in place of a whole sign-off run. The benches and
 four-state runs of releases 1.2 and 1.3 left CI with release 1.5 and run with `make
-signoff-earlier`. It takes about 41 minutes (2,481 s at commit 6cbadf1), up from 1,773 s before ECO
-4, mostly for the ECO 4 stage, the extraction and workload power that the dynamic check's bad inputs
-read, and their decks; that is over the half hour that the landing checks aimed at. Make `build/` a link to a scratch folder first
+signoff-earlier`. It took 886 s from a clean checkout of commit 9a48c60, within the half hour that the landing checks
+aim at (2,481 s at commit 6cbadf1, in an earlier run). Make `build/` a link to a scratch folder first
 if you want the results outside the checkout.
 
 `make signoff` rebuilds both levels to GDS, applies ECO 1 to ECO 4 (`make eco1 eco2 eco3 eco4`),
 and runs the whole sign-off of release 1.6's two configurations, the partition before the top, while
 the equivalence checks, the proof of ECO 3 and the simulations on the final netlists run beside
 them. Every other own check then reads release 1.6's layouts, each with its run on a bad input, and
-`make views` writes the hand-off views. It takes about two hours (8,096 s at commit 6d21fb5, with
-the landing checks running beside it) and runs outside CI, and it ends with exit status 2 while the
+`make views` writes the hand-off views. It took 2,743 s at commit 52acedf (8,096 s at commit 6d21fb5,
+with the landing checks running beside it) and runs outside CI, and it ends with exit status 2 while the
 dynamic drop check fails. The configurations of releases 1.2 to 1.5 are not part of it: they run by
 name, with `make signoff-earlier`, and their last whole runs are in records *Release 1.3* to
 *Release 1.5*. Single
@@ -156,13 +157,17 @@ changing during closure, each change with its reason.
 
 ## Closed and open
 
-Release 1.6 is ECO 4 on release 1.5, and both its levels pass sign-off. One `make signoff` in a
-clean checkout of commit 6d21fb5 gave SIGNOFF PASS for `imb_lane_eco4` (29 checks) and `imb_eco4`
-(30), and every own check passed with its run on a bad input, except the dynamic drop check, which
-is the one listed miss, so the run ended with exit status 2. `signoff run --release` then passed for
-both, with 30 and 31 checks, in the same checkout at commit f1c73e5, whose configurations are
-6d21fb5's and whose pending list holds the dynamic drop miss as the project's own row. The lock check is not applicable in that scratch checkout and
-passes in this one. The configurations of releases 1.2 to 1.5 run by name with `make
+Release 1.6 is ECO 4 on release 1.5, and both its levels pass sign-off, but the block is not signed
+off while the dynamic drop and the scan chain length stay missed. One `make signoff` in a clean
+checkout of commit 52acedf gave SIGNOFF PASS for `imb_lane_eco4` (30 checks) and `imb_eco4` (30),
+with the partition's scan ports held to 14 ns and the fault that sets them back to 12 ns caught by
+sign-off's sdc check, and every own check passed with its run on a bad input, except the dynamic
+drop check, a listed miss, so the run ended with exit status 2. The same run at commit 6d21fb5 gave
+the same figures, and `signoff run --release` passed for both levels then, with 30 and 31 checks,
+at commit f1c73e5; it was not run again at 52acedf. The lock check is not applicable in that
+scratch checkout and passes in this one. The floorplan check of 52acedf still held the chains to
+1,304 flops; from commit a70dc7e it holds them to the plan's 1,000, and the landing checks list the
+partition's 1,304 as open. The configurations of releases 1.2 to 1.5 run by name with `make
 signoff-earlier`, and their last whole runs are in records *Release 1.3* to *Release 1.5*.
 
 ECO 4 puts 85,645 decap cells, 2.735 nF, in the places of fill cells of both routed levels, at every
@@ -203,6 +208,14 @@ Open, as written down in the documents:
   takes its windows from typical timing.
 - Sign-off's DRC does not check density. A count of the partition's Metal1 outside the deck read
   31.3% on release 1.5, under the kit's least of 35%, and 38.3% with ECO 4's decap cells.
+- The partition's scan chains hold up to 1,304 flops, so a load takes 32.6 us at 40 MHz against the
+  plan's about 1,000 flops and 25 us. The 20 scan ports fix four chains a partition, and the window
+  length outgrows the chain target. The floorplan check holds the plan's figure, and the miss
+  stands in `signoff/pending`.
+- The router's check of the whole top lists 512 TopMetal1 shorts where the top's bridges meet the
+  partitions' supply pins. Sign-off's routing check and DRC deck find nothing there, and the routed
+  gate reads them as listed in `signoff/pending`. The base top's own router reports are written
+  before the bridges are drawn, so they count none.
 - Scan does not test the SRAMs' output nets, the read data registers' functional inputs, the
   `read_pending` term of their clock gate's enable, or the spare cells. The memory test covers the
   first three. The nine spares that ECO 3 uses drive the SRAM clock gates' enables, which the scan
